@@ -1,0 +1,16 @@
+// A latch-based clock gate, the kit's integrated cell.
+module sbu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,            // scan_en: every gate opens during shift
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

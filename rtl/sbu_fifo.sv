@@ -1,0 +1,78 @@
+// A flop-based FIFO, with a clock gate on each entry when GATED is set.
+module sbu_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,             // a power of two
+  parameter bit GATED = 1'b0
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           din,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           dout,
+  output logic                       empty,
+  output logic                       full,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]    entry [DEPTH];
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] read_ptr;
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // STORAGE
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic load;
+
+    assign load = push && (write_ptr == PTR_BITS'(i));
+
+    if (GATED) begin : g_gated
+      logic gclk;
+
+      sbu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        entry[i] <= din;
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (load) begin
+          entry[i] <= din;
+        end
+      end
+    end
+  end
+
+  assign dout = entry[read_ptr];
+  assign empty = (count == '0);
+  assign full = (count == DEPTH[$clog2(DEPTH+1)-1:0]);
+
+endmodule

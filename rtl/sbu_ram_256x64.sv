@@ -1,0 +1,36 @@
+// A 256x64 single-port SRAM with its MBIST collar.
+module sbu_ram_256x64 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [63:0] wd,
+  output logic [63:0] rd,             // to the first functional flop, no logic between
+  input  logic         bist_mode,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data
+);
+
+  logic         ce_in;
+  logic         we_in;
+  logic [7:0]   addr_in;
+  logic [63:0] wd_in;
+
+  // COLLAR
+  assign ce_in = bist_mode ? bist_ce : ce;
+  assign we_in = bist_mode ? bist_we : we;
+  assign addr_in = bist_mode ? bist_addr : addr;
+  assign wd_in = bist_mode ? {64{bist_data}} : wd;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd)
+  );
+
+endmodule

@@ -1,0 +1,44 @@
+// Behavioural model of the 64x256 single-port SRAM, with an optional planted fault.
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [64];
+  logic         faulty;
+  string        fault_path;
+
+  // A plusarg +sram_fault=PATH plants a stuck-at-one cell (word 5, bit 3) in
+  // the macro whose instance path ends in PATH.
+  initial begin
+    string self;
+    faulty = 1'b0;
+    self = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", fault_path)) begin
+      if (fault_path.len() <= self.len()) begin
+        if (self.substr(self.len() - fault_path.len(), self.len() - 1) == fault_path) begin
+          faulty = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A write leaves rd_out as it was; a read updates it.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+        if (faulty && addr_in == 6'd5) begin
+          rd_out[3] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

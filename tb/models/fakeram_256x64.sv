@@ -1,0 +1,44 @@
+// Behavioural model of the 256x64 single-port SRAM, with an optional planted fault.
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [256];
+  logic         faulty;
+  string        fault_path;
+
+  // A plusarg +sram_fault=PATH plants a stuck-at-one cell (word 5, bit 3) in
+  // the macro whose instance path ends in PATH.
+  initial begin
+    string self;
+    faulty = 1'b0;
+    self = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", fault_path)) begin
+      if (fault_path.len() <= self.len()) begin
+        if (self.substr(self.len() - fault_path.len(), self.len() - 1) == fault_path) begin
+          faulty = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A write leaves rd_out as it was; a read updates it.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+        if (faulty && addr_in == 8'd5) begin
+          rd_out[3] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+// Behavioural model of the 64x64 register file (one read, one write port), with an optional planted fault.
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [64];
+  logic        faulty;
+  string       fault_path;
+
+  // A plusarg +sram_fault=PATH plants a stuck-at-one cell (word 5, bit 3) in
+  // the macro whose instance path ends in PATH.
+  initial begin
+    string self;
+    faulty = 1'b0;
+    self = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", fault_path)) begin
+      if (fault_path.len() <= self.len()) begin
+        if (self.substr(self.len() - fault_path.len(), self.len() - 1) == fault_path) begin
+          faulty = 1'b1;
+        end
+      end
+    end
+  end
+
+  // WRITE PORT
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // READ PORT: a read of the word written in the same cycle returns the old word
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+      if (faulty && raddr_in == 6'd5) begin
+        rdata_out[3] <= 1'b1;
+      end
+    end
+  end
+
+endmodule
