@@ -11,16 +11,16 @@ module fakeram7_64x256 (
   logic [255:0] mem [64];
   logic         faulty;
   string        fault_path;
+  string        self_path;
 
   // A plusarg +sram_fault=PATH plants a stuck-at-one cell (word 5, bit 3) in
   // the macro whose instance path ends in PATH.
   initial begin
-    string self;
     faulty = 1'b0;
-    self = $sformatf("%m");
+    self_path = $sformatf("%m");
     if ($value$plusargs("sram_fault=%s", fault_path)) begin
-      if (fault_path.len() <= self.len()) begin
-        if (self.substr(self.len() - fault_path.len(), self.len() - 1) == fault_path) begin
+      if (fault_path.len() <= self_path.len()) begin
+        if (self_path.substr(self_path.len() - fault_path.len(), self_path.len() - 1) == fault_path) begin
           faulty = 1'b1;
         end
       end
