@@ -7,7 +7,7 @@ package sbu_pkg;
 
   // SCAN CHAINS
   localparam int SLICE_SCAN_CHAINS = 40;       // per slice, core_clk
-  localparam int TOP_SCAN_CHAINS = 24;         // top core_clk flops
+  localparam int TOP_SCAN_CHAINS = 52;         // top core_clk flops
   localparam int APB_SCAN_CHAINS = 1;          // top apb_clk flops
   localparam int SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS + APB_SCAN_CHAINS;
 
@@ -113,6 +113,8 @@ package sbu_pkg;
   localparam int BIST_ADDR_LO = 6;             // [13:6]
   localparam int BIST_CMD_BITS = 14;
   localparam int SLICE_MACROS = 5;             // pend lo, pend hi, wbuf lo, wbuf hi, check bits
+  localparam int QUIESCE_CYCLES = 32;          // MBIST start: inputs closed this long before the idle check
+  localparam int SNOOP_WAIT_DEPTH = 8;         // snoops waiting to send RSP_DONE, per slice
 
   // ADDRESS FUNCTIONS
   function automatic logic [1:0] slice_of(input logic [ADDR_BITS-1:0] line);

@@ -1,0 +1,781 @@
+===========================
+Vestibule-SBU specification
+===========================
+
+Vestibule-SBU is the device-write stash and bias-flip unit of one CXL x16 root port in the CPU's home agent.
+It takes full-line writes from the device, looks up the host or device bias of each line's 256 KB region, orders
+the write against host snoops to the same line, and sends it to the mesh as one flit. The flit is a push into the
+hinted core's L2 (PUSH) when the region is in host bias and the write carries a stash hint. In every other case it
+is a snoop-invalidate and memory write (WRINV), whose two halves the home agent carries out. One line therefore
+costs one egress flit, and the unit sustains one line per cycle at 1.2 GHz, which is the link's 64 GB/s plus 20%.
+
+The CPU has four such units. The process is ASAP7, and timing is signed off at SS, 0.63 V, 100 C with 25 ps setup
+and 8 ps hold uncertainty and 5% OCV.
+
+What is seen at the ports and registers, with field positions, codes and the outcome wherever requests meet, is
+specified in the Vestibule-SBU interface. The integration notes give what the unit needs from its neighbours.
+
+Levels and partition
+====================
+
+The unit has two levels. The slice is hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed as
+     - Cells (estimate)
+     - Macros
+   * - Top
+     - ``sbu_top``
+     - once
+     - 35,000 of its own
+     - 8 x fakeram_256x64 (bias table)
+   * - Slice
+     - ``sbu_slice``
+     - ``u_slice_0`` to ``u_slice_3``
+     - 65,000 at DATA_BITS = 512
+     - 4 x fakeram7_64x256, 1 x fakeregfile_64x64
+
+The top holds:
+
+- ingress, with the pin registers, the D2H request and data queues and their pairing
+- the bias table of 65,536 two-bit regions in four banks of two macros
+- the bias-flip engine
+- hashed dispatch of writes and snoops to the slices, and routing of completions by their tag
+- the egress arbiter, round robin over the four slices and the flip engine
+- the merges of the slices' H2D responses and snoop responses
+- the APB bridge and registers
+- the MBIST controller.
+
+Each slice holds:
+
+- credited input queues for dispatch, snoops and completions
+- the pending table of 512 entries (64 sets of 8 ways) in two 64x256 macros, each read as four 64-bit ways
+- the write buffer of 64 lines, each line split over two 64x256 macros, with its SEC-DED check bits in the 64x64
+  register file at the same slot
+- the request builder, which forms the flit, corrects the line and sends H2D responses and snoop responses
+- the BIST port, with the registered MBIST command and one comparator per macro.
+
+The macros, clock gates and synchronizers stand behind wrappers (``sbu_ram_64x256``, ``sbu_ram_256x64``,
+``sbu_rf_64x64``, ``sbu_clock_gate``, ``sbu_sync`` and ``sbu_reset_sync``), each with its MBIST collar where it
+has a macro. Sizes, codes and field positions are defined once in ``sbu_pkg``.
+
+DATA_BITS is the width of the slice datapath and of the data part of the dispatch and egress buses. It is 512, one
+beat per line, and one dispatch bus of 576 bits is broadcast to all four slices. At 256 each slice would need its
+own dispatch bus of 320 bits, since a shared bus would carry half a line a cycle, and the second beat would cost a
+cycle at each end of the path, which uses up the latency margin. We keep 512 unless the first synthesis shows that
+256 is needed to fit the cell estimate. The unit's ports do not change with DATA_BITS.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+     - Notes
+   * - ``core_clk``
+     - 0.833 ns (1.2 GHz)
+     - everything but the APB side of the bridge
+     - 10 ns in scan shift
+   * - ``apb_clk``
+     - 10 ns (100 MHz)
+     - the APB side of the bridge
+     - asynchronous to ``core_clk``, 10 ns in scan shift
+
+There are no generated or divided clocks. Only the request and acknowledge bits of the bridge cross between the
+clocks, each through a two-flop ``sbu_sync``. The address, write data and read data are held stable from before the
+request rises until the acknowledge is seen, so they are constrained with a bound of one ``core_clk`` period and are
+not synchronized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Set by
+     - Timed at
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0, collars in functional position
+     - 1.2 GHz and 100 MHz
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1, both clock ports driven at 10 ns by the tester
+     - 100 MHz
+   * - mbist
+     - func with the collar select set to 1 by case analysis
+     - 1.2 GHz
+
+The mbist mode times the paths from the MBIST command registers through the collars into the macros at full speed
+on their own. In func the collar select is 0 by case analysis, so the functional paths into the macros are timed
+without the test paths.
+
+Resets
+======
+
+Both reset pins are asynchronous and active low. Each is synchronized in its domain by ``sbu_reset_sync`` (two
+flops) and then used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The clock of a
+domain must therefore run while its reset pin is low. The top passes its synchronized core reset to each slice, and
+the slice registers it once more, so a slice enters and leaves reset one cycle after the top. With ``test_mode`` at 1
+both the top's synchronizers and the slice's reset register are bypassed, and the pins drive the resets directly.
+Otherwise a reset register on a scan chain would reset the logic during shift.
+
+No port accepts a transfer while the logic behind it is in reset. The ready outputs and valid outputs of the
+``core_clk`` ports are reset by the same synchronized reset as the logic behind them, so they fall at the first edge
+at which that logic is reset. A transfer taken in the two or three cycles between the pin falling and that edge is
+discarded with the rest of the state, which is allowed because the same pin resets the link layer, the
+coherence-engine port and the mesh stop.
+
+core_rst_n
+----------
+
+The longest thing that ``core_rst_n`` must clear is the bridge handshake. An APB access whose request has already
+crossed must end on the APB side, with its request low, before the core side leaves reset. Otherwise the core side
+would see the old request after reset and carry out the access a second time. The chain, counted from the pin
+falling, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - two ``core_clk`` edges to sample the pin cleanly, one more through the second synchronizer flop
+     - 3 x 0.833 = 2.5 ns
+   * - core-in-reset flag registered on the core side
+     - 0.833 ns
+   * - two ``apb_clk`` edges to sample the flag cleanly, one more through the second flop
+     - 3 x 10 = 30 ns
+   * - APB side ends the access with PSLVERR and drops its request
+     - 10 ns
+   * - request low for two ``core_clk`` edges before the core side's request synchronizer leaves reset
+     - 2 x 0.833 = 1.7 ns
+   * - total
+     - 45 ns
+
+The slice's extra reset register and the clearing of the core-domain pipelines take one cycle each and fall within
+this time. We therefore specify a minimum low time of 100 ns for ``core_rst_n`` with both clocks running, which is
+more than twice the 45 ns needed. If the core side had already raised its acknowledge when the reset came, the APB
+side can see either the acknowledge or the flag. Either end is correct, because the core side's read-data register
+has no reset and holds its value while the APB side samples it.
+
+At the end of the reset the queues are empty, the pending-table entries are invalid, the credit counters are at their
+preset depths (the mesh counter at 16), the epoch is 0, the registers hold their reset values and the MBIST fail bits
+are 0. The bias-table walk then writes host bias to all 65,536 regions in 256 cycles, and the D2H, snoop and
+completion inputs stay not ready until it ends.
+
+A reset of the core domain alone leaves the APB side running. An APB access that meets the core reset completes with
+PSLVERR and no effect, and accesses go on normally once the APB side sees the flag fall. The registers are reset
+with the rest of the core domain, so software must program the window again and repeat its flips.
+
+apb_rst_n
+---------
+
+``apb_rst_n`` resets the APB side of the bridge only. Two ``apb_clk`` edges sample the pin cleanly, one more passes
+it through the second synchronizer flop, and one more resets the APB-side flops and its two handshake synchronizers.
+That is 4 x 10 = 40 ns, which we specify as the minimum low time with ``apb_clk`` running.
+
+The register file and the whole core domain keep their state and go on working through an APB reset. ``apb_pready``
+is 0 while the APB side is in reset. An access cut short by the reset may or may not have taken effect in the core
+domain. After the reset the APB side waits until it sees the acknowledge low before it raises a new request, so a
+stale acknowledge from the interrupted access cannot complete the next one. An access that starts in the first cycle
+after the reset is therefore held with ``apb_pready`` low for a few cycles longer than usual.
+
+Write path and latency
+======================
+
+The uncontended path of a write from its request and data at the west pins to its flit at the east pins, at
+DATA_BITS = 512, is as follows. The ingress queues are bypassed when empty, so they add no cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Work
+   * - 0
+     - top, west pins
+     - request and data captured into the pin registers
+   * - 1
+     - top, west
+     - window check, bank decode, bias macro pins latch, epoch sampled
+   * - 2
+     - top, west
+     - bias read into the registered read data
+   * - 3
+     - top, west
+     - region's two bits selected, opcode chosen, slice hash, dispatch register
+   * - 4
+     - top to slice
+     - wire to the slice input register
+   * - 5
+     - slice
+     - pending-table arbitration (stage 1), macro pins latch, ECC encode and write-buffer write
+   * - 6
+     - slice
+     - pending-table read (stage 2), write-buffer read of the same slot starts
+   * - 7
+     - slice
+     - compare and allocate (stage 3), write-buffer read data registered
+   * - 8
+     - slice
+     - ECC correct, header, slice output register at the east edge, set written back (stage 4)
+   * - 9
+     - slice to top
+     - wire into the arbiter input queue
+   * - 10
+     - top, east
+     - arbitration, ``mesh_tx`` register
+   * - 11
+     - east pins
+     - flit leaves
+
+That is 11 cycles against the 12 allowed. The write-buffer read in cycle 6 is speculative, and its data is dropped
+when the entry is allocated as blocked. Contention (an occupied stage, a full set, missing credits) adds cycles,
+which the limit does not count.
+
+Pending table
+=============
+
+Each entry holds 64 bits in SRAM (tag, CQID, hinted core, chosen opcode, write-buffer slot). The fast-changing state
+of all 512 entries is in flops, so that a completion touches only flops:
+
+- valid
+- state (blocked, ready or issued)
+- predecessor way, for a blocked entry
+- epoch, the one the write sampled at its bias lookup.
+
+Ways 0 to 3 are in the low macro and ways 4 to 7 in the high one, way k at bits [64(k mod 4)+63 : 64(k mod 4)] of
+its macro's word. The set comes from line-address bits that the slice hash does not use, so each slice reaches all
+64 of its sets (see the address map in the interface).
+
+Pipeline
+--------
+
+The table takes one operation a cycle, in this priority: issue-read of an entry that a completion has made ready,
+snoop, write.
+
+1. Arbitrate and drive the macro pins, which latch at the end of the cycle.
+2. Read into the registered read data, with no logic between ``rd_out`` and these flops.
+3. Compare the tag with all eight ways and allocate, in one cycle from the registered read data.
+4. Write the set back, since the macros have no write mask.
+
+Each macro has one port. Stage 1 admits an operation only if the ports it will use later are free, and a write-back
+takes the port before a new read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Pending-table port
+     - Write-buffer port
+   * - write
+     - stages 1 and 4
+     - stage 1 (write), stage 2 (speculative read)
+   * - issue-read
+     - stage 1
+     - stage 3 (the slot is known from the read data)
+   * - snoop
+     - stage 1
+     - none
+
+An issue-read changes only the state flops and a snoop changes nothing in SRAM, so neither writes the set back.
+
+Stalls are the only hazard protection. An operation does not enter stage 1 while one to the same set is in stages 2
+to 4. A write enters stage 1 only if the valid flops show a free way in its set and a write-buffer slot is free.
+Otherwise it waits at the head of the dispatch queue, while snoops and completions go on, so the set always drains.
+The slice keeps a flit that finds no egress credit in a small output queue, and stage 1 holds back writes and
+issue-reads while that queue cannot take the flits of the operations already in stages 1 to 4.
+
+Completions do not enter the pipeline. Each completion is applied to the state flops, and stage 3 takes the flops
+with the completions of its own cycle already applied. A way that completes in that cycle counts as free, and a
+blocked entry that it wakes counts as ready. Without this a write that chains behind a way in the cycle in which the
+way completes would never be woken.
+
+Ordering rules
+--------------
+
+- Writes to one line issue in the order in which they reach stage 3. A write that finds an entry for its line
+  allocates as blocked behind the youngest one and becomes ready when that one completes. Only one write of a line
+  is issued at a time.
+- A snoop is ordered at stage 3 and answered from there. With no entry for its line it gets RSP_MISS, and every
+  write to the line that reaches stage 3 later is ordered after it.
+- With an entry for its line (blocked, ready or issued) the snoop gets RSP_CONFLICT at once. This tells the
+  coherence engine that writes to the line are ordered ahead of the snoop. The slice records the youngest entry of
+  the line in a snoop-wait table and sends RSP_DONE with the same snoop ID when that entry completes. Without
+  RSP_DONE a home agent could not tell whether a write that it has already completed is still coming.
+- The snoop-wait table has 8 entries (snoop ID, opcode, entry waited on). A snoop enters stage 1 only while a table
+  entry is free beyond those reserved by snoops in stages 2 and 3, and a snoop that ends with RSP_MISS releases its
+  reservation. While a snoop waits for a table entry, a write to the same line does not pass it.
+- A completion whose entry is not in the issued state is stray. It changes nothing, is counted, and does not release
+  a snoop-wait entry.
+
+None of these responses waits on the mesh except RSP_DONE, and RSP_DONE waits only on completions of writes that
+have already been sent. The home agent completes the unit's writes without waiting for the snooping access, so the
+snoop-wait table always drains. A response that waited for a completion before answering could deadlock, because the
+home agent may hold the write behind the very access that sent the snoop.
+
+Write buffer and ECC
+--------------------
+
+A write takes a free slot at stage 1, where its line is ECC-encoded and written. The line's 512 bits go to the two
+64x256 macros (bits 255:0 low, 511:256 high) and its 64 check bits, a (72,64) SEC-DED code on each of the eight
+64-bit lanes, to the register file. The slot is freed once the line has been read for its flit. A single-bit error in
+a lane is corrected. A double-bit error sends the flit with its poison bit set. Both are counted, and the ECC_INJECT
+register plants errors for test.
+
+Throughput
+==========
+
+A write needs two accesses to the pending-table macros (read and write-back) and two to the write-buffer macros
+(write and read), and each macro has one port. A slice therefore takes at most one line every two cycles, and the
+port schedule above reaches that rate with writes to different sets. Writes that keep hitting one set are held to
+one every four cycles by the same-set stall.
+
+Four slices give two lines a cycle against the one offered. The slice hash XOR-folds low line-address bits with
+higher ones, so a sequential stream visits the four slices in turn and random addresses spread evenly. The margin of
+two absorbs snoops (one port cycle each), issue-reads of blocked writes and the short-term imbalance of random
+addresses, which the eight-entry dispatch queues smooth.
+
+Dispatch, egress, H2D responses and completion routing each carry one line a cycle. Each is work-conserving, and
+dispatch is in order, so a slice that runs out of credits stalls the whole unit. Every link between the levels is
+flop to flop with a whole cycle for the wire, and each credited link has the same round trip of 5 cycles:
+
+1. the sender spends a credit and loads its output register
+2. the wire into the receiver's queue
+3. the receiver pops the entry and loads its credit register
+4. the wire back into the sender's credit register
+5. the sender's counter takes the credit, which can be spent in the next cycle.
+
+A link of depth D and round trip R can sustain D/R transfers a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Depth (``sbu_pkg``)
+     - Round trip
+     - Rate covered
+     - Rate needed
+   * - dispatch, top to slice
+     - SLICE_DISP_DEPTH = 8
+     - 5
+     - 1 a cycle, 3 credits spare
+     - 1 in a burst to one slice
+   * - snoop, top to slice
+     - SLICE_SNP_DEPTH = 8
+     - 5
+     - 1 a cycle
+     - 1 in a burst
+   * - completion, top to slice
+     - SLICE_CPL_DEPTH = 8
+     - 5
+     - 1 a cycle
+     - 1 in a burst
+   * - egress, slice to arbiter
+     - TOP_EGR_DEPTH = 4
+     - 5
+     - 0.8 a cycle
+     - 0.5 (one slice's rate)
+   * - H2D response, slice to merge
+     - TOP_H2D_DEPTH = 4
+     - 5
+     - 0.8 a cycle
+     - 0.5
+   * - snoop response, slice to merge
+     - TOP_SRSP_DEPTH = 4
+     - 5
+     - 0.8 a cycle
+     - snoop rate of one slice
+   * - mesh egress
+     - MESH_CREDITS = 16
+     - 3 + T
+     - 1 a cycle while T is at most 13
+     - 1
+
+For the mesh, T is the number of cycles from a flit on the east pins to its credit on ``mesh_tx_credit``. Inside the
+unit the loop takes the arbitration cycle, the credit pin register and the counter update, so 16 credits carry one
+flit a cycle as long as the mesh stop returns each credit within 13 cycles. The slice-side loops need only cover one
+slice's rate, because the four slices share the single egress, H2D and snoop-response paths.
+
+The pending table holds a write from stage 3 until its completion. At one line a cycle spread over four slices, 512
+entries per slice cover a mean completion delay of about 2,000 cycles. A set fills well before that when addresses
+collide in one set, and the write then waits as described above.
+
+The testbench's sustained workload sends a line every cycle, in one run to random addresses and in another as a
+sequential stream. It returns completions after a random delay and prints the number of lines accepted in a measured
+window of at least 2,000 cycles, scaled to 1,000 cycles and rounded, as ``FIGURE lines_per_kcycle`` and ``FIGURE
+stream_lines_per_kcycle``. The target is 1000 in both runs, with no flip running, since a flip's CLEANINV flits take
+egress cycles. An uncontended run prints ``FIGURE latency_cycles``.
+
+Bias table and flip engine
+==========================
+
+The bias table holds two bits for each of 65,536 regions of 256 KB, which covers the 16 GB device-memory window. The
+codes are BIAS_HOST, BIAS_DEVICE and two FLIPPING codes, one for each direction. A region's bank is the low two bits
+of its index, so consecutive regions fall in different banks. Each bank is two 256x64 macros, and a 64-bit word holds
+32 regions. A write outside the window is to host memory and takes host bias without reading the table.
+
+The walk writes host bias to all eight macros together, one word a cycle, so it takes 256 cycles. It runs after every
+core reset and after every MBIST run.
+
+Epochs
+------
+
+The unit keeps a one-bit epoch and two counters of writes, one for each epoch value. Every supported write samples
+the epoch in the cycle in which its bias macro latches the lookup (cycle 1 of the latency table, also for a write
+outside the window). It carries the epoch to its slice, keeps it in the flop of its entry and returns it in its H2D
+response. The top increments the counter of that epoch at the lookup and decrements it when the slice's H2D response
+enters the top's merge. A write in the dispatch register, in a slice queue or waiting for a full set is therefore
+counted. At most 4 x (512 + 8 + 3) + 4 = 2,096 writes can be counted at once (the entries, dispatch queue and
+pipeline stages of each slice, and the top's lookup stages and dispatch register), so each counter has 12 bits.
+
+Flip
+----
+
+A flip is started from the FLIP_CTRL register with a region and a target bias. The engine takes a copy of both at
+the start and runs one flip at a time:
+
+1. It reads the region's word and writes it back with the FLIPPING code of the flip's direction. The epoch toggles
+   in the cycle of that bank write. A lookup that latched before the write read the old code and the old epoch, and
+   one that latches after it reads FLIPPING and the new epoch. Writes that see FLIPPING take WRINV.
+2. It waits until the old epoch's counter is zero, so every write that may have read the old code has completed.
+3. For host to device only, it sends a header-only CLEANINV for each of the region's 4,096 lines through the egress
+   arbiter and waits for their 4,096 completions. CLEANINV writes any dirty copy back to memory before it
+   invalidates, because a line pushed into an L2 may be the only copy of the device's data.
+4. It writes the final bias (BIAS_DEVICE or BIAS_HOST) and ends.
+
+The engine's reads and writes of a bank take priority over lookups, which wait a cycle. Only the walk comes before the
+engine. A flip or MBIST command is refused while the walk, a flip or MBIST runs. A host-to-device flip takes at least
+4,096 egress cycles for its sweep, and up to five times that when all four slices compete for egress.
+
+MBIST
+=====
+
+The controller at the top runs March C- on all 28 macros. March C- is six elements with ten operations per address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Address order
+     - Operations
+   * - M0
+     - either
+     - w0
+   * - M1
+     - up
+     - r0, w1
+   * - M2
+     - up
+     - r1, w0
+   * - M3
+     - down
+     - r0, w1
+   * - M4
+     - down
+     - r1, w0
+   * - M5
+     - either
+     - r0
+
+The controller runs it on the eight 256-deep bias macros together and then on the twenty 64-deep slice macros
+together, one operation a cycle. It sends a 14-bit command (collar select, access, read or write, data background,
+compare, clear and an 8-bit address) down a pipeline of registers, one stage a hop. The bias table registers it once
+at its input. For the slices the top adds one stage near their south edges, and each slice registers it once more.
+Each unit drives its collars from its command register and compares the functional read-data flops of each macro
+against the background two cycles after the command register, so no logic is added between read data and its first
+flop. The collar is one 2:1 mux on each macro input, with all data inputs fed from the background bit. Each macro
+has a sticky fail bit that APB reads.
+
+A write accepted in the cycle in which MBIST starts would otherwise be written into a macro under test. The
+controller therefore first raises a hold, which makes the D2H, snoop and completion inputs not ready, and waits 32
+cycles. That covers the longest path from the input pins through the ingress, the dispatch register, the slice
+pipeline and the registered idle outputs back to the controller, about 12 cycles. It then samples the idle signal
+(no valid entry in any slice, no snoop waiting for RSP_DONE, every queue and write buffer empty, no flip). If the unit
+is not idle it refuses, drops the hold and changes nothing else. If it is idle it clears the fail bits, runs the two
+March C- phases, requests the walk, waits for it, reports done and drops the hold. The collar select stays 1 from the
+first March element to the end of the last.
+
+The cycle count from the start command to done is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - hold raised, quiesce, idle sample and fail-bit clear
+     - 1 + 32 + 1 + 1 = 35
+   * - March C- on the 256-deep macros
+     - 10 x 256 = 2,560
+   * - March C- on the 64-deep macros
+     - 10 x 64 = 640
+   * - drain of the last reads through three command stages, the read and the compare
+     - about 6
+   * - walk and its hand-back
+     - 256 + 2 = 258
+   * - total
+     - about 3,500
+
+That is about one fourteenth of the 50,000-cycle limit. The MBIST run of the testbench prints ``FIGURE mbist_cycles``.
+MBIST leaves every region in host bias, because the walk follows it.
+
+Scan
+====
+
+Every flop is a muxed-D scan flop on a chain of at most 400 flops. Chains are per clock domain and closed within
+their level, so each slice chain has a scan-in and a scan-out pin at the top. The scan ports stand in the RTL of
+both levels with the scan outputs tied to 0, and the flow stitches the chains by location after placement. ASAP7's
+SDFH has only a QN output, so a chain may invert, and the shift test allows for it. Clock gates open while
+``scan_en`` is 1.
+
+The slice's flop estimate, by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - input registers (dispatch, snoop, completion, credits)
+     - 660
+   * - dispatch queue, 8 x 576
+     - 4,610
+   * - snoop and completion queues, 8 x 56 and 8 x 24
+     - 640
+   * - pending-table state, 512 x 7
+     - 3,580
+   * - pipeline stage registers and registered read data of both tables
+     - 1,310
+   * - write-buffer and check-bit read data
+     - 580
+   * - flit output register and output queue, 3 x 600
+     - 1,800
+   * - snoop-wait table, response registers, slot list, counters and BIST
+     - 410
+   * - total
+     - 13,590
+
+The architecture's area estimate gives 12,000 flops for a slice of 65,000 cells, and the table above gives 13,600.
+At 400 flops a chain that needs 34 chains. SLICE_SCAN_CHAINS is 40, which holds 16,000 flops and leaves 18% for
+growth in synthesis.
+
+The top's flop estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - input and output pin registers
+     - 1,330
+   * - D2H request queue (4 x 72) and data queue (8 x 512), the data held over the lookup cycles
+     - 4,380
+   * - bias lookup stages and registered read data of the eight macros
+     - 640
+   * - dispatch and snoop dispatch registers
+     - 640
+   * - egress arbiter input queues, 4 slices x 4 x 600
+     - 9,600
+   * - H2D and snoop-response merge queues
+     - 540
+   * - flip engine, epoch counters, credit counters, completion routing
+     - 160
+   * - registers, core side of the bridge, MBIST controller and command stages, walk
+     - 380
+   * - total in ``core_clk``
+     - 17,670
+   * - APB side of the bridge, in ``apb_clk``
+     - about 90
+
+The egress queues alone fill 24 chains of 400. The top therefore needs at least 45 ``core_clk`` chains, and we plan
+52 (20,800 flops, the same 18% for growth as the slice), so TOP_SCAN_CHAINS is 52. The APB side fits one chain
+(APB_SCAN_CHAINS = 1). The top's cells then cover about 7,800 um2 rather than the 4,200 um2 of the first estimate.
+This changes neither outline below, because the strips' width is set by wiring. All flop counts are estimates until
+the first synthesis.
+
+Floorplan
+=========
+
+M7 is vertical in ASAP7 and the top routes over the slices only on M7, so the top cannot cross a slice from west to
+east. The four slices stand in one column from south to north, and the top's logic sits in a west strip and an east
+strip. Data flows from west to east through each slice.
+
+Slice outline
+-------------
+
+The slice's area from the architecture's estimate is:
+
+- 65,000 cells with 12,000 scan flops at 0.36 um2 and 53,000 logic cells at about 0.07 um2, about 8,100 um2
+- four 64x256 macros at 33.25 x 46.8 um and one 64x64 register file at 8.36 x 28 um, 6,460 um2
+- tap and end cells at 25 um spacing, about 130 um2.
+
+At 62% utilization over the core that is 14,690 / 0.62 = 23,700 um2 of core. We take a core inset of 1.08 um (four
+rows of 0.27 um) on each side and a slice height of 100.44 um (372 rows), which gives a core 98.28 um high and
+23,700 / 98.28 = 241.2 um wide. The slice outline is therefore about 243.4 x 100.44 um. Note that the architecture's
+237 x 100 um meets 62% only over the whole outline. Over the core inside the inset it gives 63%. The flop estimate
+under Scan is 1,600 flops above the architecture's, which would add about 400 um2 of cells, 1.7% of the core.
+
+The slices are placed at a pitch of 112.32 um. That is 13 x 8.64 um, where 8.64 um is the least common multiple of
+the row height (0.27 um) and the M4 to M7 track pitches (48 and 64 nm), so the top's tracks meet the pins of every
+copy. The channel between slices is then 11.88 um, within the 12 um allowed. There is a channel of the same height
+below each slice, through which the test and MBIST wires reach its south edge.
+
+Inside the slice, the pending-table macros face each other across the compare logic near the west side, and the
+write-buffer macros and the register file face each other across the ECC and request builder near the east side. All
+five macros stand in one band, using 141 um of the 241 um width. The fakeram pins are on one long side, so each pair
+is placed with mirrored orientation. The west and east edges carry the 576-bit and 600-bit buses and are kept clear
+of macros, and their pins are spread over M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice edge
+     - Pins
+   * - west
+     - dispatch, snoop, H2D response, snoop response
+   * - east
+     - egress, completion
+   * - south
+     - clock, reset, slice ID, ECC inject, status pulses, MBIST command and fail bits, scan
+
+Die
+---
+
+The die is set by the column and the strips:
+
+- height, a top core inset of 2.16 um on each side, the channel below slice 0 and four slice pitches less the channel
+  above slice 3, 2.16 + 11.88 + 3 x 112.32 + 100.44 + 2.16 = 453.6 um
+- width, the two insets, a west strip of about 70 um, the slice and an east strip of about 70 um, 2.16 + 70 + 243.4 +
+  70 + 2.16 = 387.7 um.
+
+The die is therefore about 388 x 454 um, against 380 x 455 um in the first plan. The strips' width is set by wiring.
+At mid-height the west strip carries the 576-bit dispatch bus north and south to every slice's west edge, with the
+snoop bus and the response merges beside it, on M5 and M7. The east strip carries the four egress buses to the
+arbiter at mid-height. At most two of them (1,200 wires) share a height, about 55% of the M5 and M7 tracks of the
+strip's usable 60 um. The strips' cells and the bias macros fill only about a fifth of their area.
+
+- West strip: the keep-out of 50 x 50 um in the northwest corner of the die, with no cells and no routing below M8,
+  then ingress beside the D2H pins, the bias macros in two columns of four with their pins facing the logic between
+  them, dispatch at mid-height, and the H2D and snoop merges. The snoop pins sit on the north edge in the 22 um of
+  the strip east of the keep-out, and the snoop path runs south through that gap.
+- East strip: the egress arbiter at mid-height with the mesh pins beside it.
+- South edge: APB, clock, reset and test pins, the APB bridge and the MBIST controller.
+
+Both outlines are estimates until the first synthesis, and are derived again from the synthesized area at RTL
+freeze.
+
+Port budgets between the levels
+-------------------------------
+
+Every signal between the top and a slice runs from a flop on one side to a flop on the other, with the whole cycle
+for the wire. Of the 808 ps left after setup uncertainty we give 500 ps to the side outside the slice (launch, the
+buffered wire in the strip and the channel) and 308 ps to the slice (its clock, the pin to its port register or from
+its port register to the pin). These budgets hold until the first route of the top gives the real wire delays.
+
+Clock plan
+==========
+
+The ``core_clk`` pin is on the south edge below the column. The top's tree runs a trunk north along the west side of
+the column, with taps into each slice's clock pin on its south edge near the west corner, and into both strips. It
+is balanced so that slice registers, top registers and macro clock pins meet within the sign-off skew limit for port
+registers. The macros' clock pins are taken off a separate macro tree and hung on the register tree. ``apb_clk``
+reaches only the APB side of the bridge, near the APB pins. In shift both clocks come from the tester at 10 ns, and
+no chain crosses between them.
+
+Power plan
+==========
+
+The slice grid uses M1 to M6, with M5 straps over the macros' M4 supply pins and M6 straps as the slice's supply
+pins. The top adds M7 straps over the slices onto those M6 pins, and a mesh on M8 and M9 fed at a bump array of 50 um
+pitch for each rail. The keep-out has no grid below M8.
+
+The static IR drop limit is 3% of the 0.63 V supply on each rail, 18.9 mV. Because the drops of the two levels add,
+we give 2% (12.6 mV) to the top and 1% (6.3 mV) to the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power each
+     - Count
+     - Power
+     - Current at 0.63 V
+   * - fakeram7_64x256
+     - 5 mW
+     - 16 (4 per slice)
+     - 80 mW
+     - 127 mA
+   * - fakeregfile_64x64
+     - 2 mW
+     - 4 (1 per slice)
+     - 8 mW
+     - 13 mA
+   * - fakeram_256x64
+     - 4 mW
+     - 8 (top)
+     - 32 mW
+     - 51 mA
+   * - total
+     -
+     - 28
+     - 120 mW
+     - 190 mA
+
+Each slice draws 22 mW (35 mA) for its macros, and the bias macros draw 32 mW at the west strip, which is the
+densest load at the top. The logic's power comes from the activity of the sustained workload and is not yet measured.
+
+Protocol models
+===============
+
+The ordering rules are model-checked before the RTL is written. A message model covers the writes, snoops,
+completions, flips and the home agent's rule, and checks ownership, data, order and deadlock. A pipeline model
+follows the four table stages cycle by cycle, with the state flops, the stalls and the same-cycle completion rule.
+Each counterexample becomes a directed test.
+
+Figures from runs
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - lines per kcycle, random addresses
+     - 1000
+     - not yet measured
+   * - lines per kcycle, sequential stream
+     - 1000
+     - not yet measured
+   * - latency, D2H request to flit, cycles
+     - at most 12
+     - not yet measured
+   * - MBIST cycles
+     - under 50,000
+     - not yet measured
+   * - slice cells and flops after synthesis
+     - about 65,000 and 13,600
+     - not yet measured
+   * - top cells and flops after synthesis
+     - about 35,000 and 17,700
+     - not yet measured
+   * - slice utilization
+     - 62%
+     - not yet measured
+   * - worst setup and hold slack, every mode and corner
+     - 0 or more
+     - not yet measured
+   * - static IR drop, top and slice
+     - 2% and 1%
+     - not yet measured
+   * - SLVT share of cells
+     - at most 28%
+     - not yet measured
+   * - longest scan chain
+     - at most 400 flops
+     - not yet measured
+   * - message and pipeline models
+     - no violation, no deadlock
+     - not yet run
