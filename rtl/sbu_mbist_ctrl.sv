@@ -20,7 +20,6 @@ module sbu_mbist_ctrl
   output logic [BIST_CMD_BITS-1:0] slice_bist_cmd
 );
 
-  localparam int QUIESCE_CYCLES = 32;
   localparam int DRAIN_CYCLES = 16;    // last compare to the fail bits, slice path
   localparam int SETTLE_CYCLES = 4;    // collars back to functional before the walk
   localparam logic [7:0] BIAS_LAST = 8'd255;
