@@ -7,7 +7,7 @@ concrete cases through the plan and reported the faults it could show. A second 
 five more cases. Each row gives the failing case, its
 severity, the fix now in the plan and the test or run that covers it. Runs are those of the top-level testbench
 (workload, stream, latency, mbist, mbist_fault, ordering, flip, ecc, resets, apb). The message model and the pipeline
-model are the protocol models of the Vestibule-SBU specification, section Protocol models.
+model are described in the Vestibule-SBU protocol models.
 
 First review
 ============

@@ -12,18 +12,23 @@ Home agent
 
 The unit sends each device write as one flit. A PUSH places the line in the hinted core's L2. A WRINV asks the home
 agent to invalidate every cached copy of the line and write the line to memory. The unit answers snoops at once and
-does not wait on the mesh, so the home agent must keep two rules:
+does not wait on the mesh, so the home agent must keep three rules:
 
 - It completes the unit's writes (PUSH and WRINV) without waiting for the host access that sent a snoop to the unit.
   Otherwise a write held behind that access and a snoop waiting on the write would deadlock.
+- It orders a CLEANINV after any open host access to the same line, and completes the CLEANINV only once that
+  access has finished. Otherwise an access whose snoop got RSP_MISS before a flip could finish after the flip's sweep
+  and leave a cached copy in a region in device bias. This cannot deadlock, because the open access waits at most
+  for an RSP_DONE, which waits only for writes.
 - When a snoop of a host access gets RSP_CONFLICT, the access is finished only after the RSP_DONE with the same snoop
   id. RSP_CONFLICT means that writes of the unit to the line are ordered ahead of the access, and RSP_DONE means that
   the last of them has completed. RSP_MISS means that no write of the unit to the line is ordered ahead.
 
-CLEANINV is the flip engine's header-only request (no data). Its completion must mean that every cached copy of the
-line is invalid and that any dirty copy has first been written to memory. This differs from the invalidate half of
-a WRINV, which may drop a dirty copy because a full line follows. A line pushed into an L2 may be the only copy of the
-device's data, and a host-to-device flip relies on CLEANINV to keep it.
+CLEANINV is the flip engine's header-only request (no data). It is ordered after every host access to the line that
+is open when it arrives, and its completion must mean that every cached copy of the line is invalid and that any
+dirty copy has first been written to memory. This differs from the invalidate half of a WRINV, which may drop a
+dirty copy because a full line follows. A line pushed into an L2 may be the only copy of the device's data, and a
+host-to-device flip relies on CLEANINV to keep it.
 
 Mesh stop
 =========
@@ -57,9 +62,9 @@ Link layer and coherence engine
 ===============================
 
 - The link layer may send requests and data beats in either order. The unit pairs them by their order.
-- After core reset the D2H, snoop and completion inputs stay not ready for the 256-cycle walk of the bias table, and
-  during MBIST for about 3,500 cycles. The link layer and the coherence engine must tolerate this, and the coherence
-  engine's snoops wait for the whole time.
+- After core reset the D2H, snoop and completion inputs stay not ready for the walk of the bias table, and during
+  MBIST for the whole run (Vestibule-SBU specification, section MBIST). The link layer and the coherence engine must
+  tolerate this, and the coherence engine's snoops wait for the whole time.
 - The unit does not check cqids or snoop ids for uniqueness.
 - The link layer must keep outstanding writes within what its cqids can name.
 
@@ -110,7 +115,9 @@ Pins
      - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``
      -
 
-Every input and output is registered at the pin. The northwest corner holds a keep-out of 50 x 50 um for the die's
+Every input and output is registered at the pin, except ``h2d_rsp_ready`` and ``snp_rsp_ready``. Each of these
+drives one hold select in front of its output's pin register, so its external delay must leave room for that select
+(Vestibule-SBU interface, section Transfers). The northwest corner holds a keep-out of 50 x 50 um for the die's
 thermal sensor and process monitor, with no cells and no routing below M8. The unit routes on M1 to M7 and uses M8 and
 M9 for power. The outline is about 388 x 454 um until the first synthesis.
 

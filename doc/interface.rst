@@ -9,8 +9,8 @@ the D2H data beat.
 Transfers
 =========
 
-Every port of ``sbu_top`` is registered at the pin and clocked by ``core_clk``, except APB, which is clocked by
-``apb_clk``.
+Every port of ``sbu_top`` is clocked by ``core_clk``, except APB, which is clocked by ``apb_clk``. Every input is
+registered at the pin with no logic in front of the register, and every output comes straight from a register.
 
 - A valid/ready transfer takes place at a rising edge at which valid and ready are both high at the pins.
 - A sender holds valid high and its payload unchanged from the cycle in which it raises valid until the transfer. The
@@ -18,7 +18,10 @@ Every port of ``sbu_top`` is registered at the pin and clocked by ``core_clk``, 
 - The unit's ready outputs come from registers. They may be high without valid, and may fall in any cycle. Each input
   queue drops ready early enough to take the transfers already under way.
 - On the two outputs with a ready input (``h2d_rsp`` and ``snp_rsp``) the neighbour's ready is sampled at the edge
-  of the transfer, so the neighbour may change ready in any cycle.
+  of the transfer, so the neighbour may change ready in any cycle. These two ready inputs are the exception to the
+  pin-register rule. Each drives one hold select of a two-entry output stage whose head is the output's pin
+  register, because a registered copy of ready would come a cycle too late to move the head on, and the link
+  could not carry one transfer a cycle.
 - Mesh egress is credited and has no ready. The unit drives ``mesh_tx_valid`` for one cycle for each flit, and only
   while its credit count is above zero. Each cycle with ``mesh_tx_credit`` high returns one credit. The count is
   preset to 16 (MESH_CREDITS, the mesh stop's buffer depth) at core reset, and the mesh stop sends no initial credits.
@@ -187,7 +190,7 @@ Ports of sbu_top
      - out
      - 1
      - south
-     - 0 while ``apb_rst_n`` acts
+     - 0 while the APB side is in reset
    * - ``apb_pslverr``
      - out
      - 1
@@ -392,7 +395,8 @@ The line address LA is PA[45:6] (40 bits). Writes and snoops use the same functi
    * - entry tag
      - {LA[39:8], LA[1:0]}
    * - CLEANINV line address
-     - {WINDOW.base, region, line index}, whether or not WINDOW.enable is 1
+     - {WINDOW.base, region, line index}, with WINDOW.base as it was when the flip started, whether or not
+       WINDOW.enable is 1
 
 The slice and set are not seen at the ports, but they decide which writes share a set. Lines 1,024 apart in LA
 (LA[9:8] and LA[1:0] unchanged and LA[7:2] equal) fall in one slice and one set.
@@ -565,7 +569,8 @@ Unlisted bits read as 0.
      - double, flip data bits 0 and 1 of lane 0 after encoding (wins over single)
    * - ECC_CORRECTED
      - [15:0]
-     - flits sent with a corrected lane and no uncorrectable one, all slices, saturating
+     - flits sent with a corrected lane (an error in a check bit included) and no uncorrectable one, all slices,
+       saturating
    * - ECC_POISONED
      - [15:0]
      - flits sent with poison, saturating
@@ -698,7 +703,7 @@ zero. Each credit pulse returns one credit.
      - in
      - 1
      - south
-     - synchronized by the top, registered once more inside, bypassed in test mode
+     - synchronized and registered once by the top (bypassed in test mode), registered once more inside
    * - ``slice_id``
      - in
      - 2
@@ -829,8 +834,8 @@ Completions
 - A completion with source 0 goes to the slice in its tag. If the entry it names is issued, the entry is freed, the
   next write of the line (if any) becomes ready, the H2D response is sent and any RSP_DONE waiting on it follows.
 - A completion whose entry is not issued is stray. It changes nothing and is counted in STRAY_CPL.
-- A completion with source 1 counts toward the flip engine's 4,096. One that arrives when the engine is not waiting
-  for sweep completions is stray and counted.
+- A completion with source 1 counts toward the flip engine's 4,096. One that arrives when the engine is not in its
+  sweep, or beyond the 4,096 of the sweep, is stray and counted.
 
 Flips
 =====
@@ -848,6 +853,8 @@ and the flips-completed count incremented. Seen at the ports:
 - The flip ends after the 4,096 completions of its CLEANINVs (host to device) or after the last completion of an
   old-epoch write (device to host). Writes to the region that look up the bias after the end take the target bias.
 - A device-to-host flip sends no CLEANINV.
+- A command whose target is the bias the region already has runs the whole sequence, with the epoch toggle and, for
+  a target of device bias, the 4,096 CLEANINVs.
 
 MBIST
 =====
@@ -857,18 +864,20 @@ runs. Otherwise it is accepted. The D2H, snoop and completion inputs go not read
 unit checks that it is idle. If it is not, the command is refused and the inputs are ready again. If it is, March C-
 runs on all 28 macros, the fail bits report each macro, the walk returns every region to host bias, done is set and
 the inputs are ready again. The whole run takes under 50,000 cycles. A planted stuck-at fault in any one macro sets
-that macro's fail bit and clears pass.
+that macro's fail bit and clears pass. MBIST_FAIL is cleared when the idle check passes, and a refused command leaves
+it unchanged.
 
 Resets at the ports
 ===================
 
 - While the synchronized core reset acts, the ``core_clk`` ready and valid outputs are 0. They fall at the
-  first edge at which the reset acts, within three cycles of ``core_rst_n`` falling, and a transfer taken before that
+  first edge at which the reset acts, within four cycles of ``core_rst_n`` falling, and a transfer taken before that
   edge is discarded.
 - After ``core_rst_n`` rises, ``d2h_req_ready``, ``d2h_data_ready``, ``snp_req_ready`` and ``mesh_cpl_ready`` stay 0
   through the walk and rise no later than 300 cycles after the first ``core_clk`` edge that samples the pin high. A
   transfer offered in the first cycle after the reset waits for them.
-- While ``apb_rst_n`` acts, ``apb_pready`` is 0. The core domain and its ports go on working.
+- ``apb_pready`` can stay high for up to two ``apb_clk`` cycles after ``apb_rst_n`` falls, while the pin passes its
+  synchronizer, and is then 0 until the APB side leaves reset. The core domain and its ports go on working.
 - The minimum low times of both resets are derived in the Vestibule-SBU specification, section Resets.
 
 Where requests meet
@@ -897,8 +906,8 @@ its first response leaves. A write W is accepted with its request, and its compl
    * - Two snoops to one line
      - Each is answered on its own. The order of responses to different snoops is free.
    * - A completion meeting a write of its line at stage 3
-     - The completion is applied first. The write sees the completing way as free, allocates as ready when no other
-       entry of the line remains, issues and gets its H2D response.
+     - The completion is applied first. The write sees the completing way as free and may allocate it. When no
+       other entry of the line remains it issues from stage 3 and later gets its H2D response.
    * - A completion meeting a snoop of its line at stage 3
      - The completion is applied first, so the snoop gets RSP_MISS when the completing write was the line's last
        entry.
@@ -922,9 +931,10 @@ its first response leaves. A write W is accepted with its request, and its compl
    * - An APB access that starts within four ``apb_clk`` cycles after the core reset ends
      - Completes either with PSLVERR and no effect or normally.
    * - An APB access while ``apb_rst_n`` acts
-     - Does not complete, ``apb_pready`` is 0.
+     - Does not complete while the APB side is in reset. A transfer still in its access phase when the reset ends
+       starts then and completes normally, since an access may start in either phase of a transfer.
    * - An APB access cut short by ``apb_rst_n``
-     - May or may not have taken effect. The next access completes normally.
+     - A write takes effect once or not at all. The next access completes normally.
    * - Credits at reset
      - The mesh credit count is 16 and STATUS[12:8] reads 16. At most 16 flits are outstanding at the mesh stop.
    * - An unsupported request

@@ -1,5 +1,5 @@
-Protocol models
-===============
+Vestibule-SBU protocol models
+=============================
 
 We check the ordering protocol of Vestibule-SBU with two Murphi models in ``model/``,
 before the pending table and the flip engine are written in RTL. The message model
@@ -126,7 +126,7 @@ It leaves out:
 Decisions
 ---------
 
-The models needed these choices, which the specification must state.
+The models needed these choices, which the specification states.
 
 Ordering and flips:
 
@@ -258,6 +258,6 @@ checks again, and each must become a directed test on the testbench.
        RSP_CONFLICT at once and exactly one RSP_DONE with the same id, after the
        completion of the younger write and not before.
 
-The design as planned passes both models. The CLEANINV rule at the home agent and the
-allocation that takes precedence over a same-cycle completion are the two decisions
-that the plan did not yet state.
+The design passes both models. The CLEANINV rule at the home agent and the allocation
+that takes precedence over a same-cycle completion are the two decisions that the
+models added to the design.

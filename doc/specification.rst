@@ -88,10 +88,10 @@ Clocks and modes
      - the APB side of the bridge
      - asynchronous to ``core_clk``, 10 ns in scan shift
 
-There are no generated or divided clocks. Only the request and acknowledge bits of the bridge cross between the
-clocks, each through a two-flop ``sbu_sync``. The address, write data and read data are held stable from before the
-request rises until the acknowledge is seen, so they are constrained with a bound of one ``core_clk`` period and are
-not synchronized.
+There are no generated or divided clocks. Only three bits of the bridge cross between the clocks (the request, the
+acknowledge and the core-running flag), each through a two-flop ``sbu_sync``. The address, write data and read data
+are held stable from before the request rises until the acknowledge is seen, so they are constrained with a bound of
+one ``core_clk`` period and are not synchronized.
 
 .. list-table::
    :header-rows: 1
@@ -118,14 +118,18 @@ Resets
 
 Both reset pins are asynchronous and active low. Each is synchronized in its domain by ``sbu_reset_sync`` (two
 flops) and then used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The clock of a
-domain must therefore run while its reset pin is low. The top passes its synchronized core reset to each slice, and
-the slice registers it once more, so a slice enters and leaves reset one cycle after the top. With ``test_mode`` at 1
-both the top's synchronizers and the slice's reset register are bypassed, and the pins drive the resets directly.
-Otherwise a reset register on a scan chain would reset the logic during shift.
+domain must therefore run while its reset pin is low.
+
+The synchronized core reset has a large fanout, so it is distributed through one more register stage. Each unit of
+the top takes it from its own copy of that stage (eight copies), and so does each slice, from a copy placed at its
+south edge. The slice registers it once more inside. The top's units therefore enter and leave reset one cycle after the
+synchronizer, and the slices one cycle after the top's units. With ``test_mode`` at 1 the synchronizers and the top's
+register stage are bypassed, so the tester drives the resets from the pins. The slice's own reset register stays on
+its scan chain like any other flop.
 
 No port accepts a transfer while the logic behind it is in reset. The ready outputs and valid outputs of the
-``core_clk`` ports are reset by the same synchronized reset as the logic behind them, so they fall at the first edge
-at which that logic is reset. A transfer taken in the two or three cycles between the pin falling and that edge is
+``core_clk`` ports are reset by the same reset stage as the logic behind them, so they fall at the first edge at
+which that logic is reset. A transfer taken in the three or four cycles between the pin falling and that edge is
 discarded with the rest of the state, which is allowed because the same pin resets the link layer, the
 coherence-engine port and the mesh stop.
 
@@ -144,7 +148,9 @@ falling, is:
      - Time
    * - two ``core_clk`` edges to sample the pin cleanly, one more through the second synchronizer flop
      - 3 x 0.833 = 2.5 ns
-   * - core-in-reset flag registered on the core side
+   * - the reset register stage of the bridge's core side
+     - 0.833 ns
+   * - core-running flag cleared on the core side
      - 0.833 ns
    * - two ``apb_clk`` edges to sample the flag cleanly, one more through the second flop
      - 3 x 10 = 30 ns
@@ -153,11 +159,11 @@ falling, is:
    * - request low for two ``core_clk`` edges before the core side's request synchronizer leaves reset
      - 2 x 0.833 = 1.7 ns
    * - total
-     - 45 ns
+     - 46 ns
 
-The slice's extra reset register and the clearing of the core-domain pipelines take one cycle each and fall within
-this time. We therefore specify a minimum low time of 100 ns for ``core_rst_n`` with both clocks running, which is
-more than twice the 45 ns needed. If the core side had already raised its acknowledge when the reset came, the APB
+The slices' two reset stages and the clearing of the core-domain pipelines take a few cycles and fall within this
+time. We therefore specify a minimum low time of 100 ns for ``core_rst_n`` with both clocks running, which is more
+than twice the 46 ns needed. If the core side had already raised its acknowledge when the reset came, the APB
 side can see either the acknowledge or the flag. Either end is correct, because the core side's read-data register
 has no reset and holds its value while the APB side samples it.
 
@@ -177,11 +183,14 @@ apb_rst_n
 it through the second synchronizer flop, and one more resets the APB-side flops and its two handshake synchronizers.
 That is 4 x 10 = 40 ns, which we specify as the minimum low time with ``apb_clk`` running.
 
-The register file and the whole core domain keep their state and go on working through an APB reset. ``apb_pready``
-is 0 while the APB side is in reset. An access cut short by the reset may or may not have taken effect in the core
-domain. After the reset the APB side waits until it sees the acknowledge low before it raises a new request, so a
-stale acknowledge from the interrupted access cannot complete the next one. An access that starts in the first cycle
-after the reset is therefore held with ``apb_pready`` low for a few cycles longer than usual.
+The register file and the whole core domain keep their state and go on working through an APB reset. ``apb_pready`` is
+0 while the APB side is in reset. Because the pin is synchronized first, an access can still complete in the two
+``apb_clk`` cycles after the pin falls. The core side carries out each request it sees once, so a write cut short by
+the reset takes effect once or not at all. The bridge starts an access in any cycle of an APB transfer but its last,
+so a transfer whose setup phase fell in the reset is still answered. After the reset the APB side waits until it sees
+the acknowledge low before it raises a new request, so a stale acknowledge from the interrupted access cannot complete
+the next one. An access that starts in the first cycle after the reset is therefore held with ``apb_pready`` low for a
+few cycles longer than usual.
 
 Write path and latency
 ======================
@@ -236,6 +245,37 @@ That is 11 cycles against the 12 allowed. The write-buffer read in cycle 6 is sp
 when the entry is allocated as blocked. Contention (an occupied stage, a full set, missing credits) adds cycles,
 which the limit does not count.
 
+A write issues into the lookup in cycle 1 only with a dispatch credit for its slice in hand, and takes that credit
+in the same cycle, so nothing behind the bias macros ever stalls. An unsupported request issues into the same
+pipeline without a macro access, so that its data beat leaves the data queue in order with the others. Its
+response goes to a queue of its own, in which a slot is reserved at issue.
+
+Input queues
+------------
+
+Each input is captured in its pin register and then queued. A ready output is a register, so the queue must keep
+room for the transfer in the pin register and for the one that the ready now on the pin may admit. Ready for the
+next cycle is therefore raised only while the entries in the queue, plus the pin register, plus the present ready,
+are fewer than the depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Depth
+   * - D2H request, bypassed when empty
+     - 4
+   * - D2H data
+     - 8
+   * - snoop
+     - 4
+   * - completion
+     - 4
+   * - responses to unsupported requests
+     - 4
+
+The data queue is the deeper one because it also holds each line over the three lookup cycles.
+
 Pending table
 =============
 
@@ -282,17 +322,27 @@ takes the port before a new read.
      - none
 
 An issue-read changes only the state flops and a snoop changes nothing in SRAM, so neither writes the set back.
+Both still pass stage 4 and count for the same-set stall, but they leave the port free there.
+
+A write that finds no entry of its line at stage 3 issues from stage 3 directly. Only an entry woken by a completion
+goes through the ready queue and an issue-read, which marks it issued at its own stage 3 from the registered read
+data.
 
 Stalls are the only hazard protection. An operation does not enter stage 1 while one to the same set is in stages 2
-to 4. A write enters stage 1 only if the valid flops show a free way in its set and a write-buffer slot is free.
-Otherwise it waits at the head of the dispatch queue, while snoops and completions go on, so the set always drains.
-The slice keeps a flit that finds no egress credit in a small output queue, and stage 1 holds back writes and
-issue-reads while that queue cannot take the flits of the operations already in stages 1 to 4.
+to 4. A write enters stage 1 only if the valid flops at the start of the cycle show a free way in its set and a
+write-buffer slot is free. Otherwise it waits at the head of the dispatch queue, while snoops and completions go on,
+so the set always drains. The same-set stall keeps any other operation from taking the free way before the write
+reaches stage 3. The slice keeps a flit that finds no egress credit in a small output queue, and stage 1 holds back
+writes and issue-reads while that queue cannot take the flits of the operations already in stages 1 to 4.
 
-Completions do not enter the pipeline. Each completion is applied to the state flops, and stage 3 takes the flops
-with the completions of its own cycle already applied. A way that completes in that cycle counts as free, and a
-blocked entry that it wakes counts as ready. Without this a write that chains behind a way in the cycle in which the
-way completes would never be woken.
+Completions do not enter the pipeline. Each completion is applied to the state flops and takes its CQID from its
+tag, never from the SRAM, because the write-back of a write that issued from stage 3 may not have happened yet. The
+completion finds the successor of its way from the flops at the start of the cycle, and stage 3 takes the flops with
+the completions of its own cycle already applied. A way that completes in that cycle counts as free, and a blocked
+entry that it wakes counts as ready. Without this a write that chains behind a way in the cycle in which the way
+completes would never be woken. Stage 3 may allocate the freed way in the same cycle, and the allocation takes
+precedence over the completion's clear of that way. The snoop compare uses the same bypass, so a snoop that meets
+the completion of its line's only entry gets RSP_MISS.
 
 Ordering rules
 --------------
@@ -306,9 +356,9 @@ Ordering rules
   coherence engine that writes to the line are ordered ahead of the snoop. The slice records the youngest entry of
   the line in a snoop-wait table and sends RSP_DONE with the same snoop ID when that entry completes. Without
   RSP_DONE a home agent could not tell whether a write that it has already completed is still coming.
-- The snoop-wait table has 8 entries (snoop ID, opcode, entry waited on). A snoop enters stage 1 only while a table
-  entry is free beyond those reserved by snoops in stages 2 and 3, and a snoop that ends with RSP_MISS releases its
-  reservation. While a snoop waits for a table entry, a write to the same line does not pass it.
+- The snoop-wait table has SNOOP_WAIT_DEPTH = 8 entries (snoop ID, opcode, entry waited on). A snoop enters stage 1
+  only while a table entry is free beyond those reserved by snoops in stages 2 and 3, and a snoop that ends with
+  RSP_MISS releases its reservation. While a snoop waits for a table entry, a write to the same line does not pass it.
 - A completion whose entry is not in the issued state is stray. It changes nothing, is counted, and does not release
   a snoop-wait entry.
 
@@ -326,6 +376,10 @@ A write takes a free slot at stage 1, where its line is ECC-encoded and written.
 a lane is corrected. A double-bit error sends the flit with its poison bit set. Both are counted, and the ECC_INJECT
 register plants errors for test.
 
+The code is a Hsiao code, whose columns all have odd weight. A lane's single flag is raised for an error in a check
+bit as well as in a data bit. A lane is uncorrectable when its syndrome is non-zero and matches no column, and its
+data then passes unchanged.
+
 Throughput
 ==========
 
@@ -341,7 +395,7 @@ addresses, which the eight-entry dispatch queues smooth.
 
 Dispatch, egress, H2D responses and completion routing each carry one line a cycle. Each is work-conserving, and
 dispatch is in order, so a slice that runs out of credits stalls the whole unit. Every link between the levels is
-flop to flop with a whole cycle for the wire, and each credited link has the same round trip of 5 cycles:
+flop to flop with a whole cycle for the wire, and a credited link has a round trip of 5 cycles:
 
 1. the sender spends a credit and loads its output register
 2. the wire into the receiver's queue
@@ -349,7 +403,12 @@ flop to flop with a whole cycle for the wire, and each credited link has the sam
 4. the wire back into the sender's credit register
 5. the sender's counter takes the credit, which can be spent in the next cycle.
 
-A link of depth D and round trip R can sustain D/R transfers a cycle.
+Dispatch takes its credit at issue in cycle 1, two cycles before its output register, so its round trip is 7. A link
+of depth D and round trip R can sustain D/R transfers a cycle.
+
+Each receiving queue takes the wire straight into an entry whose enable is worked out from flops alone, since the
+wire uses the whole cycle. The egress round robin keeps its priority as a registered precedence matrix, so a grant is
+one AND-OR deep.
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +420,8 @@ A link of depth D and round trip R can sustain D/R transfers a cycle.
      - Rate needed
    * - dispatch, top to slice
      - SLICE_DISP_DEPTH = 8
-     - 5
-     - 1 a cycle, 3 credits spare
+     - 7
+     - 1 a cycle, 1 credit spare
      - 1 in a burst to one slice
    * - snoop, top to slice
      - SLICE_SNP_DEPTH = 8
@@ -425,31 +484,49 @@ Epochs
 ------
 
 The unit keeps a one-bit epoch and two counters of writes, one for each epoch value. Every supported write samples
-the epoch in the cycle in which its bias macro latches the lookup (cycle 1 of the latency table, also for a write
-outside the window). It carries the epoch to its slice, keeps it in the flop of its entry and returns it in its H2D
-response. The top increments the counter of that epoch at the lookup and decrements it when the slice's H2D response
-enters the top's merge. A write in the dispatch register, in a slice queue or waiting for a full set is therefore
-counted. At most 4 x (512 + 8 + 3) + 4 = 2,096 writes can be counted at once (the entries, dispatch queue and
-pipeline stages of each slice, and the top's lookup stages and dispatch register), so each counter has 12 bits.
+the epoch when it issues into the lookup, in the cycle in which its bias macro latches (cycle 1 of the latency
+table), whether it is inside the window or outside. Its opcode is chosen from the bias read by that same access. It
+carries the epoch to its slice, keeps it in the flop of its entry and returns it in its H2D response. The top
+increments the counter of that epoch at issue and decrements it one cycle after the H2D merge takes the slice's
+response. A write in the lookup stages, the dispatch register, a slice queue or waiting for a full set is therefore
+counted. Unsupported requests are not counted.
+
+The writes counted for one slice are bounded by its credits and entries:
+
+- 8 dispatch credits, which cover a write from issue until the slice pops it from its dispatch queue
+- 3 pipeline stages before a write takes its entry
+- 512 entries, each held until its completion
+- 4 H2D credits, which cover a response until the merge takes it.
+
+One more write is counted in the cycle after the merge, so at most 4 x (8 + 3 + 512 + 4) + 1 = 2,109 writes are
+counted at once, and each counter has 12 bits.
 
 Flip
 ----
 
-A flip is started from the FLIP_CTRL register with a region and a target bias. The engine takes a copy of both at
-the start and runs one flip at a time:
+A flip is started from the FLIP_CTRL register with a region and a target bias. The engine latches the region, the
+target and WINDOW.base at the start and runs one flip at a time:
 
-1. It reads the region's word and writes it back with the FLIPPING code of the flip's direction. The epoch toggles
-   in the cycle of that bank write. A lookup that latched before the write read the old code and the old epoch, and
-   one that latches after it reads FLIPPING and the new epoch. Writes that see FLIPPING take WRINV.
-2. It waits until the old epoch's counter is zero, so every write that may have read the old code has completed.
-3. For host to device only, it sends a header-only CLEANINV for each of the region's 4,096 lines through the egress
-   arbiter and waits for their 4,096 completions. CLEANINV writes any dirty copy back to memory before it
-   invalidates, because a line pushed into an L2 may be the only copy of the device's data.
-4. It writes the final bias (BIAS_DEVICE or BIAS_HOST) and ends.
+1. Mark. It reads the region's word, waits for the read data, merges the FLIPPING code of the flip's direction into
+   it and writes the word back. The epoch toggles in the cycle of that write. A lookup that latched before the write
+   read the old code and the old epoch, and one that latches after it reads FLIPPING and the new epoch. Writes that
+   see FLIPPING take WRINV.
+2. Drain. It waits until the old epoch's counter is zero, so every write that may have read the old code has
+   completed. This step is the same in both directions.
+3. Sweep, for host to device only. It sends a header-only CLEANINV for each of the region's 4,096 lines, in
+   increasing line order to {WINDOW.base, region, line}, through the egress arbiter and waits for their 4,096
+   completions. CLEANINV writes any dirty copy back to memory before it invalidates, because a line pushed into an
+   L2 may be the only copy of the device's data.
+4. Final write. It reads, waits, merges and writes the final bias (BIAS_DEVICE or BIAS_HOST) in the same way, and
+   ends.
 
-The engine's reads and writes of a bank take priority over lookups, which wait a cycle. Only the walk comes before the
-engine. A flip or MBIST command is refused while the walk, a flip or MBIST runs. A host-to-device flip takes at least
-4,096 egress cycles for its sweep, and up to five times that when all four slices compete for egress.
+The engine does not compare the target with the region's present bias, and counts a completion with source 1 only
+while its sweep still waits for one. The outcome of both cases at the ports is given in the interface.
+
+The bias port serves the walk first, then the flip engine, then lookups. A lookup does not issue in a cycle in which
+the engine reads or writes the table, and uses the port in the engine's wait and merge cycles. A flip or MBIST
+command is refused while the walk, a flip or MBIST runs. A host-to-device flip takes at least 4,096 egress cycles for
+its sweep, and up to five times that when all four slices compete for egress.
 
 MBIST
 =====
@@ -483,21 +560,26 @@ The controller at the top runs March C- on all 28 macros. March C- is six elemen
 
 The controller runs it on the eight 256-deep bias macros together and then on the twenty 64-deep slice macros
 together, one operation a cycle. It sends a 14-bit command (collar select, access, read or write, data background,
-compare, clear and an 8-bit address) down a pipeline of registers, one stage a hop. The bias table registers it once
-at its input. For the slices the top adds one stage near their south edges, and each slice registers it once more.
-Each unit drives its collars from its command register and compares the functional read-data flops of each macro
-against the background two cycles after the command register, so no logic is added between read data and its first
-flop. The collar is one 2:1 mux on each macro input, with all data inputs fed from the background bit. Each macro
-has a sticky fail bit that APB reads.
+compare, clear and an 8-bit address) down a pipeline of registers, one stage a hop. The bias table keeps one copy of
+the command register for each of its eight macros, which keeps each collar select to one macro's fanout, and each copy
+checks its own macro's read-data flops. For the slices the top adds one stage near their south edges, and each slice
+registers it once more. Each unit drives its collars from its command register and compares the functional read-data
+flops of each macro against the background two cycles after the command register, so no logic is added between read
+data and its first flop. The collar is one 2:1 mux on each macro input, with all data inputs fed from the background
+bit. Each macro has a sticky fail bit that APB reads.
 
 A write accepted in the cycle in which MBIST starts would otherwise be written into a macro under test. The
-controller therefore first raises a hold, which makes the D2H, snoop and completion inputs not ready, and waits 32
-cycles. That covers the longest path from the input pins through the ingress, the dispatch register, the slice
-pipeline and the registered idle outputs back to the controller, about 12 cycles. It then samples the idle signal
-(no valid entry in any slice, no snoop waiting for RSP_DONE, every queue and write buffer empty, no flip). If the unit
-is not idle it refuses, drops the hold and changes nothing else. If it is idle it clears the fail bits, runs the two
-March C- phases, requests the walk, waits for it, reports done and drops the hold. The collar select stays 1 from the
-first March element to the end of the last.
+controller therefore first raises a hold, which makes the D2H, snoop and completion inputs not ready, and waits
+QUIESCE_CYCLES = 32 cycles. That covers the longest path from the input pins through the ingress, the dispatch
+register, the slice pipeline and the registered idle outputs back to the controller, about 12 cycles. It then
+samples the idle signal (no valid entry in any slice, no snoop waiting for RSP_DONE, every queue and write buffer
+empty, no flip). If the unit is not idle it refuses, drops the hold and changes nothing else, so the fail bits of
+the last run are kept. If it is idle it clears the fail bits and runs the two March C- phases. Each phase ends with
+a drain of 16 cycles, which covers the longest path from the last compare to the fail bits (the slice path), and the
+phase's fail bits are captured after it. The controller then waits 4 cycles for the collars to return to their
+functional position, requests the walk, waits for it, reports done and drops the hold. The collar select is 1 on
+both command buses from the fail-bit clear to the end of the last drain, so no functional access reaches a macro
+between the two phases.
 
 The cycle count from the start command to done is:
 
@@ -510,16 +592,21 @@ The cycle count from the start command to done is:
      - 1 + 32 + 1 + 1 = 35
    * - March C- on the 256-deep macros
      - 10 x 256 = 2,560
+   * - drain
+     - 16
    * - March C- on the 64-deep macros
      - 10 x 64 = 640
-   * - drain of the last reads through three command stages, the read and the compare
-     - about 6
+   * - drain
+     - 16
+   * - collars settle before the walk request
+     - 4
    * - walk and its hand-back
-     - 256 + 2 = 258
+     - 256 and a few
    * - total
-     - about 3,500
+     - about 3,530
 
-That is about one fourteenth of the 50,000-cycle limit. The MBIST run of the testbench prints ``FIGURE mbist_cycles``.
+That is about one fourteenth of the 50,000-cycle limit. The MBIST run of the testbench prints ``FIGURE mbist_cycles``,
+and the controller's unit bench measures the count from its start input to done (Figures from runs).
 MBIST leaves every region in host bias, because the walk follows it.
 
 Scan
@@ -589,11 +676,15 @@ The top's flop estimate:
    * - APB side of the bridge, in ``apb_clk``
      - about 90
 
-The egress queues alone fill 24 chains of 400. The top therefore needs at least 45 ``core_clk`` chains, and we plan
-52 (20,800 flops, the same 18% for growth as the slice), so TOP_SCAN_CHAINS is 52. The APB side fits one chain
-(APB_SCAN_CHAINS = 1). The top's cells then cover about 7,800 um2 rather than the 4,200 um2 of the first estimate.
-This changes neither outline below, because the strips' width is set by wiring. All flop counts are estimates until
-the first synthesis.
+The egress queues alone fill 24 chains of 400. The estimate needs at least 45 ``core_clk`` chains, and we planned 52
+(20,800 flops, the same 18% for growth as the slice). The first synthesis of the top without the slices (Figures from
+runs) has more registers than the estimate, and needs at least 48 chains. TOP_SCAN_CHAINS stays 52, which now leaves
+about 9% for growth. The APB side fits one chain (APB_SCAN_CHAINS = 1). SCAN_CHAINS at the top's pins is then
+4 x 40 + 52 + 1 = 213.
+
+The synthesized top covers about 8,200 um2 of cells (its registers at 0.36 um2 and its other cells at about
+0.07 um2), against the 4,200 um2 of the first estimate. This changes neither outline below, because the strips'
+width is set by wiring. The slice's flop counts are estimates until its first synthesis.
 
 Floorplan
 =========
@@ -729,10 +820,9 @@ densest load at the top. The logic's power comes from the activity of the sustai
 Protocol models
 ===============
 
-The ordering rules are model-checked before the RTL is written. A message model covers the writes, snoops,
-completions, flips and the home agent's rule, and checks ownership, data, order and deadlock. A pipeline model
-follows the four table stages cycle by cycle, with the state flops, the stalls and the same-cycle completion rule.
-Each counterexample becomes a directed test.
+The ordering rules above are model-checked, in a message model of the unit, the mesh and the home agent and in a
+cycle-by-cycle model of the pending-table pipeline. Their scope, properties, results and counterexamples are given in
+the Vestibule-SBU protocol models.
 
 Figures from runs
 =================
@@ -751,16 +841,16 @@ Figures from runs
      - not yet measured
    * - latency, D2H request to flit, cycles
      - at most 12
-     - not yet measured
+     - 11
    * - MBIST cycles
      - under 50,000
-     - not yet measured
+     - 3,532 (unit bench)
    * - slice cells and flops after synthesis
      - about 65,000 and 13,600
      - not yet measured
-   * - top cells and flops after synthesis
+   * - top cells and flops after synthesis, without the slices
      - about 35,000 and 17,700
-     - not yet measured
+     - 38,555 and 19,083
    * - slice utilization
      - 62%
      - not yet measured
@@ -778,4 +868,4 @@ Figures from runs
      - not yet measured
    * - message and pipeline models
      - no violation, no deadlock
-     - not yet run
+     - passed (Vestibule-SBU protocol models)
