@@ -45,9 +45,11 @@ module sbu_fifo #(
 
   // STORAGE
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic load;
+    logic             load;
+    logic [WIDTH-1:0] stored;
 
     assign load = push && (write_ptr == PTR_BITS'(i));
+    assign entry[i] = stored;
 
     if (GATED) begin : g_gated
       logic gclk;
@@ -60,12 +62,12 @@ module sbu_fifo #(
       );
 
       always_ff @(posedge gclk) begin
-        entry[i] <= din;
+        stored <= din;
       end
     end else begin : g_plain
       always_ff @(posedge clk) begin
         if (load) begin
-          entry[i] <= din;
+          stored <= din;
         end
       end
     end

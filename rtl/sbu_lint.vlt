@@ -6,6 +6,3 @@ lint_off -rule UNUSEDSIGNAL -file "*/sbu_pkg.sv"
 
 // Ungated copies leave the shift enable unused.
 lint_off -rule UNUSEDSIGNAL -file "*/sbu_fifo.sv" -match "*scan_en*"
-
-// Each gated entry is written from its own clock domain of one gate, which the linter sees as several drivers.
-lint_off -rule MULTIDRIVEN -file "*/sbu_fifo.sv"
