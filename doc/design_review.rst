@@ -69,14 +69,14 @@ First review
      - A slice of 230 x 100 um holds its cells and macros at 63% over the outline and 65% over the core inside a
        1 um inset, not 62%.
      - moderate
-     - The outline is derived again at 62% over the core, now about 243.4 x 100.44 um, and again from the
-       synthesized area at RTL freeze.
+     - The outline is derived at 62% over the core inside the inset, from the synthesized area, now about
+       245.4 x 99.36 um.
      - utilization check in CI
    * - N1
      - A slice pitch of 112 um is not a whole number of tracks, so the pins of some copies would sit off the top's
        tracks.
      - note
-     - The pitch is 112.32 um, a multiple of the row height and of the M4 to M7 pitches.
+     - The pitch is 108 um, a multiple of the row height and of the M4 to M7 pitches.
      - floorplan check in CI
    * - N2
      - An egress bus cannot run east and west over a slice.

@@ -119,7 +119,7 @@ Every input and output is registered at the pin, except ``h2d_rsp_ready`` and ``
 drives one hold select in front of its output's pin register, so its external delay must leave room for that select
 (Vestibule-SBU interface, section Transfers). The northwest corner holds a keep-out of 50 x 50 um for the die's
 thermal sensor and process monitor, with no cells and no routing below M8. The unit routes on M1 to M7 and uses M8 and
-M9 for power. The outline is about 388 x 454 um until the first synthesis.
+M9 for power. The outline, derived from the first synthesis, is about 387 x 454 um.
 
 Power
 =====

@@ -718,12 +718,12 @@ zero. Each credit pulse returns one credit.
      - out
      - 1
      - south
-     - pulse per flit counted in ECC_CORRECTED
+     - pulse per flit with a corrected lane and no uncorrectable one
    * - ``ecc_poisoned``
      - out
      - 1
      - south
-     - pulse per poisoned flit
+     - pulse per poisoned flit, also when another lane was corrected
    * - ``stray_cpl``
      - out
      - 1
@@ -748,7 +748,7 @@ zero. Each credit pulse returns one credit.
      - in
      - 1 each
      - south
-     -
+     - ``test_mode`` is not used in the slice
    * - ``scan_in``
      - in
      - SLICE_SCAN_CHAINS
@@ -802,7 +802,7 @@ MBIST command (14 bits)
    * - [5]
      - clear the sticky fail bits
    * - [13:6]
-     - address (bits 7 and 6 are 0 for the 64-deep macros)
+     - address (bits 7 and 6 are 0 for the 64-deep macros, and the slices ignore them)
 
 Writes
 ======
@@ -822,7 +822,8 @@ Snoops
 ======
 
 - Each snoop gets one first response, RSP_MISS or RSP_CONFLICT, without waiting for any completion.
-- After RSP_CONFLICT it gets one RSP_DONE with the same id and opcode. RSP_DONE leaves after the completion of the
+- After RSP_CONFLICT it gets one RSP_DONE with the same id and opcode. Several snoops that wait on the same write
+  each get their own RSP_DONE. RSP_DONE leaves after the completion of the
   youngest write to the line that held an entry when the snoop was ordered, and never before the snoop's
   RSP_CONFLICT. In particular it leaves after the completion of every write to the line whose flit left before the
   snoop was accepted.
@@ -905,12 +906,16 @@ its first response leaves. A write W is accepted with its request, and its compl
        ordered after the snoop. After RSP_CONFLICT it is ahead, and RSP_DONE follows its completion.
    * - Two snoops to one line
      - Each is answered on its own. The order of responses to different snoops is free.
-   * - A completion meeting a write of its line at stage 3
-     - The completion is applied first. The write sees the completing way as free and may allocate it. When no
-       other entry of the line remains it issues from stage 3 and later gets its H2D response.
-   * - A completion meeting a snoop of its line at stage 3
-     - The completion is applied first, so the snoop gets RSP_MISS when the completing write was the line's last
-       entry.
+   * - A completion meeting a write of its line in the slice
+     - The write's flit leaves after the completion. When the completion has been applied by the time the write
+       compares, the write ignores the completed entry and, if no other entry of the line remains, issues at once.
+       Otherwise it waits behind the entry and is woken when the completion is applied.
+   * - A completion meeting a snoop of its line in the slice
+     - When the completion has been applied by the time the snoop compares and the completing write was the line's
+       last entry, the snoop gets RSP_MISS. Otherwise it gets RSP_CONFLICT and an RSP_DONE after the completion.
+   * - Two completions for one entry
+     - The first frees the entry. The second is stray and counted in STRAY_CPL, unless a new write has taken the
+       entry and issued in between.
    * - A write and a flip of its region
      - A write whose lookup comes before the FLIPPING write samples the old epoch and is waited for. One whose lookup
        comes after samples the new epoch and is a WRINV. The H2D epoch bit tells which.
@@ -949,6 +954,7 @@ its first response leaves. A write W is accepted with its request, and its compl
    * - A write when the slice's write buffer is full
      - The same as a full set, until a slot is freed.
    * - A snoop when the slice's snoop-wait table is full
-     - Waits in the slice. A write to the same line behind it waits too, and others go on.
+     - Every snoop to that slice waits, whether it conflicts or not, until an RSP_DONE frees an entry. A write to
+       the set of the waiting snoop waits too, and other writes go on.
    * - No mesh credit left
      - Flits wait, and no flit leaves while the count is 0.

@@ -170,6 +170,17 @@ Pending-table pipeline:
 - The ready queue is first in, first out. Entries of one line are never ready together,
   so the order among them does not affect ordering.
 
+The RTL settles the completion bypass differently from the pipeline model:
+
+- A completion takes two cycles, a lookup and an apply. The apply cycle also wakes a
+  write that stage 3 chained behind the entry during the lookup cycle.
+- Stage 3 leaves out of its compare the ways freed while the op was in stages 2 and 3,
+  and allocates the lowest way that was free at stage 2, never a way freed since.
+- The full-set test uses a per-set flag one cycle old.
+- Every snoop reserves a snoop-wait entry and a response credit at stage 1.
+
+The model has not been changed to match, so these rules are not model-checked.
+
 Results
 -------
 

@@ -27,16 +27,19 @@ The unit has two levels. The slice is hardened once and placed four times.
      - Module
      - Placed as
      - Cells (estimate)
+     - Cells (first synthesis)
      - Macros
    * - Top
      - ``sbu_top``
      - once
      - 35,000 of its own
+     - 38,555 of its own
      - 8 x fakeram_256x64 (bias table)
    * - Slice
      - ``sbu_slice``
      - ``u_slice_0`` to ``u_slice_3``
      - 65,000 at DATA_BITS = 512
+     - 45,837 at DATA_BITS = 512
      - 4 x fakeram7_64x256, 1 x fakeregfile_64x64
 
 The top holds:
@@ -66,8 +69,11 @@ has a macro. Sizes, codes and field positions are defined once in ``sbu_pkg``.
 DATA_BITS is the width of the slice datapath and of the data part of the dispatch and egress buses. It is 512, one
 beat per line, and one dispatch bus of 576 bits is broadcast to all four slices. At 256 each slice would need its
 own dispatch bus of 320 bits, since a shared bus would carry half a line a cycle, and the second beat would cost a
-cycle at each end of the path, which uses up the latency margin. We keep 512 unless the first synthesis shows that
-256 is needed to fit the cell estimate. The unit's ports do not change with DATA_BITS.
+cycle at each end of the path, which uses up the latency margin. The unit's ports do not change with DATA_BITS.
+
+The first synthesis at SS gives the slice 45,837 cells at DATA_BITS = 512, about 30% under the 65,000 of the
+estimate. 512 is the top of the allowed range, so DATA_BITS stays at 512 and the slice stays under the estimate.
+Nothing is added to reach a size.
 
 Clocks and modes
 ================
@@ -124,8 +130,8 @@ The synchronized core reset has a large fanout, so it is distributed through one
 the top takes it from its own copy of that stage (eight copies), and so does each slice, from a copy placed at its
 south edge. The slice registers it once more inside. The top's units therefore enter and leave reset one cycle after the
 synchronizer, and the slices one cycle after the top's units. With ``test_mode`` at 1 the synchronizers and the top's
-register stage are bypassed, so the tester drives the resets from the pins. The slice's own reset register stays on
-its scan chain like any other flop.
+register stage are bypassed, so the tester drives the resets from the pins. The slice has no bypass of its own and
+does not use ``test_mode``. Its reset register stays on its scan chain like any other flop.
 
 No port accepts a transfer while the logic behind it is in reset. The ready outputs and valid outputs of the
 ``core_clk`` ports are reset by the same reset stage as the logic behind them, so they fall at the first edge at
@@ -218,22 +224,25 @@ DATA_BITS = 512, is as follows. The ingress queues are bypassed when empty, so t
      - region's two bits selected, opcode chosen, slice hash, dispatch register
    * - 4
      - top to slice
-     - wire to the slice input register
+     - wire into the slice's dispatch edge register
    * - 5
      - slice
-     - pending-table arbitration (stage 1), macro pins latch, ECC encode and write-buffer write
+     - stage 1: arbitration, pending-table macro pins latch, check bits encoded from the edge register, line and
+       check bits written into the write buffer
    * - 6
      - slice
-     - pending-table read (stage 2), write-buffer read of the same slot starts
+     - stage 2: pending-table read data into flops, the set's valid and has-successor flops copied, speculative
+       write-buffer read of the same slot
    * - 7
      - slice
-     - compare and allocate (stage 3), write-buffer read data registered
+     - stage 3: compare and allocate, entry flops updated, line into the write buffer's read-data flops, flit header
+       registered
    * - 8
      - slice
-     - ECC correct, header, slice output register at the east edge, set written back (stage 4)
+     - stage 4: write-back of one pending-table macro, ECC correct into the egress register at the east edge
    * - 9
      - slice to top
-     - wire into the arbiter input queue
+     - wire into the arbiter input queue, where ``egr_valid`` is seen
    * - 10
      - top, east
      - arbitration, ``mesh_tx`` register
@@ -242,7 +251,8 @@ DATA_BITS = 512, is as follows. The ingress queues are bypassed when empty, so t
      - flit leaves
 
 That is 11 cycles against the 12 allowed. The write-buffer read in cycle 6 is speculative, and its data is dropped
-when the entry is allocated as blocked. Contention (an occupied stage, a full set, missing credits) adds cycles,
+when the entry is allocated as blocked or ready. Such an entry issues later through an issue-read, which reads the
+write buffer at its own stage 3 and loads the egress register at its stage 5. Contention (an occupied stage, a full set, missing credits) adds cycles,
 which the limit does not count.
 
 A write issues into the lookup in cycle 1 only with a dispatch credit for its slice in hand, and takes that credit
@@ -285,7 +295,14 @@ of all 512 entries is in flops, so that a completion touches only flops:
 - valid
 - state (blocked, ready or issued)
 - predecessor way, for a blocked entry
+- has-successor, set when a younger entry of the line chains behind it
 - epoch, the one the write sampled at its bias lookup.
+
+The youngest entry of a line is the one that matches and has no successor. A completion finds the entry it wakes
+as the blocked entry whose predecessor way is its own.
+
+The SRAM word holds the tag in bits [33:0], the CQID in [45:34], the hinted core in [53:46], the chosen opcode
+(1 for PUSH) in [54] and the write-buffer slot in [60:55]. Bits [63:61] are 0.
 
 Ways 0 to 3 are in the low macro and ways 4 to 7 in the high one, way k at bits [64(k mod 4)+63 : 64(k mod 4)] of
 its macro's word. The set comes from line-address bits that the slice hash does not use, so each slice reaches all
@@ -298,9 +315,12 @@ The table takes one operation a cycle, in this priority: issue-read of an entry 
 snoop, write.
 
 1. Arbitrate and drive the macro pins, which latch at the end of the cycle.
-2. Read into the registered read data, with no logic between ``rd_out`` and these flops.
-3. Compare the tag with all eight ways and allocate, in one cycle from the registered read data.
-4. Write the set back, since the macros have no write mask.
+2. Read into the registered read data, with no logic between ``rd_out`` and these flops, and copy the set's valid
+   and has-successor flops.
+3. Compare the tag with all eight ways and allocate, in one cycle from the registered read data, and update the
+   entry flops.
+4. Write back the macro that holds the new way. The macros have no write mask, so its other three ways are written
+   with the words as read. The other macro is not written.
 
 Each macro has one port. Stage 1 admits an operation only if the ports it will use later are free, and a write-back
 takes the port before a new read.
@@ -324,25 +344,59 @@ takes the port before a new read.
 An issue-read changes only the state flops and a snoop changes nothing in SRAM, so neither writes the set back.
 Both still pass stage 4 and count for the same-set stall, but they leave the port free there.
 
-A write that finds no entry of its line at stage 3 issues from stage 3 directly. Only an entry woken by a completion
-goes through the ready queue and an issue-read, which marks it issued at its own stage 3 from the registered read
+A write that finds no entry of its line at stage 3 issues from stage 3 directly when an egress credit is left.
+Without a credit it is allocated as ready and goes to the ready queue. An entry woken by a completion goes there
+too. A ready entry issues through an issue-read, which marks it issued at its own stage 3 from the registered read
 data.
 
-Stalls are the only hazard protection. An operation does not enter stage 1 while one to the same set is in stages 2
-to 4. A write enters stage 1 only if the valid flops at the start of the cycle show a free way in its set and a
-write-buffer slot is free. Otherwise it waits at the head of the dispatch queue, while snoops and completions go on,
-so the set always drains. The same-set stall keeps any other operation from taking the free way before the write
-reaches stage 3. The slice keeps a flit that finds no egress credit in a small output queue, and stage 1 holds back
-writes and issue-reads while that queue cannot take the flits of the operations already in stages 1 to 4.
+Stalls are the only hazard protection. An operation does not enter stage 1 while any operation to the same set is in
+stages 2 to 4. A write enters stage 1 only when all of these hold:
 
-Completions do not enter the pipeline. Each completion is applied to the state flops and takes its CQID from its
-tag, never from the SRAM, because the write-back of a write that issued from stage 3 may not have happened yet. The
-completion finds the successor of its way from the flops at the start of the cycle, and stage 3 takes the flops with
-the completions of its own cycle already applied. A way that completes in that cycle counts as free, and a blocked
-entry that it wakes counts as ready. Without this a write that chains behind a way in the cycle in which the way
-completes would never be woken. Stage 3 may allocate the freed way in the same cycle, and the allocation takes
-precedence over the completion's clear of that way. The snoop compare uses the same bypass, so a snoop that meets
-the completion of its line's only entry gets RSP_MISS.
+- the set's full flag is clear. The flag is registered from the valid flops and is one cycle old, which can only
+  hold a write back for a cycle after a way is freed.
+- a write-buffer slot is free
+- no write is in stage 2 and no issue-read is in stage 2 or 3, which keeps the single write-buffer port free for
+  the write's accesses in stages 1 and 2
+- at least two ready-queue slots are free
+- no snoop to the same set waits at the head of the snoop queue for a wait entry or a response credit.
+
+Otherwise the write waits at the head of the dispatch queue, while snoops and completions go on, so the set always
+drains. The same-set stall keeps any other operation from taking the free way before the write reaches stage 3.
+
+Egress credits are claimed at stage 3, by a write that issues there and by an issue-read. An issue-read enters stage
+1 only if a credit is left after those that the operations in stages 2 and 3 may claim. A flit therefore always has
+its credit, and the slice has no flit queue of its own.
+
+The ready queue holds 8 entries and has two push ports, one for a write allocated as ready at stage 3 and one for an
+entry woken by a completion. A write reserves a slot when it enters stage 1 and needs two free, which leaves one for
+a completion in the same cycle. A completion reserves a slot at its lookup and needs one. A reservation that is not
+used, by a write that issues or chains or a completion that wakes nothing, is returned. An issue-read returns its
+slot at its stage 3.
+
+Completions do not enter the pipeline and touch only flops. A completion takes two cycles:
+
+1. Lookup. It reads its entry's state and finds the blocked entry that waits on it, from the flops at the start of
+   the cycle. It reserves an H2D credit and a ready-queue slot.
+2. Apply. It frees the entry, pushes the entry it wakes into the ready queue, sends the H2D response and releases
+   the snoops that wait on the entry. ``h2d_valid`` is high at the slice edge in the next cycle.
+
+The CQID comes from the completion's tag, never from the SRAM, because the write-back of a write that issued from
+stage 3 may not have happened yet. A write that stage 3 chains behind the entry during the lookup cycle is not seen
+by the lookup, so the apply cycle also checks the chain that stage 3 made in the lookup cycle and wakes that write.
+Without this the write would never be woken.
+
+Stage 3 leaves out of its compare every way that a completion freed while the operation was in stages 2 and 3. A
+write therefore does not chain behind an entry that has already completed, and a snoop that meets the completion of
+its line's only entry gets RSP_MISS. The new entry takes the lowest way that was free at stage 2, which keeps the
+completion off the path to the write-back register. Such a way always exists, because the set had a free way when
+the write entered stage 1 and only completions have changed the set since.
+
+A completion whose entry is not issued is stray, and so is a second completion for the same entry in the cycle
+after the first. A stray completion changes nothing, is counted, releases no snoop-wait entry and gets its H2D
+credit back.
+
+Without contention a snoop's answer is on ``snp_rsp_valid`` 6 cycles after its ``snp_valid`` at the slice edge, and
+an H2D response is on ``h2d_valid`` 4 cycles after its completion's ``cpl_valid``.
 
 Ordering rules
 --------------
@@ -356,11 +410,14 @@ Ordering rules
   coherence engine that writes to the line are ordered ahead of the snoop. The slice records the youngest entry of
   the line in a snoop-wait table and sends RSP_DONE with the same snoop ID when that entry completes. Without
   RSP_DONE a home agent could not tell whether a write that it has already completed is still coming.
-- The snoop-wait table has SNOOP_WAIT_DEPTH = 8 entries (snoop ID, opcode, entry waited on). A snoop enters stage 1
-  only while a table entry is free beyond those reserved by snoops in stages 2 and 3, and a snoop that ends with
-  RSP_MISS releases its reservation. While a snoop waits for a table entry, a write to the same line does not pass it.
-- A completion whose entry is not in the issued state is stray. It changes nothing, is counted, and does not release
-  a snoop-wait entry.
+- The snoop-wait table has SNOOP_WAIT_DEPTH = 8 entries (snoop ID, opcode, entry waited on). Several snoops may wait
+  on one entry, and each gets its own RSP_DONE.
+- Whether a snoop conflicts is known only at stage 3, so every snoop reserves a wait entry and a snoop-response
+  credit when it enters stage 1. A snoop answered RSP_MISS returns the wait entry at stage 3. While the table is full
+  or no response credit is left, every snoop waits at the head of the snoop queue, conflicting or not, and a write
+  to the set of that snoop waits behind it.
+- RSP_DONE goes out in a cycle in which no snoop at stage 3 needs the response register and at least two response
+  credits are left, which keeps one for a snoop that enters stage 1 in the same cycle.
 
 None of these responses waits on the mesh except RSP_DONE, and RSP_DONE waits only on completions of writes that
 have already been sent. The home agent completes the unit's writes without waiting for the snooping access, so the
@@ -370,11 +427,14 @@ home agent may hold the write behind the very access that sent the snoop.
 Write buffer and ECC
 --------------------
 
-A write takes a free slot at stage 1, where its line is ECC-encoded and written. The line's 512 bits go to the two
+The check bits are encoded as the line leaves the slice's dispatch edge register and are queued with it, so no
+encoder stands between a queue entry and the write-buffer pins. A write takes a free slot at stage 1, where its
+line and check bits are written. The line's 512 bits go to the two
 64x256 macros (bits 255:0 low, 511:256 high) and its 64 check bits, a (72,64) SEC-DED code on each of the eight
 64-bit lanes, to the register file. The slot is freed once the line has been read for its flit. A single-bit error in
-a lane is corrected. A double-bit error sends the flit with its poison bit set. Both are counted, and the ECC_INJECT
-register plants errors for test.
+a lane is corrected. A double-bit error sends the flit with its poison bit set. A flit with a corrected lane and no
+uncorrectable one pulses ``ecc_corrected``. A poisoned flit pulses ``ecc_poisoned`` only, even when another lane was
+corrected. The ECC_INJECT register plants errors for test.
 
 The code is a Hsiao code, whose columns all have odd weight. A lane's single flag is raised for an error in a check
 bit as well as in a data bit. A lane is uncorrectable when its syndrome is non-zero and matches no column, and its
@@ -403,8 +463,10 @@ flop to flop with a whole cycle for the wire, and a credited link has a round tr
 4. the wire back into the sender's credit register
 5. the sender's counter takes the credit, which can be spent in the next cycle.
 
-Dispatch takes its credit at issue in cycle 1, two cycles before its output register, so its round trip is 7. A link
-of depth D and round trip R can sustain D/R transfers a cycle.
+Dispatch takes its credit at issue in cycle 1, two cycles before its output register, so its round trip is 7. In the
+slice, egress credits are claimed at stage 3 and H2D credits at the completion's lookup, each one cycle before the
+output register, so both round trips are 6. A snoop takes its response credit at stage 1, two cycles before the
+response register, so that round trip is 7. A link of depth D and round trip R can sustain D/R transfers a cycle.
 
 Each receiving queue takes the wire straight into an entry whose enable is worked out from flops alone, since the
 wire uses the whole cycle. The egress round robin keeps its priority as a registered precedence matrix, so a grant is
@@ -435,18 +497,18 @@ one AND-OR deep.
      - 1 in a burst
    * - egress, slice to arbiter
      - TOP_EGR_DEPTH = 4
-     - 5
-     - 0.8 a cycle
+     - 6
+     - 0.67 a cycle
      - 0.5 (one slice's rate)
    * - H2D response, slice to merge
      - TOP_H2D_DEPTH = 4
-     - 5
-     - 0.8 a cycle
+     - 6
+     - 0.67 a cycle
      - 0.5
    * - snoop response, slice to merge
      - TOP_SRSP_DEPTH = 4
-     - 5
-     - 0.8 a cycle
+     - 7
+     - 0.57 a cycle
      - snoop rate of one slice
    * - mesh egress
      - MESH_CREDITS = 16
@@ -565,7 +627,9 @@ the command register for each of its eight macros, which keeps each collar selec
 checks its own macro's read-data flops. For the slices the top adds one stage near their south edges, and each slice
 registers it once more. Each unit drives its collars from its command register and compares the functional read-data
 flops of each macro against the background two cycles after the command register, so no logic is added between read
-data and its first flop. The collar is one 2:1 mux on each macro input, with all data inputs fed from the background
+data and its first flop. These flops load in every cycle, since a macro holds its read data between reads, so an
+MBIST read lands in them without an enable of its own. The slices use address bits [5:0] of the command and ignore
+bits [7:6]. The collar is one 2:1 mux on each macro input, with all data inputs fed from the background
 bit. Each macro has a sticky fail bit that APB reads.
 
 A write accepted in the cycle in which MBIST starts would otherwise be written into a macro under test. The
@@ -618,35 +682,36 @@ both levels with the scan outputs tied to 0, and the flow stitches the chains by
 SDFH has only a QN output, so a chain may invert, and the shift test allows for it. Clock gates open while
 ``scan_en`` is 1.
 
-The slice's flop estimate, by unit:
+The first synthesis of the slice at SS has 13,444 registers, against 12,000 in the architecture's estimate. Counted
+from the RTL by unit:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Flops
-   * - input registers (dispatch, snoop, completion, credits)
-     - 660
-   * - dispatch queue, 8 x 576
-     - 4,610
-   * - snoop and completion queues, 8 x 56 and 8 x 24
-     - 640
-   * - pending-table state, 512 x 7
-     - 3,580
-   * - pipeline stage registers and registered read data of both tables
-     - 1,310
+   * - edge registers of dispatch, snoops and completions, credit registers, static inputs
+     - 670
+   * - dispatch queue, 8 x 640 (the 576-bit payload and its 64 check bits)
+     - 5,130
+   * - snoop queue and its head register, completion queue, 8 x 56 and 8 x 24
+     - 700
+   * - pending-table state, 512 x 8, and 64 set-full flags
+     - 4,160
+   * - pipeline stage registers, registered read data, write-back word, headers, completion and credit registers
+     - 1,180
    * - write-buffer and check-bit read data
      - 580
-   * - flit output register and output queue, 3 x 600
-     - 1,800
-   * - snoop-wait table, response registers, slot list, counters and BIST
-     - 410
+   * - egress, H2D and snoop-response registers
+     - 660
+   * - ready queue, snoop-wait table, slot list, BIST port and status
+     - 420
    * - total
-     - 13,590
+     - about 13,500
 
-The architecture's area estimate gives 12,000 flops for a slice of 65,000 cells, and the table above gives 13,600.
-At 400 flops a chain that needs 34 chains. SLICE_SCAN_CHAINS is 40, which holds 16,000 flops and leaves 18% for
-growth in synthesis.
+The check bits queued with the lines and the has-successor bit of every entry are new since the estimate, and the
+flit output queue of the estimate is gone. At 400 flops a chain the slice needs at least 34 chains.
+SLICE_SCAN_CHAINS stays 40, which gives about 336 flops a chain and holds 16,000, leaving 19% for growth.
 
 The top's flop estimate:
 
@@ -676,15 +741,14 @@ The top's flop estimate:
    * - APB side of the bridge, in ``apb_clk``
      - about 90
 
-The egress queues alone fill 24 chains of 400. The estimate needs at least 45 ``core_clk`` chains, and we planned 52
-(20,800 flops, the same 18% for growth as the slice). The first synthesis of the top without the slices (Figures from
-runs) has more registers than the estimate, and needs at least 48 chains. TOP_SCAN_CHAINS stays 52, which now leaves
-about 9% for growth. The APB side fits one chain (APB_SCAN_CHAINS = 1). SCAN_CHAINS at the top's pins is then
+The egress queues alone fill 24 chains of 400. The estimate needed at least 45 ``core_clk`` chains, and we planned 52
+(20,800 flops). The first synthesis of the top without the slices at SS has 19,083 registers, more than the estimate,
+and needs at least 48 chains. TOP_SCAN_CHAINS stays 52, about 367 flops a chain, which leaves about 9% for growth. The APB side fits one chain (APB_SCAN_CHAINS = 1). SCAN_CHAINS at the top's pins is then
 4 x 40 + 52 + 1 = 213.
 
 The synthesized top covers about 8,200 um2 of cells (its registers at 0.36 um2 and its other cells at about
-0.07 um2), against the 4,200 um2 of the first estimate. This changes neither outline below, because the strips'
-width is set by wiring. The slice's flop counts are estimates until its first synthesis.
+0.07 um2), against the 4,200 um2 of the first estimate. This does not change the die, because the strips' width is
+set by wiring.
 
 Floorplan
 =========
@@ -696,28 +760,30 @@ strip. Data flows from west to east through each slice.
 Slice outline
 -------------
 
-The slice's area from the architecture's estimate is:
+The slice outline is derived from the first synthesis at SS and supersedes the one derived from the architecture's
+estimate. The area that the core must hold at 62% is:
 
-- 65,000 cells with 12,000 scan flops at 0.36 um2 and 53,000 logic cells at about 0.07 um2, about 8,100 um2
-- four 64x256 macros at 33.25 x 46.8 um and one 64x64 register file at 8.36 x 28 um, 6,460 um2
-- tap and end cells at 25 um spacing, about 130 um2.
+- 13,482 um2 for the synthesized slice, of which the macros are 6,458 um2 (four 64x256 macros at 33.25 x 46.8 um
+  and one 64x64 register file at 8.36 x 28 um, as their abstracts give them) and the cells 7,024 um2
+- 980 um2 more when scan replaces the 13,444 flops, since each scan flop is 0.27 um wider than the flop it replaces
+- tap and end cells, about ten a row, about 110 um2.
 
-At 62% utilization over the core that is 14,690 / 0.62 = 23,700 um2 of core. We take a core inset of 1.08 um (four
-rows of 0.27 um) on each side and a slice height of 100.44 um (372 rows), which gives a core 98.28 um high and
-23,700 / 98.28 = 241.2 um wide. The slice outline is therefore about 243.4 x 100.44 um. Note that the architecture's
-237 x 100 um meets 62% only over the whole outline. Over the core inside the inset it gives 63%. The flop estimate
-under Scan is 1,600 flops above the architecture's, which would add about 400 um2 of cells, 1.7% of the core.
+That is 14,570 um2, and 14,570 / 0.62 = 23,500 um2 of core. The slice is 99.36 um high (23 x 4.32 um) with a core
+inset of 1.08 um on each side, so the core is 97.2 um high and 241.8 um wide. Rounded up to the x step of 1.728 um,
+the outline is 245.4 x 99.36 um, with 61.6% over the core. Cells that placement and the clock tree add for repair
+and hold come on top of this.
 
-The slices are placed at a pitch of 112.32 um. That is 13 x 8.64 um, where 8.64 um is the least common multiple of
-the row height (0.27 um) and the M4 to M7 track pitches (48 and 64 nm), so the top's tracks meet the pins of every
-copy. The channel between slices is then 11.88 um, within the 12 um allowed. There is a channel of the same height
-below each slice, through which the test and MBIST wires reach its south edge.
+4.32 um is the least common multiple of the row height (0.27 um) and the M4 to M7 track pitches (48 and 64 nm), and
+1.728 um is the common x step of the sites and the M3 to M7 tracks. The slices are placed at a pitch of 108 um
+(25 x 4.32 um), so the top's tracks meet the pins of every copy. The channel between slices is then 8.64 um, within
+the 12 um allowed. There is a channel of the same height below each slice, through which the test and MBIST wires
+reach its south edge.
 
 Inside the slice, the pending-table macros face each other across the compare logic near the west side, and the
 write-buffer macros and the register file face each other across the ECC and request builder near the east side. All
-five macros stand in one band, using 141 um of the 241 um width. The fakeram pins are on one long side, so each pair
-is placed with mirrored orientation. The west and east edges carry the 576-bit and 600-bit buses and are kept clear
-of macros, and their pins are spread over M4 and M6.
+five macros stand in one band, using 141 um of the 243 um core width. The fakeram pins are on one long side, so each
+pair is placed with mirrored orientation. The west and east edges carry the 576-bit and 600-bit buses and are kept
+clear of macros, and their pins are spread over M4 and M6.
 
 .. list-table::
    :header-rows: 1
@@ -736,26 +802,23 @@ Die
 
 The die is set by the column and the strips:
 
-- height, a top core inset of 2.16 um on each side, the channel below slice 0 and four slice pitches less the channel
-  above slice 3, 2.16 + 11.88 + 3 x 112.32 + 100.44 + 2.16 = 453.6 um
-- width, the two insets, a west strip of about 70 um, the slice and an east strip of about 70 um, 2.16 + 70 + 243.4 +
-  70 + 2.16 = 387.7 um.
+- height, 17.28 um below slice 0, three slice pitches, the slice and 12.96 um above slice 3,
+  17.28 + 3 x 108 + 99.36 + 12.96 = 453.6 um
+- width, a west strip of 70.848 um, the slice and an east strip of 70.848 um, 70.848 + 245.376 + 70.848 = 387.1 um.
 
-The die is therefore about 388 x 454 um, against 380 x 455 um in the first plan. The strips' width is set by wiring.
-At mid-height the west strip carries the 576-bit dispatch bus north and south to every slice's west edge, with the
-snoop bus and the response merges beside it, on M5 and M7. The east strip carries the four egress buses to the
-arbiter at mid-height. At most two of them (1,200 wires) share a height, about 55% of the M5 and M7 tracks of the
-strip's usable 60 um. The strips' cells and the bias macros fill only about a fifth of their area.
+The die is therefore about 387 x 454 um, against 380 x 455 um in the first plan. The strips' width is set by wiring,
+and is a whole number of 1.728 um steps. At mid-height the west strip carries the 576-bit dispatch bus north and
+south to every slice's west edge, with the snoop bus and the response merges beside it, on M5 and M7. The east strip
+carries the four egress buses to the arbiter at mid-height. At most two of them (1,200 wires) share a height, about
+55% of the M5 and M7 tracks of the strip's usable 60 um. The strips' cells and the bias macros fill only about a
+fifth of their area.
 
 - West strip: the keep-out of 50 x 50 um in the northwest corner of the die, with no cells and no routing below M8,
   then ingress beside the D2H pins, the bias macros in two columns of four with their pins facing the logic between
-  them, dispatch at mid-height, and the H2D and snoop merges. The snoop pins sit on the north edge in the 22 um of
+  them, dispatch at mid-height, and the H2D and snoop merges. The snoop pins sit on the north edge in the 21 um of
   the strip east of the keep-out, and the snoop path runs south through that gap.
 - East strip: the egress arbiter at mid-height with the mesh pins beside it.
 - South edge: APB, clock, reset and test pins, the APB bridge and the MBIST controller.
-
-Both outlines are estimates until the first synthesis, and are derived again from the synthesized area at RTL
-freeze.
 
 Port budgets between the levels
 -------------------------------
@@ -845,10 +908,10 @@ Figures from runs
    * - MBIST cycles
      - under 50,000
      - 3,532 (unit bench)
-   * - slice cells and flops after synthesis
-     - about 65,000 and 13,600
-     - not yet measured
-   * - top cells and flops after synthesis, without the slices
+   * - slice cells and flops, first synthesis at SS
+     - about 65,000 and 12,000
+     - 45,837 and 13,444
+   * - top cells and flops without the slices, first synthesis at SS
      - about 35,000 and 17,700
      - 38,555 and 19,083
    * - slice utilization
