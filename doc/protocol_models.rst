@@ -184,7 +184,7 @@ The model has not been changed to match, so these rules are not model-checked.
 Results
 -------
 
-Measured on 4 threads of the shared build machine (wall-clock time, including the
+Measured on 4 threads of the build machine (wall-clock time, including the
 liveness pass).
 
 .. list-table::

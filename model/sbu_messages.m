@@ -84,7 +84,7 @@ var
   access : AccessState;
   access_line : Line;
 
--- HELPERS
+-- PROCEDURES
 function in_table(w : WriteId) : boolean;
 begin
   return write[w].place = W_TABLE;

@@ -75,7 +75,7 @@ var
   snoop_line : Line;
   snoop_ahead : WriteCount;  -- writes that left stage 3 before the snoop
 
--- HELPERS
+-- PROCEDURES
 procedure clear_op(var op : Op);
 begin
   op.kind := OP_NONE;

@@ -333,7 +333,7 @@ module sbu_mbist_tb;
     end
   end
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   task automatic pulse_start();
     start = 1'b1;
     tick();

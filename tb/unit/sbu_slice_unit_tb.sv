@@ -241,7 +241,7 @@ module sbu_slice_unit_tb;
     write_open[cqid] = 1'b0;
   endfunction
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   function automatic logic [ADDR_BITS-1:0] make_line(int set, int tag);
     logic [ENT_TAG_BITS-1:0] t;
     t = ENT_TAG_BITS'(tag);

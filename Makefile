@@ -1,0 +1,176 @@
+include tools/tools.mk
+-include model/model.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+THREADS ?= 4
+LEVELS := sbu_slice sbu_top
+
+# The furthest stage that the flow reaches at every level.
+FLOW_STAGE ?= route
+
+# Each level's RTL is the file list of its design description; RTL_FILES replaces it for both.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+rtl_files = $(if $(RTL_FILES),$(RTL_FILES),$(call design_files,$(1)))
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# LEVEL SETTINGS
+sbu_slice_MACROS := fakeram7_64x256 fakeregfile_64x64
+sbu_slice_BLACKBOXES :=
+sbu_slice_SCAN := core_clk 0 39
+sbu_slice_DENSITY := 0.62
+sbu_slice_LAYERS := M2-M6
+sbu_slice_HOLD_MARGIN := 6
+
+# The top takes the slice as a hardened block, through its abstract and its timing views.
+SLICE_VIEWS := $(BUILD)/sbu_slice/sbu_slice.lef
+SLICE_LIB_slow := $(BUILD)/sbu_slice/sbu_slice_slow.lib
+SLICE_LIB_typical := $(BUILD)/sbu_slice/sbu_slice_typical.lib
+SLICE_LIB_fast := $(BUILD)/sbu_slice/sbu_slice_fast.lib
+sbu_top_MACROS := fakeram_256x64
+sbu_top_BLACKBOXES := sbu_slice
+sbu_top_SCAN := core_clk 160 211 apb_clk 212 212
+sbu_top_DENSITY := 0.60
+sbu_top_LAYERS := M2-M7
+sbu_top_HOLD_MARGIN := 0
+sbu_top_BLOCK_LEFS := $(SLICE_VIEWS)
+sbu_top_BLOCK_LIBS_SS := $(SLICE_LIB_slow)
+sbu_top_BLOCK_LIBS_FF := $(SLICE_LIB_fast)
+sbu_top_SYNTH_LIBS := $(SLICE_LIB_slow)
+
+# The longest scan chain of the specification.
+SCAN_LENGTH ?= 400
+
+# Where an abstract is written from; the routed slice once it exists.
+ABSTRACT_SOURCE ?= 6_final
+
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef) $($(1)_BLOCK_LEFS)
+macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
+
+.PHONY: all flow synth floorplan place cts route final abstract clean FORCE
+all: flow
+flow: $(LEVELS:%=%-$(FLOW_STAGE))
+synth: $(LEVELS:%=%-synth)
+floorplan: $(LEVELS:%=%-floorplan)
+place: $(LEVELS:%=%-place)
+cts: $(LEVELS:%=%-cts)
+route: $(LEVELS:%=%-route)
+final: $(LEVELS:%=%-final)
+abstract: sbu_slice-abstract
+
+# CONTENT STAMPS
+# A stage runs again when the hash of its inputs and settings changes, not when their dates do.
+# $(1) is the stamp, $(2) the settings that also count.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(2)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(1) FLOW_RESULTS=$(BUILD)/$(1) \
+  FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_THREADS=$(THREADS) \
+  FLOW_MACRO_LEFS="$(call macro_lefs,$(1))" FLOW_MACRO_LIBS="$(call macro_libs,$(1))" \
+  FLOW_BLOCK_LIBS_SS="$($(1)_BLOCK_LIBS_SS)" FLOW_BLOCK_LIBS_FF="$($(1)_BLOCK_LIBS_FF)" \
+  FLOW_NETLIST=$(BUILD)/$(1)/1_synth.v FLOW_SDC=constraints/$(1)_layout.sdc \
+  FLOW_PLACE_DENSITY=$($(1)_DENSITY) FLOW_SCAN_DOMAINS="$($(1)_SCAN)" FLOW_SCAN_LENGTH=$(SCAN_LENGTH) \
+  FLOW_ROUTING_LAYERS=$($(1)_LAYERS) FLOW_CLOCK_LAYERS=M4-$(lastword $(subst -, ,$($(1)_LAYERS))) \
+  FLOW_HOLD_MARGIN=$($(1)_HOLD_MARGIN)
+
+# $(1) level, $(2) stage script, $(3) log name
+define layout_step
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	$(call layout_env,$(1)) $(LAYOUT_RUN) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+define level_rules
+$(1)_LAYOUT_INPUTS := flow/common.tcl $(wildcard constraints/$(1)*.sdc)
+
+# SYNTHESIS
+$(BUILD)/$(1)/stamps/synth: $(call rtl_files,$(1)) tools/synth.tcl $(wildcard constraints/$(1)*.sdc) $(call macro_libs,$(1)) FORCE
+	$$(call stamp,$$@,$(call rtl_files,$(1)) $($(1)_BLACKBOXES) $(THREADS))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	SYNTH_TOP=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_MACRO_LIBS="$(call macro_libs,$(1)) $($(1)_SYNTH_LIBS)" \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_SOURCES="$(call rtl_files,$(1))" \
+	SYNTH_SDC=constraints/$(1)_layout.sdc SYNTH_REPORTS=$(BUILD)/$(1)/reports SYNTH_NETLIST=$$@ \
+	$(SYNTH_RUN) > $(BUILD)/$(1)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
+
+# FLOORPLAN: outline, macros and pins, scan flops, taps, power grid
+$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/1_synth.v flow/common.tcl flow/$(1)/floorplan.tcl flow/scan_swap.tcl \
+    flow/tapcell.tcl flow/$(1)/pdn.tcl $(wildcard constraints/$(1)*.sdc) $(call macro_lefs,$(1)) FORCE
+	$$(call stamp,$$@,$(call layout_env,$(1)))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
+	$$(call layout_step,$(1),flow/$(1)/floorplan.tcl,2_1_floorplan)
+	$$(call layout_step,$(1),flow/tapcell.tcl,2_2_tapcell)
+	$$(call layout_step,$(1),flow/$(1)/pdn.tcl,2_3_pdn)
+
+# PLACEMENT: global placement, scan chains, repair, detailed placement
+$(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $$($(1)_LAYOUT_INPUTS) FORCE
+	$$(call stamp,$$@,$(call layout_env,$(1)))
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place
+	$$(call layout_step,$(1),flow/place.tcl,3_place)
+
+# CLOCK TREE
+$(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/3_place.odb flow/cts.tcl flow/scan_reorder.tcl $$($(1)_LAYOUT_INPUTS) FORCE
+	$$(call stamp,$$@,$(call layout_env,$(1)))
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts
+	$$(call layout_step,$(1),flow/cts.tcl,4_cts)
+
+# ROUTING
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/4_cts.odb flow/route.tcl $$($(1)_LAYOUT_INPUTS) FORCE
+	$$(call stamp,$$@,$(call layout_env,$(1)))
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
+	$$(call layout_step,$(1),flow/route.tcl,5_route)
+
+# FINISH: fill, final checks, GDS
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/5_route.odb flow/final.tcl flow/gds.py $$($(1)_LAYOUT_INPUTS) FORCE
+	$$(call stamp,$$@,$(call layout_env,$(1)))
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/final
+	$$(call layout_step,$(1),flow/final.tcl,6_final)
+	$(GDS_RUN) -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(BUILD)/$(1)/6_final.def \
+	  -rd gds=$(BUILD)/$(1)/6_final.gds -rd macros="$($(1)_MACROS)" -rd blocks="$($(1)_BLACKBOXES)" \
+	  -rd build=$(BUILD) > $(BUILD)/$(1)/logs/6_gds.log 2>&1
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-place: $(BUILD)/$(1)/3_place.odb
+$(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-route: $(BUILD)/$(1)/5_route.odb
+$(1)-final: $(BUILD)/$(1)/6_final.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# SLICE VIEWS FOR THE TOP
+# The abstract and each corner's timing view are written in sessions of their own.
+$(BUILD)/sbu_slice/stamps/abstract: $(BUILD)/sbu_slice/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/common.tcl \
+    $(wildcard constraints/sbu_slice*.sdc) FORCE
+	$(call stamp,$@,$(ABSTRACT_SOURCE))
+$(SLICE_VIEWS): $(BUILD)/sbu_slice/stamps/abstract
+	for view in lef slow typical fast; do \
+	  $(call layout_env,sbu_slice) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_VIEW=$$view \
+	    $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/sbu_slice/logs/abstract_$$view.log 2>&1 || \
+	    { tail -20 $(BUILD)/sbu_slice/logs/abstract_$$view.log; exit 1; }; \
+	done
+$(SLICE_LIB_slow) $(SLICE_LIB_typical) $(SLICE_LIB_fast): $(SLICE_VIEWS)
+
+.PHONY: sbu_slice-abstract
+sbu_slice-abstract: $(SLICE_VIEWS)
+
+# The top's floorplan needs the slice's views.
+$(BUILD)/sbu_top/stamps/floorplan: $(SLICE_VIEWS)
+$(BUILD)/sbu_top/stamps/synth: $(SLICE_VIEWS)
+
+# PICTURES
+%.png: %.def
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 PICTURE_POWER=0 \
+	  FLOW_MACRO_LEFS="$(call macro_lefs,$(notdir $(patsubst %/,%,$(dir $<))))" $(PICTURE_RUN) flow/picture.tcl > $@.log 2>&1
+
+clean:
+	rm -rf $(LEVELS:%=$(BUILD)/%)
+
+FORCE:

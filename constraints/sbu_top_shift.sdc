@@ -1,0 +1,12 @@
+set core_period 10000
+source constraints/sbu_top.sdc
+
+# MODE
+# Scan shift: every flop takes its scan input, and the tester drives the reset pins straight to the flops.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/sbu_top_ports.sdc
+
+# SCAN PINS
+port_budget $core_outside 4000 {scan_in[*]} {scan_out[*]}

@@ -1,0 +1,80 @@
+include = "signoff/sbu_slice.limits.toml"
+design = "designs/sbu_slice.json"
+
+[files]
+synth = "build/sbu_slice/1_synth.v"
+def = "build/sbu_slice/6_final.def"
+gds = "build/sbu_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sbu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbu_slice_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/sbu_slice_mbist.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# Slice port budgets as constraints/sbu_slice_*.sdc set them.
+# Scan entries come first, since the first entry that matches binds and a later one may only tighten "*".
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# every signal between top and slice: 0.45 of the period outside
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3748]
+output_ns = [0.0, 0.3748]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
