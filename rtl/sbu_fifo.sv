@@ -1,7 +1,7 @@
 // A flop-based FIFO, with a clock gate on each entry when GATED is set.
 module sbu_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4,             // a power of two
+  parameter int DEPTH = 4,
   parameter bit GATED = 1'b0
 ) (
   input  logic                       clk,
@@ -16,7 +16,8 @@ module sbu_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
-  localparam int PTR_BITS = $clog2(DEPTH);
+  localparam int PTR_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam logic [PTR_BITS-1:0] LAST = PTR_BITS'(DEPTH - 1);
 
   logic [WIDTH-1:0]    entry [DEPTH];
   logic [PTR_BITS-1:0] write_ptr;
@@ -30,10 +31,10 @@ module sbu_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 1'b1;
+        write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
       end
       if (push && !pop) begin
         count <= count + 1'b1;

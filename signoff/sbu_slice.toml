@@ -26,6 +26,11 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# The slice is tested where it stands, so its bench builds the top and its bias macros too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

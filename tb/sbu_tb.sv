@@ -1,0 +1,1929 @@
+module sbu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sbu_pkg::*;
+  import sbu_ref_model_pkg::*;
+  import sbu_scoreboard_pkg::*;
+  import sbu_tb_random_pkg::*;
+
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real CORE_RESET_NS = 100.0;          // minimum core_rst_n low time
+  localparam real APB_RESET_NS = 40.0;            // minimum apb_rst_n low time
+  localparam int  WALK_CYCLES = 256;
+  localparam int  RESET_SETTLE = 6;               // synchronizer, reset register and pin register
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  real  core_period_ns;
+  real  core_high_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.833;
+    end
+    core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(core_period_ns - core_high_ns);
+      core_clk = 1'b1;
+      #(core_high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // apb_clk is asynchronous: it starts at an odd offset and its period is not
+  // a multiple of core_clk's, so its edges sweep through the core cycle.
+  initial begin
+    #3.1;
+    forever begin
+      #(APB_PERIOD_NS / 2.0);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  // PINS
+  logic                       d2h_req_valid;
+  logic                       d2h_req_ready;
+  logic [REQ_BITS-1:0]        d2h_req_payload;
+  logic                       d2h_data_valid;
+  logic                       d2h_data_ready;
+  logic [LINE_BITS-1:0]       d2h_data_payload;
+  logic                       h2d_rsp_valid;
+  logic                       h2d_rsp_ready;
+  logic [H2D_BITS-1:0]        h2d_rsp_payload;
+  logic                       snp_req_valid;
+  logic                       snp_req_ready;
+  logic [SNP_BITS-1:0]        snp_req_payload;
+  logic                       snp_rsp_valid;
+  logic                       snp_rsp_ready;
+  logic [SRSP_BITS-1:0]       snp_rsp_payload;
+  logic                       mesh_tx_valid;
+  logic [FLIT_BITS-1:0]       mesh_tx_flit;
+  logic                       mesh_tx_credit;
+  logic                       mesh_cpl_valid;
+  logic                       mesh_cpl_ready;
+  logic [TAG_BITS-1:0]        mesh_cpl_payload;
+  logic                       apb_psel;
+  logic                       apb_penable;
+  logic                       apb_pwrite;
+  logic [11:0]                apb_paddr;
+  logic [31:0]                apb_pwdata;
+  logic [31:0]                apb_prdata;
+  logic                       apb_pready;
+  logic                       apb_pslverr;
+  logic                       test_mode;
+  logic                       scan_en;
+  logic [SCAN_CHAINS-1:0]     scan_in;
+  logic [SCAN_CHAINS-1:0]     scan_out;
+
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  // DESIGN
+  sbu_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .apb_clk          (apb_clk),
+    .apb_rst_n        (apb_rst_n),
+    .d2h_req_valid    (d2h_req_valid),
+    .d2h_req_ready    (d2h_req_ready),
+    .d2h_req_payload  (d2h_req_payload),
+    .d2h_data_valid   (d2h_data_valid),
+    .d2h_data_ready   (d2h_data_ready),
+    .d2h_data_payload (d2h_data_payload),
+    .h2d_rsp_valid    (h2d_rsp_valid),
+    .h2d_rsp_ready    (h2d_rsp_ready),
+    .h2d_rsp_payload  (h2d_rsp_payload),
+    .snp_req_valid    (snp_req_valid),
+    .snp_req_ready    (snp_req_ready),
+    .snp_req_payload  (snp_req_payload),
+    .snp_rsp_valid    (snp_rsp_valid),
+    .snp_rsp_ready    (snp_rsp_ready),
+    .snp_rsp_payload  (snp_rsp_payload),
+    .mesh_tx_valid    (mesh_tx_valid),
+    .mesh_tx_flit     (mesh_tx_flit),
+    .mesh_tx_credit   (mesh_tx_credit),
+    .mesh_cpl_valid   (mesh_cpl_valid),
+    .mesh_cpl_ready   (mesh_cpl_ready),
+    .mesh_cpl_payload (mesh_cpl_payload),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // NEIGHBOURS, all reset with core_rst_n as the integration rule asks
+  sbu_tb_link u_link (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .req_valid    (d2h_req_valid),
+    .req_ready    (d2h_req_ready),
+    .req_payload  (d2h_req_payload),
+    .data_valid   (d2h_data_valid),
+    .data_ready   (d2h_data_ready),
+    .data_payload (d2h_data_payload),
+    .rsp_valid    (h2d_rsp_valid),
+    .rsp_ready    (h2d_rsp_ready),
+    .rsp_payload  (h2d_rsp_payload)
+  );
+
+  sbu_tb_coherence u_coherence (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .snp_valid   (snp_req_valid),
+    .snp_ready   (snp_req_ready),
+    .snp_payload (snp_req_payload),
+    .rsp_valid   (snp_rsp_valid),
+    .rsp_ready   (snp_rsp_ready),
+    .rsp_payload (snp_rsp_payload)
+  );
+
+  sbu_tb_mesh u_mesh (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .tx_valid    (mesh_tx_valid),
+    .tx_flit     (mesh_tx_flit),
+    .tx_credit   (mesh_tx_credit),
+    .cpl_valid   (mesh_cpl_valid),
+    .cpl_ready   (mesh_cpl_ready),
+    .cpl_payload (mesh_cpl_payload)
+  );
+
+  sbu_tb_apb u_apb (
+    .clk     (apb_clk),
+    .rst_n   (apb_rst_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // CHECKING
+  sbu_ref_model  model;
+  sbu_scoreboard scoreboard;
+  sbu_tb_random  random;
+
+  longint cycle = 0;
+  longint request_accepts = 0;
+  longint since_core_fall = 0;
+  longint since_core_rise = 0;
+  longint d2h_ready_rise = -1;
+  logic   previous_h2d_stalled = 1'b0;
+  logic   previous_snp_stalled = 1'b0;
+  logic [H2D_BITS-1:0]  previous_h2d;
+  logic [SRSP_BITS-1:0] previous_snp;
+  logic   previous_d2h_ready = 1'b0;
+  bit     log_accepts = 1'b0;
+  longint accept_log [$];
+
+  initial begin
+    model = new();
+    scoreboard = new(model);
+    random = new(1);
+  end
+
+  function automatic void fail(string text);
+    scoreboard.fail(text);
+  endfunction
+
+  // PIN MONITORS
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    scoreboard.now = cycle;
+    if (!core_rst_n) begin
+      since_core_fall++;
+      since_core_rise = 0;
+      if (since_core_fall == 1) begin
+        scoreboard.core_reset();
+      end
+      if (since_core_fall >= RESET_SETTLE) begin
+        if (d2h_req_ready !== 1'b0 || d2h_data_ready !== 1'b0 || snp_req_ready !== 1'b0 || mesh_cpl_ready !== 1'b0) begin
+          fail($sformatf("an input port is ready %0d cycles into core reset (ready d2h %b %b snoop %b completion %b)",
+                         since_core_fall, d2h_req_ready, d2h_data_ready, snp_req_ready, mesh_cpl_ready));
+        end
+        if (h2d_rsp_valid !== 1'b0 || snp_rsp_valid !== 1'b0 || mesh_tx_valid !== 1'b0) begin
+          fail($sformatf("an output is valid %0d cycles into core reset (valid H2D %b snoop %b mesh %b)",
+                         since_core_fall, h2d_rsp_valid, snp_rsp_valid, mesh_tx_valid));
+        end
+      end
+      previous_h2d_stalled = 1'b0;
+      previous_snp_stalled = 1'b0;
+      previous_d2h_ready = 1'b0;
+    end else begin
+      since_core_fall = 0;
+      since_core_rise++;
+      if ($isunknown({d2h_req_ready, d2h_data_ready, snp_req_ready, mesh_cpl_ready, h2d_rsp_valid, snp_rsp_valid,
+                      mesh_tx_valid})) begin
+        fail("a handshake output is unknown after reset");
+      end
+
+      // the walk runs for 256 cycles after the reset ends, with the inputs held
+      if (since_core_rise <= WALK_CYCLES &&
+          (d2h_req_ready === 1'b1 || d2h_data_ready === 1'b1 || snp_req_ready === 1'b1 || mesh_cpl_ready === 1'b1)) begin
+        fail($sformatf("an input port is ready %0d cycles after core reset, before the bias walk can end",
+                       since_core_rise));
+      end
+      if (d2h_req_ready === 1'b1 && !previous_d2h_ready) begin
+        d2h_ready_rise = cycle;
+      end
+      previous_d2h_ready = (d2h_req_ready === 1'b1);
+
+      // a valid that is not taken holds with its payload
+      if (previous_h2d_stalled && (h2d_rsp_valid !== 1'b1 || h2d_rsp_payload !== previous_h2d)) begin
+        fail("H2D response changed or was withdrawn before it was taken");
+      end
+      if (previous_snp_stalled && (snp_rsp_valid !== 1'b1 || snp_rsp_payload !== previous_snp)) begin
+        fail("snoop response changed or was withdrawn before it was taken");
+      end
+      previous_h2d_stalled = h2d_rsp_valid && !h2d_rsp_ready;
+      previous_h2d = h2d_rsp_payload;
+      previous_snp_stalled = snp_rsp_valid && !snp_rsp_ready;
+      previous_snp = snp_rsp_payload;
+
+      // transfers, in the order in which they can depend on each other
+      if (log_accepts && ((d2h_req_valid && d2h_req_ready) || (d2h_data_valid && d2h_data_ready) ||
+                          (snp_req_valid && snp_req_ready) || (mesh_cpl_valid && mesh_cpl_ready))) begin
+        accept_log.push_back(cycle);
+      end
+      if (d2h_req_valid && d2h_req_ready) begin
+        request_accepts++;
+        scoreboard.request(d2h_req_payload);
+      end
+      if (d2h_data_valid && d2h_data_ready) begin
+        scoreboard.data(d2h_data_payload);
+      end
+      if (mesh_tx_valid) begin
+        scoreboard.flit(mesh_tx_flit);
+      end
+      if (mesh_cpl_valid && mesh_cpl_ready) begin
+        scoreboard.completion(mesh_cpl_payload);
+      end
+      if (h2d_rsp_valid && h2d_rsp_ready) begin
+        scoreboard.response(h2d_rsp_payload);
+      end
+      if (snp_req_valid && snp_req_ready) begin
+        scoreboard.snoop(snp_req_payload);
+      end
+      if (snp_rsp_valid && snp_rsp_ready) begin
+        scoreboard.snoop_response(snp_rsp_payload);
+      end
+    end
+  end
+
+  // PIN TRACE, for +trace_from=CYCLE +trace_to=CYCLE
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  initial begin
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+  end
+
+  always @(posedge core_clk) begin
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      $display("%0d req %b%b slice %0d data %b%b snoop %b%b slice %0d | flit %b op %0d slice %0d credit %b | cpl %b%b slice %0d | h2d %b%b srsp %b%b",
+               cycle, d2h_req_valid, d2h_req_ready, slice_of(d2h_req_payload[REQ_ADDR_LO +: ADDR_BITS]),
+               d2h_data_valid, d2h_data_ready, snp_req_valid, snp_req_ready,
+               slice_of(snp_req_payload[SNP_ADDR_LO +: ADDR_BITS]), mesh_tx_valid, mesh_tx_flit[3:0],
+               mesh_tx_flit[FLIT_TAG_LO + TAG_SLICE_LO +: 2], mesh_tx_credit, mesh_cpl_valid, mesh_cpl_ready,
+               mesh_cpl_payload[TAG_SLICE_LO +: 2], h2d_rsp_valid, h2d_rsp_ready, snp_rsp_valid, snp_rsp_ready);
+    end
+  end
+
+  int since_apb_fall = 0;
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      since_apb_fall++;
+      // the pin reaches the bridge through a two-flop synchronizer
+      if (since_apb_fall >= 4 && apb_pready !== 1'b0) begin
+        fail("apb_pready is high while apb_rst_n is low");
+      end
+    end else begin
+      since_apb_fall = 0;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    longint limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
+      limit_us = 200;
+    end
+    #(real'(limit_us) * 1000.0);
+    $display("ERROR: watchdog expired at cycle %0d", cycle);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  // BASIC STEPS
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_d2h_ready(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (d2h_req_ready !== 1'b1) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail("D2H request port never became ready");
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error);
+    bit aborted;
+    u_apb.access(write, address, write_data, read_data, error, aborted);
+    if (aborted) begin
+      fail($sformatf("APB access to %h aborted", address));
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] ignored;
+    bit error;
+    reg_access(1'b1, address, value, ignored, error);
+    if (error) begin
+      fail($sformatf("APB write of %h to %h got PSLVERR", value, address));
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    reg_access(1'b0, address, '0, value, error);
+    if (error) begin
+      fail($sformatf("APB read of %h got PSLVERR", address));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic set_window(logic [11:0] base, bit enable);
+    reg_write(REG_WINDOW, {enable, 19'd0, base});
+    model.window_base = base;
+    model.window_enable = enable;
+  endtask
+
+  task automatic set_ecc(logic [31:0] value);
+    reg_write(REG_ECC_INJECT, value);
+    model.ecc_written(value);
+  endtask
+
+  task automatic drain(int limit = 8000);
+    int waited;
+    waited = 0;
+    while (u_link.busy() > 0 || u_link.queued() > 0 || u_coherence.busy() > 0 || u_coherence.queued() > 0 ||
+           scoreboard.outstanding() > 0 || u_mesh.pending() > 0 || u_mesh.buffered() > 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain: %0d writes and %0d snoops outstanding, %0d completions in the mesh",
+                       scoreboard.writes.size(), scoreboard.snoops.size(), u_mesh.pending()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Core reset of the given length, with every neighbour reset alongside.
+  task automatic core_reset(real length_ns = CORE_RESET_NS);
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(real length_ns = APB_RESET_NS);
+    apb_rst_n = 1'b0;
+    #(length_ns);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // TRAFFIC
+  function automatic logic [ADDR_BITS-1:0] window_line();
+    return {model.window_base, 28'(random.next())};
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] outside_line();
+    logic [11:0] window;
+    window = 12'(random.next());
+    if (window == model.window_base) begin
+      window = window ^ 12'h001;
+    end
+    return {window, 28'(random.next())};
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] random_region_line(logic [15:0] region);
+    return model.region_line(region, 12'(random.next()));
+  endfunction
+
+  function automatic int send_write(logic [ADDR_BITS-1:0] line, bit stash = 1'b1, logic [3:0] opcode = D2H_WR_LINE);
+    int cqid;
+    cqid = u_link.send(line, random.line_data(), stash, 8'(random.next()), opcode);
+    if (cqid >= 0) begin
+      scoreboard.last_write.delete(cqid);
+    end
+    return cqid;
+  endfunction
+
+  function automatic int send_snoop(logic [ADDR_BITS-1:0] line);
+    int id;
+    id = u_coherence.send(line, 4'(random.next()));
+    if (id >= 0) begin
+      scoreboard.last_snoop.delete(id);
+    end
+    return id;
+  endfunction
+
+  // Waits until the write has reached the step: 1 issued, 2 completed, 3 answered.
+  task automatic wait_write(int cqid, int step, int limit = 2000);
+    int waited;
+    waited = 0;
+    forever begin
+      if (scoreboard.last_write.exists(cqid)) begin
+        if (step == 1 && scoreboard.last_write[cqid].issued >= 0) break;
+        if (step == 2 && scoreboard.last_write[cqid].completed >= 0) break;
+        if (step == 3 && scoreboard.last_write[cqid].responded >= 0) break;
+      end
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("write cqid %0d did not reach step %0d in %0d cycles", cqid, step, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until the snoop has its first answer (step 1) or its last (step 2).
+  task automatic wait_snoop(int id, int step, int limit = 2000);
+    int waited;
+    waited = 0;
+    forever begin
+      if (scoreboard.last_snoop.exists(id)) begin
+        if (step == 1 && scoreboard.last_snoop[id].answered >= 0) break;
+        if (step == 2 && scoreboard.last_snoop[id].done >= 0) break;
+      end
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("snoop id %0d did not reach step %0d in %0d cycles", id, step, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Mixed traffic for the given number of cycles: one write offered in every
+  // cycle the knobs allow, snoops among them.
+  int mix_hot_percent = 20;
+  int mix_outside_percent = 10;
+  int mix_stash_percent = 60;
+  int mix_snoop_percent = 12;
+  int mix_unsupported_percent = 0;
+  logic [ADDR_BITS-1:0] hot_lines [$];
+  logic [ADDR_BITS-1:0] recent_lines [$];
+  bit traffic_stop = 1'b0;
+
+  function automatic logic [ADDR_BITS-1:0] mix_line();
+    int pick;
+    pick = int'(random.below(100));
+    if (pick < mix_hot_percent && hot_lines.size() > 0) begin
+      return hot_lines[random.below(hot_lines.size())];
+    end
+    if (pick < mix_hot_percent + mix_outside_percent) begin
+      return outside_line();
+    end
+    return window_line();
+  endfunction
+
+  task automatic make_hot_lines(int count);
+    hot_lines.delete();
+    for (int k = 0; k < count; k++) begin
+      hot_lines.push_back(window_line());
+    end
+  endtask
+
+  task automatic mixed_traffic(int cycles, int depth = 6);
+    logic [ADDR_BITS-1:0] line;
+    int pick;
+    for (int k = 0; k < cycles && !traffic_stop; k++) begin
+      while (core_rst_n && u_link.queued() < 2 * depth) begin
+        line = mix_line();
+        if (random.chance(mix_unsupported_percent)) begin
+          void'(send_write(line, random.chance(mix_stash_percent), 4'(random.range(2, 15))));
+        end else begin
+          void'(send_write(line, random.chance(mix_stash_percent)));
+        end
+        recent_lines.push_back(line);
+        if (recent_lines.size() > 64) begin
+          void'(recent_lines.pop_front());
+        end
+      end
+      if (core_rst_n && random.chance(mix_snoop_percent)) begin
+        pick = int'(random.below(100));
+        if (pick < 40 && hot_lines.size() > 0) begin
+          line = hot_lines[random.below(hot_lines.size())];
+        end else if (pick < 70 && recent_lines.size() > 0) begin
+          line = recent_lines[random.below(recent_lines.size())];
+        end else begin
+          line = window_line();
+        end
+        void'(send_snoop(line));
+      end
+      tick();
+    end
+  endtask
+
+  // FLIPS
+  int flips_done = 0;
+
+  task automatic flip_start(logic [15:0] region, bit to_device);
+    logic [31:0] value;
+    bit epoch_before;
+    int polls;
+    reg_read(REG_STATUS, value);
+    epoch_before = value[STATUS_EPOCH];
+    if (epoch_before != model.epoch_now()) begin
+      fail($sformatf("STATUS epoch is %0d, expected %0d", epoch_before, model.epoch_now()));
+    end
+    if (to_device) begin
+      scoreboard.sweep_begin(model.window_base, region);
+    end
+    model.flip_issued(region, to_device, cycle);
+    reg_write(REG_FLIP_CTRL, {1'b1, 14'd0, to_device, region});
+    polls = 0;
+    forever begin
+      reg_read(REG_STATUS, value);
+      if (value[STATUS_EPOCH] != epoch_before) begin
+        break;
+      end
+      polls++;
+      if (polls > 40) begin
+        fail($sformatf("epoch did not toggle after the flip of region %h", region));
+        break;
+      end
+    end
+    model.flip_epoch_seen(cycle);
+    reg_read(REG_FLIP_STATUS, value);
+    if (value[FLIP_REFUSED]) begin
+      fail($sformatf("flip of region %h refused with the unit free", region));
+    end
+  endtask
+
+  task automatic flip_finish(int limit_cycles = 40000);
+    logic [31:0] value;
+    longint started;
+    started = cycle;
+    forever begin
+      reg_read(REG_FLIP_STATUS, value);
+      if (!value[FLIP_BUSY]) begin
+        break;
+      end
+      if (cycle - started > limit_cycles) begin
+        fail("flip did not finish");
+        break;
+      end
+    end
+    scoreboard.flip_done();
+    flips_done++;
+    if (value[FLIP_COUNT_LO +: 16] != 16'(flips_done)) begin
+      fail($sformatf("FLIP_STATUS counts %0d flips, expected %0d", value[FLIP_COUNT_LO +: 16], flips_done));
+    end
+  endtask
+
+  task automatic flip(logic [15:0] region, bit to_device);
+    flip_start(region, to_device);
+    flip_finish();
+  endtask
+
+  // After a host-to-device flip the memory holds the last data of every line
+  // of the region and no L2 holds any of them.
+  task automatic check_region_clean(logic [15:0] region);
+    int lines_checked;
+    lines_checked = 0;
+    foreach (scoreboard.lines[line]) begin
+      if (line[ADDR_BITS-1:12] == {model.window_base, region} && scoreboard.lines[line].written) begin
+        lines_checked++;
+        if (!u_mesh.memory_holds(line, scoreboard.lines[line].last_data)) begin
+          fail($sformatf("after the flip of region %h memory does not hold the last data of line %h", region, line));
+        end
+      end
+    end
+    if (u_mesh.cached_in_region(model.window_base, region) != 0) begin
+      fail($sformatf("after the flip of region %h an L2 still holds %0d of its lines", region,
+                     u_mesh.cached_in_region(model.window_base, region)));
+    end
+    $display("region %h: %0d written lines in memory, none cached", region, lines_checked);
+  endtask
+
+  // RUNS
+  task automatic report_figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  task automatic measure_throughput(string figure, int warmup, int window, bit stream);
+    longint first;
+    longint last;
+    logic [ADDR_BITS-1:0] line;
+    longint measured;
+    int stalls_shown;
+    stalls_shown = 0;
+    line = model.region_line(16'h0100, 12'h000);
+    first = 0;
+    for (int k = 0; k < warmup + window; k++) begin
+      if (k == warmup) begin
+        first = request_accepts;
+      end
+      if (k > warmup && d2h_req_valid && !d2h_req_ready && stalls_shown < 4) begin
+        $display("request offered and not taken at cycle %0d", cycle);
+        stalls_shown++;
+      end
+      while (u_link.queued() < 12) begin
+        if (stream) begin
+          void'(send_write(line, 1'b1));
+          line = line + 1;
+        end else begin
+          line = mix_line();
+          void'(send_write(line, random.chance(mix_stash_percent)));
+          recent_lines.push_back(line);
+          if (recent_lines.size() > 64) begin
+            void'(recent_lines.pop_front());
+          end
+        end
+      end
+      if (!stream && random.chance(mix_snoop_percent)) begin
+        if (random.chance(50) && recent_lines.size() > 0) begin
+          void'(send_snoop(recent_lines[random.below(recent_lines.size())]));
+        end else begin
+          void'(send_snoop(window_line()));
+        end
+      end
+      tick();
+    end
+    last = request_accepts;
+    measured = ((last - first) * 1000 + window / 2) / window;
+    report_figure(figure, measured);
+    if (measured < 1000) begin
+      $display("NOTE: %s %0d is below the target of 1000", figure, measured);
+    end
+  endtask
+
+  task automatic test_workload();
+    set_window(12'h0A5, 1'b1);
+    make_hot_lines(48);
+    mix_hot_percent = 0;
+    mix_outside_percent = 10;
+    mix_stash_percent = 60;
+    mix_snoop_percent = 12;
+    u_mesh.delay_low = 8;
+    u_mesh.delay_high = 90;
+    measure_throughput("lines_per_kcycle", 600, 2400, 1'b0);
+    drain();
+  endtask
+
+  task automatic test_stream();
+    set_window(12'h0A5, 1'b1);
+    u_mesh.delay_low = 8;
+    u_mesh.delay_high = 90;
+    measure_throughput("stream_lines_per_kcycle", 400, 2400, 1'b1);
+    drain();
+  endtask
+
+  task automatic test_latency();
+    int cqid;
+    int id;
+    longint latency;
+    set_window(12'h0A5, 1'b1);
+    tick(20);
+
+    // one write to an idle unit
+    cqid = send_write(model.region_line(16'h0020, 12'h015), 1'b1);
+    wait_write(cqid, 3);
+    latency = scoreboard.last_write[cqid].issued - scoreboard.last_write[cqid].accepted;
+    report_figure("latency_cycles", latency);
+    if (latency > 12) begin
+      $display("NOTE: latency of %0d cycles is above the limit of 12", latency);
+    end
+    $display("H2D response %0d cycles after the completion",
+             scoreboard.last_write[cqid].responded - scoreboard.last_write[cqid].completed);
+    drain();
+
+    // one snoop to an idle unit
+    id = send_snoop(model.region_line(16'h0020, 12'h016));
+    wait_snoop(id, 2);
+    if (scoreboard.last_snoop[id].code != RSP_MISS) begin
+      fail("a snoop to an idle line was not answered MISS");
+    end
+    report_figure("snoop_latency_cycles", scoreboard.last_snoop[id].answered - scoreboard.last_snoop[id].accepted);
+    drain();
+
+    // a few more write and snoop pairs at random gaps
+    for (int k = 0; k < 8; k++) begin
+      void'(send_write(window_line(), random.chance(50)));
+      tick(random.range(0, 12));
+      void'(send_snoop(window_line()));
+      tick(random.range(0, 30));
+    end
+    drain();
+  endtask
+
+  // MBIST
+  task automatic mbist_poll(output logic [31:0] value);
+    longint started;
+    started = cycle;
+    forever begin
+      reg_read(REG_MBIST_CTRL, value);
+      if (value[MBIST_DONE] || value[MBIST_REFUSED]) begin
+        break;
+      end
+      if (cycle - started > 60000) begin
+        fail("MBIST neither finished nor was refused");
+        break;
+      end
+    end
+  endtask
+
+  task automatic mbist_run(int expected_fail_bit, bit traffic);
+    logic [31:0] value;
+    longint started;
+    longint written;
+    if (traffic) begin
+      // Writes and snoops are offered in every cycle around the start. The
+      // controller holds the completion input too, so a write that got in
+      // before the hold keeps the unit busy and the start is refused; either
+      // way every write that was taken completes normally.
+      u_mesh.delay_low = 1;
+      u_mesh.delay_high = 3;
+      fork
+        mixed_traffic(300, 2);
+        begin
+          tick(200);
+          reg_write(REG_MBIST_CTRL, 32'h1);
+        end
+      join
+      mbist_poll(value);
+      drain();
+      $display("MBIST started under traffic: %s", value[MBIST_REFUSED] ? "refused" : "ran");
+      if (!value[MBIST_REFUSED]) begin
+        reg_read(REG_MBIST_CTRL, value);
+        if (!value[MBIST_PASS]) begin
+          fail($sformatf("MBIST_CTRL reads %h after a run under traffic", value));
+        end
+      end
+      tick(20);
+    end
+
+    // On an idle unit the start is taken. A write and a snoop offered once
+    // the start has been written wait until the run and its walk are over.
+    started = cycle;
+    accept_log.delete();
+    log_accepts = 1'b1;
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    written = cycle;
+    if (traffic) begin
+      void'(send_write(window_line(), 1'b1));
+      void'(send_snoop(window_line()));
+    end
+    mbist_poll(value);
+    if (value[MBIST_REFUSED]) begin
+      fail("MBIST refused on an idle unit");
+      return;
+    end
+
+    // the run, seen at the pins as the time the inputs were held
+    wait_d2h_ready();
+    if (d2h_ready_rise <= written) begin
+      fail("D2H ready did not drop while MBIST ran");
+    end
+    log_accepts = 1'b0;
+    report_figure("mbist_cycles", d2h_ready_rise - started);
+
+    // Once the start has had time to cross and quiesce, no input is taken
+    // until the run and its walk end.
+    foreach (accept_log[k]) begin
+      if (accept_log[k] > written + 40 && accept_log[k] < d2h_ready_rise - 4) begin
+        fail($sformatf("an input was taken at cycle %0d while MBIST ran (cycles %0d to %0d)", accept_log[k],
+                       written, d2h_ready_rise));
+        break;
+      end
+    end
+
+    reg_read(REG_MBIST_CTRL, value);
+    if (!value[MBIST_DONE] || value[MBIST_REFUSED] || value[MBIST_START]) begin
+      fail($sformatf("MBIST_CTRL reads %h after the run", value));
+    end
+    if (value[MBIST_PASS] != (expected_fail_bit < 0)) begin
+      fail($sformatf("MBIST pass bit is %0d", value[MBIST_PASS]));
+    end
+    reg_read(REG_MBIST_FAIL, value);
+    if (expected_fail_bit < 0) begin
+      if (value != 32'h0) begin
+        fail($sformatf("MBIST_FAIL reads %h with no fault planted", value));
+      end
+    end else if (value != (32'h1 << expected_fail_bit)) begin
+      fail($sformatf("MBIST_FAIL reads %h, expected bit %0d alone", value, expected_fail_bit));
+    end
+    drain();
+  endtask
+
+  task automatic test_mbist();
+    int cqid;
+    set_window(12'h3C1, 1'b1);
+
+    // traffic before, and a device-bias region for the walk to clear
+    make_hot_lines(16);
+    mixed_traffic(300);
+    drain();
+    flip(16'h7707, 1'b1);
+    drain();
+    mbist_run(-1, 1'b1);
+
+    // the walk left host bias everywhere and the window as it was
+    reg_expect(REG_WINDOW, {1'b1, 19'd0, 12'h3C1});
+    model.bias_walk();
+    reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F0F);
+    cqid = send_write(model.region_line(16'h7707, 12'h0AB), 1'b1);
+    wait_write(cqid, 3);
+    if (scoreboard.last_write[cqid].opcode != MESH_PUSH) begin
+      fail("a stashed write to the flipped region was not a push after MBIST and the walk");
+    end
+    mixed_traffic(600);
+    drain();
+  endtask
+
+  task automatic test_mbist_fault();
+    string path;
+    int fail_bit;
+    if (!$value$plusargs("sram_fault=%s", path)) begin
+      fail("test=mbist_fault needs +sram_fault=PATH");
+      return;
+    end
+    fail_bit = model.fail_bit(path);
+    if (fail_bit < 0) begin
+      fail($sformatf("+sram_fault=%s names no macro of the fail-bit map", path));
+      return;
+    end
+    $display("fault planted in %s, expecting MBIST_FAIL bit %0d", path, fail_bit);
+    mbist_run(fail_bit, 1'b0);
+  endtask
+
+  // ORDERING
+  task automatic ordering_credits();
+    int cqids [$];
+    logic [31:0] value;
+    longint flits_before;
+
+    // The stop sends no initial grants, so the unit may send exactly its
+    // preset 16 flits before the first credit returns.
+    u_mesh.stall = 1'b1;
+    flits_before = scoreboard.flit_count;
+    for (int k = 0; k < 24; k++) begin
+      cqids.push_back(send_write(window_line(), random.chance(50)));
+    end
+    tick(400);
+    if (scoreboard.flit_count - flits_before != MESH_CREDITS) begin
+      fail($sformatf("%0d flits sent with no credit returned, expected %0d", scoreboard.flit_count - flits_before,
+                     MESH_CREDITS));
+    end
+    reg_expect(REG_STATUS, 32'h0, 32'h1F << STATUS_CREDITS_LO);
+    u_mesh.stall = 1'b0;
+    drain();
+    reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F0F);
+  endtask
+
+  task automatic ordering_same_line();
+    logic [ADDR_BITS-1:0] line;
+    logic [ADDR_BITS-1:0] pushed;
+    line = window_line();
+    pushed = window_line();
+    u_link.request_gap_percent = 30;
+    u_link.data_gap_percent = 30;
+    for (int k = 0; k < 24; k++) begin
+      void'(send_write(line, 1'b0));
+      void'(send_write(pushed, 1'b1));
+    end
+    drain();
+    u_link.request_gap_percent = 0;
+    u_link.data_gap_percent = 0;
+    if (!u_mesh.memory_holds(line, scoreboard.lines[line].last_data)) begin
+      fail("memory does not hold the last of 24 writes to one line");
+    end
+    if (u_mesh.cached(line)) begin
+      fail("a line written by WRINV is still cached");
+    end
+    if (!u_mesh.cached(pushed)) begin
+      fail("a line pushed 24 times is not cached");
+    end
+
+    // In every slice a chain of eight writes fills a set, so that blocked
+    // entries sit in every way and are woken in turn; the head is held a while.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int head;
+      line = model.region_line_at(16'h0321, 2'(slice), 6'(7 * slice + 3), 4'(slice));
+      head = send_write(line, random.chance(50));
+      u_mesh.hold(head);
+      for (int k = 1; k < WAYS; k++) begin
+        void'(send_write(line, random.chance(50)));
+      end
+      void'(send_write(model.region_line_at(16'h0321, 2'(slice), 6'(7 * slice + 3), 4'(slice + 4)), 1'b1));
+      tick(60);
+      u_mesh.release_hold(head);
+    end
+    drain();
+  endtask
+
+  task automatic ordering_snoops();
+    int cqid;
+    int id;
+    int chain [4];
+    logic [ADDR_BITS-1:0] line;
+
+    // snoop to an idle line
+    id = send_snoop(window_line());
+    wait_snoop(id, 2);
+    if (scoreboard.last_snoop[id].code != RSP_MISS) begin
+      fail("snoop to an idle line not answered MISS");
+    end
+
+    // A snoop hitting an issued write whose completion is withheld until
+    // after the snoop response: it is answered at once, and DONE follows
+    // the completion.
+    line = window_line();
+    cqid = send_write(line, 1'b1);
+    u_mesh.hold(cqid);
+    wait_write(cqid, 1);
+    tick(5);
+    id = send_snoop(line);
+    wait_snoop(id, 1, 1000);
+    if (scoreboard.last_snoop[id].code != RSP_CONFLICT) begin
+      fail("snoop to a line with an issued write not answered CONFLICT");
+    end
+    tick(200);
+    if (scoreboard.last_snoop[id].done >= 0) begin
+      fail("RSP_DONE came while the write ahead of the snoop was not complete");
+    end
+    u_mesh.release_hold(cqid);
+    wait_snoop(id, 2);
+    drain();
+
+    // Writes W0..W2 to one line with W0's completion held, so W1 and W2 wait
+    // blocked. A snoop then conflicts and must see DONE only when W2 (the
+    // youngest ahead of it) completes, and not wait for W3, which came after.
+    line = window_line();
+    for (int k = 0; k < 3; k++) begin
+      chain[k] = send_write(line, 1'b1);
+    end
+    u_mesh.hold(chain[0]);
+    wait_write(chain[0], 1);
+    tick(60);
+    id = send_snoop(line);
+    wait_snoop(id, 1, 1000);
+    if (scoreboard.last_snoop[id].code != RSP_CONFLICT) begin
+      fail("snoop behind a chain of writes not answered CONFLICT");
+    end
+    chain[3] = send_write(line, 1'b0);
+    u_mesh.hold(chain[3]);
+    u_mesh.delay_low = 30;
+    u_mesh.delay_high = 60;
+    u_mesh.release_hold(chain[0]);
+    wait_snoop(id, 2, 3000);
+    wait_write(chain[2], 2);
+    if (scoreboard.last_snoop[id].done <= scoreboard.last_write[chain[2]].completed) begin
+      fail("RSP_DONE came before the youngest write ahead of the snoop completed");
+    end
+    u_mesh.release_hold(chain[3]);
+    u_mesh.delay_low = 4;
+    u_mesh.delay_high = 40;
+    drain();
+
+    // More conflicting snoops than the snoop-wait table holds.
+    line = window_line();
+    cqid = send_write(line, 1'b1);
+    u_mesh.hold(cqid);
+    wait_write(cqid, 1);
+    for (int k = 0; k < 14; k++) begin
+      void'(send_snoop(line));
+    end
+    void'(send_write(window_line(), 1'b1));
+    tick(300);
+    u_mesh.release_hold(cqid);
+    drain();
+
+    // completions late enough that snoops overtake them
+    u_mesh.delay_low = 60;
+    u_mesh.delay_high = 120;
+    make_hot_lines(4);
+    mix_hot_percent = 80;
+    mix_snoop_percent = 40;
+    mixed_traffic(400, 1);
+    drain();
+    u_mesh.delay_low = 4;
+    u_mesh.delay_high = 40;
+  endtask
+
+  // A completion meets stage 3 in the cycle a write to the same line is
+  // there (or a snoop). The second operation is sent at a sweep of offsets
+  // around the completion, which the mesh gives after a fixed delay.
+  task automatic ordering_completion_meets_stage3();
+    int first;
+    int second;
+    int id;
+    longint completes;
+    logic [ADDR_BITS-1:0] line;
+    int low_seen;
+    int high_seen;
+    low_seen = 1000;
+    high_seen = -1000;
+    u_mesh.delay_low = 20;
+    u_mesh.delay_high = 20;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = -16; offset <= 6; offset++) begin
+        line = window_line();
+        first = send_write(line, 1'b1);
+        wait_write(first, 1);
+
+        // the completion is taken 21 cycles after the flit; an item pushed
+        // at the falling edge of cycle n is taken at cycle n + 2
+        completes = scoreboard.last_write[first].issued + 21;
+        while (cycle < completes + offset - 2) begin
+          tick();
+        end
+        if (kind == 0) begin
+          second = send_write(line, 1'b0);
+          wait_write(second, 3, 600);
+          if (scoreboard.last_write.exists(second)) begin
+            if (scoreboard.last_write[second].accepted - scoreboard.last_write[first].completed < low_seen) begin
+              low_seen = int'(scoreboard.last_write[second].accepted - scoreboard.last_write[first].completed);
+            end
+            if (scoreboard.last_write[second].accepted - scoreboard.last_write[first].completed > high_seen) begin
+              high_seen = int'(scoreboard.last_write[second].accepted - scoreboard.last_write[first].completed);
+            end
+          end
+        end else begin
+          id = send_snoop(line);
+          wait_snoop(id, 2, 600);
+        end
+        drain();
+      end
+    end
+    $display("second write taken from %0d to %0d cycles after the completion of the first", low_seen, high_seen);
+    u_mesh.delay_low = 4;
+    u_mesh.delay_high = 40;
+  endtask
+
+  task automatic ordering_full_set();
+    int cqids [$];
+    int other;
+    int id;
+    longint first_completion;
+    logic [15:0] region;
+    region = 16'h0BEE;
+
+    // twelve lines of one set of slice 1, completions held
+    for (int k = 0; k < 12; k++) begin
+      cqids.push_back(send_write(model.region_line_at(region, 2'd1, 6'd9, 4'(k)), 1'b1));
+      u_mesh.hold(cqids[k]);
+    end
+    tick(300);
+    for (int k = 0; k < 12; k++) begin
+      if (scoreboard.last_write.exists(cqids[k]) && scoreboard.last_write[cqids[k]].issued >= 0 && k >= WAYS) begin
+        fail($sformatf("write %0d to a full set issued while its set was full", k));
+      end
+      if (k < WAYS && !(scoreboard.last_write.exists(cqids[k]) && scoreboard.last_write[cqids[k]].issued >= 0)) begin
+        fail($sformatf("write %0d to a set with a free way did not issue", k));
+      end
+    end
+
+    // snoops, and writes to other slices, pass the waiting write
+    id = send_snoop(model.region_line_at(region, 2'd1, 6'd10, 4'd0));
+    wait_snoop(id, 2, 400);
+    id = send_snoop(model.region_line_at(region, 2'd1, 6'd9, 4'd0));
+    wait_snoop(id, 1, 400);
+    other = send_write(model.region_line_at(region, 2'd2, 6'd9, 4'd0), 1'b1);
+    wait_write(other, 3, 400);
+
+    // release one at a time
+    for (int k = 0; k < 12; k++) begin
+      u_mesh.release_hold(cqids[k]);
+      tick(30);
+    end
+    drain();
+    first_completion = scoreboard.last_write[cqids[0]].completed;
+    for (int k = WAYS; k < 12; k++) begin
+      if (scoreboard.last_write[cqids[k]].issued <= first_completion) begin
+        fail($sformatf("write %0d issued before any way of its full set was freed", k));
+      end
+    end
+  endtask
+
+  task automatic ordering_full_buffer();
+    int cqids [$];
+    int other;
+    int id;
+    int issued;
+    logic [15:0] region;
+    region = 16'h0C0D;
+
+    // ten lines of slice 0, each with eight writes: the first issues and is
+    // held, and the seven behind it hold write-buffer slots while blocked
+    for (int round = 0; round < 8; round++) begin
+      for (int set = 0; set < 10; set++) begin
+        cqids.push_back(send_write(model.region_line_at(region, 2'd0, 6'(set), 4'd3), 1'b1));
+      end
+    end
+    for (int k = 0; k < 10; k++) begin
+      u_mesh.hold(cqids[k]);
+    end
+    tick(400);
+    issued = 0;
+    foreach (cqids[k]) begin
+      if (scoreboard.last_write.exists(cqids[k]) && scoreboard.last_write[cqids[k]].issued >= 0) begin
+        issued++;
+      end
+    end
+    if (issued != 10) begin
+      fail($sformatf("%0d writes issued with the write buffer full, expected 10", issued));
+    end
+    id = send_snoop(model.region_line_at(region, 2'd0, 6'd40, 4'd0));
+    wait_snoop(id, 2, 600);
+    other = send_write(model.region_line_at(region, 2'd3, 6'd40, 4'd0), 1'b1);
+    wait_write(other, 3, 600);
+    for (int k = 0; k < 10; k++) begin
+      u_mesh.release_hold(cqids[k]);
+    end
+    drain();
+  endtask
+
+  task automatic ordering_backpressure();
+    longint responses;
+
+    // H2D responses held back
+    u_link.response_hold = 1'b1;
+    responses = scoreboard.response_count;
+    for (int k = 0; k < 60; k++) begin
+      void'(send_write(window_line(), random.chance(50)));
+    end
+    tick(600);
+    if (scoreboard.response_count != responses) begin
+      fail("an H2D response was taken while the sink was not ready");
+    end
+    u_link.response_hold = 1'b0;
+    u_link.response_stall_percent = 60;
+    drain();
+    u_link.response_stall_percent = 0;
+
+    // snoop responses held back
+    u_coherence.response_hold = 1'b1;
+    for (int k = 0; k < 24; k++) begin
+      void'(send_snoop(window_line()));
+    end
+    tick(300);
+    u_coherence.response_hold = 1'b0;
+    u_coherence.response_stall_percent = 50;
+    drain();
+    u_coherence.response_stall_percent = 0;
+
+    // mesh credits exhausted in mid-traffic
+    make_hot_lines(16);
+    mix_snoop_percent = 10;
+    fork
+      mixed_traffic(500, 4);
+      begin
+        tick(100);
+        u_mesh.stall = 1'b1;
+        tick(200);
+        u_mesh.stall = 1'b0;
+        u_mesh.stall_percent = 40;
+      end
+    join
+    drain();
+    u_mesh.stall_percent = 0;
+  endtask
+
+  task automatic ordering_requests();
+    logic [31:0] count_before;
+    logic [TAG_BITS-1:0] stray_write;
+    logic [TAG_BITS-1:0] stray_flip;
+    logic [31:0] stray_before;
+    int cqid;
+
+    // unsupported opcodes between writes, with data beats lagging
+    reg_read(REG_UNSUPPORTED, count_before);
+    u_link.data_gap_percent = 50;
+    void'(send_write(window_line(), 1'b1));
+    void'(send_write(window_line(), 1'b1, 4'h0));
+    void'(send_write(window_line(), 1'b0));
+    void'(send_write(window_line(), 1'b1, 4'h2));
+    void'(send_write(window_line(), 1'b1, 4'hF));
+    void'(send_write(window_line(), 1'b1));
+    drain();
+    u_link.data_gap_percent = 0;
+    reg_expect(REG_UNSUPPORTED, count_before + 3);
+
+    // outside the window, and with the window off, every write is host bias
+    for (int k = 0; k < 8; k++) begin
+      void'(send_write(outside_line(), 1'b1));
+    end
+    drain();
+    set_window(model.window_base, 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      cqid = send_write(window_line(), 1'b1);
+    end
+    drain();
+    if (scoreboard.last_write[cqid].opcode != MESH_PUSH) begin
+      fail("stashed write with the window off was not a push");
+    end
+    set_window(model.window_base, 1'b1);
+
+    // stray completions change nothing and are counted
+    reg_read(REG_STRAY_CPL, stray_before);
+    stray_write = '0;
+    stray_write[TAG_CQID_LO +: 12] = 12'h7AB;
+    stray_write[TAG_ENTRY_LO +: 9] = 9'h155;
+    stray_write[TAG_SLICE_LO +: 2] = 2'd2;
+    stray_flip = '0;
+    stray_flip[TAG_SOURCE] = 1'b1;
+    stray_flip[11:0] = 12'h123;
+    scoreboard.expect_stray(stray_write);
+    scoreboard.expect_stray(stray_flip);
+    u_mesh.inject(stray_write);
+    u_mesh.inject(stray_flip);
+    tick(100);
+    drain();
+    reg_expect(REG_STRAY_CPL, stray_before + 2);
+  endtask
+
+  // +part=NAME runs one part alone, for debugging
+  task automatic test_ordering();
+    string part;
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
+    set_window(12'h155, 1'b1);
+    if (part == "all" || part == "credits") ordering_credits();
+    if (part == "all" || part == "same_line") ordering_same_line();
+    if (part == "all" || part == "snoops") ordering_snoops();
+    if (part == "all" || part == "stage3") ordering_completion_meets_stage3();
+    if (part == "all" || part == "full_set") ordering_full_set();
+    if (part == "all" || part == "full_buffer") ordering_full_buffer();
+    if (part == "all" || part == "backpressure") ordering_backpressure();
+    if (part == "all" || part == "requests") ordering_requests();
+  endtask
+
+  // FLIP
+  task automatic stash_stream(logic [15:0] region, int cycles);
+    for (int k = 0; k < cycles; k++) begin
+      while (u_link.queued() < 4) begin
+        if (random.chance(85)) begin
+          void'(send_write(random_region_line(region), 1'b1));
+        end else begin
+          void'(send_write(window_line(), random.chance(50)));
+        end
+      end
+      tick();
+    end
+  endtask
+
+  // Fills one set of slice 1 with held stashed writes to the region, queues a
+  // ninth behind it, then more writes to slice 1 until the slice queue and
+  // the dispatch register hold some.
+  int held [$];
+
+  task automatic stage_blocked_writes(logic [15:0] region);
+    held.delete();
+    for (int k = 0; k < WAYS; k++) begin
+      held.push_back(send_write(model.region_line_at(region, 2'd1, 6'd5, 4'(k)), 1'b1));
+      u_mesh.hold(held[k]);
+    end
+    tick(100);
+    void'(send_write(model.region_line_at(region, 2'd1, 6'd5, 4'd8), 1'b1));
+    for (int k = 0; k < SLICE_DISP_DEPTH + 4; k++) begin
+      void'(send_write(model.region_line_at(region, 2'd1, 6'(10 + k), 4'(k)), 1'b1));
+    end
+    tick(100);
+  endtask
+
+  task automatic test_flip();
+    logic [31:0] value;
+    logic [15:0] first;
+    logic [15:0] second;
+    int cqid;
+    first = 16'h1234;
+    second = 16'h0456;
+    set_window(12'h2C3, 1'b1);
+
+    // pushes leave dirty lines in the L2s
+    for (int k = 0; k < 64; k++) begin
+      void'(send_write(random_region_line(first), 1'b1));
+    end
+    drain();
+    if (u_mesh.cached_in_region(model.window_base, first) == 0) begin
+      fail("no line of the region is cached after 64 pushes");
+    end
+
+    // Host to device with a stream of stashed writes, so that one is in the
+    // dispatch register when the flip marks the region. Commands are refused
+    // while the flip runs.
+    fork
+      stash_stream(first, 500);
+      begin
+        tick(80);
+        flip_start(first, 1'b1);
+        reg_write(REG_FLIP_CTRL, {1'b1, 14'd0, 1'b1, 16'h0999});
+        reg_read(REG_FLIP_STATUS, value);
+        if (!value[FLIP_REFUSED] || !value[FLIP_BUSY]) begin
+          fail($sformatf("second flip command while busy: FLIP_STATUS %h", value));
+        end
+        reg_write(REG_MBIST_CTRL, 32'h1);
+        reg_read(REG_MBIST_CTRL, value);
+        if (!value[MBIST_REFUSED] || value[MBIST_START]) begin
+          fail($sformatf("MBIST command during a flip: MBIST_CTRL %h", value));
+        end
+      end
+    join
+    flip_finish();
+    drain();
+    check_region_clean(first);
+    reg_expect(REG_STATUS, 32'h0, 32'h7);
+
+    // in device bias stashed writes are WRINV, outside the window and with
+    // the window off they are pushes
+    for (int k = 0; k < 16; k++) begin
+      void'(send_write(random_region_line(first), 1'b1));
+      void'(send_write({model.window_base ^ 12'h010, first, 12'(random.next())}, 1'b1));
+    end
+    drain();
+    set_window(model.window_base, 1'b0);
+    cqid = send_write({model.window_base, first, 12'h055}, 1'b1);
+    drain();
+    if (scoreboard.last_write[cqid].opcode != MESH_PUSH) begin
+      fail("stashed write to a device region with the window off was not a push");
+    end
+    set_window(model.window_base, 1'b1);
+
+    // device to host with stashed writes in flight
+    fork
+      stash_stream(first, 400);
+      begin
+        tick(80);
+        flip_start(first, 1'b0);
+      end
+    join
+    flip_finish();
+    stash_stream(first, 50);
+    drain();
+
+    // Host to device with stashed writes waiting on a full set, in the slice
+    // queue and in the dispatch register; the sweep must wait for them.
+    stage_blocked_writes(second);
+    flip_start(second, 1'b1);
+    tick(300);
+    if (scoreboard.sweep_flits != 0) begin
+      fail("sweep began while writes of the old epoch were held");
+    end
+    foreach (held[k]) begin
+      u_mesh.release_hold(held[k]);
+    end
+    flip_finish();
+    drain();
+    check_region_clean(second);
+
+    // device to host in the same way
+    stage_blocked_writes(second);
+    flip_start(second, 1'b0);
+    tick(200);
+    foreach (held[k]) begin
+      u_mesh.release_hold(held[k]);
+    end
+    flip_finish();
+    drain();
+    cqid = send_write(random_region_line(second), 1'b1);
+    drain();
+    if (scoreboard.last_write[cqid].opcode != MESH_PUSH) begin
+      fail("stashed write after the flip back to host bias was not a push");
+    end
+  endtask
+
+  // ECC
+  task automatic test_ecc();
+    logic [31:0] corrected;
+    logic [31:0] poisoned;
+    longint corrected_expected;
+    longint poisoned_expected;
+    set_window(12'h011, 1'b1);
+    reg_read(REG_ECC_CORRECTED, corrected);
+    reg_read(REG_ECC_POISONED, poisoned);
+    if (corrected != 0 || poisoned != 0) begin
+      fail("ECC counters are not zero after reset");
+    end
+
+    // single-bit errors in every slice are corrected
+    set_ecc(32'h1F);
+    for (int k = 0; k < 48; k++) begin
+      void'(send_write(window_line(), random.chance(50)));
+    end
+    drain();
+    set_ecc(32'h0);
+    corrected_expected = scoreboard.corrected_count;
+    reg_expect(REG_ECC_CORRECTED, 32'(corrected_expected));
+    reg_expect(REG_ECC_POISONED, 32'h0);
+
+    // double-bit errors in slices 0 and 2 poison their flits
+    set_ecc(32'h25);
+    for (int k = 0; k < 48; k++) begin
+      void'(send_write(window_line(), random.chance(50)));
+    end
+    drain();
+    set_ecc(32'h0);
+    poisoned_expected = scoreboard.poisoned_count;
+    reg_expect(REG_ECC_POISONED, 32'(poisoned_expected));
+    reg_expect(REG_ECC_CORRECTED, 32'(corrected_expected));
+    if (poisoned_expected == 0 || poisoned_expected == 48) begin
+      fail("double-bit run did not mix slices with and without injection");
+    end
+
+    // single-bit errors in slice 3 only, mixed traffic
+    set_ecc(32'h18);
+    for (int k = 0; k < 48; k++) begin
+      void'(send_write(window_line(), random.chance(50)));
+    end
+    drain();
+    set_ecc(32'h0);
+    reg_expect(REG_ECC_CORRECTED, 32'(scoreboard.corrected_count));
+
+    // and clean again
+    for (int k = 0; k < 32; k++) begin
+      void'(send_write(window_line(), random.chance(50)));
+    end
+    drain();
+    reg_expect(REG_ECC_CORRECTED, 32'(scoreboard.corrected_count));
+    reg_expect(REG_ECC_POISONED, 32'(scoreboard.poisoned_count));
+  endtask
+
+  // RESETS
+  task automatic after_core_reset_checks();
+    reg_expect(REG_WINDOW, 32'h0);
+    reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F1F);
+    reg_expect(REG_FLIP_STATUS, 32'h0);
+    reg_expect(REG_MBIST_FAIL, 32'h0);
+    reg_expect(REG_UNSUPPORTED, 32'h0);
+    reg_expect(REG_STRAY_CPL, 32'h0);
+    flips_done = 0;
+  endtask
+
+  // Core reset in mid-traffic at its minimum length, with a write and a
+  // snoop offered from the first cycle after it ends.
+  task automatic resets_core_alone();
+    int cqid;
+    int id;
+    longint released;
+    set_window(12'h0F0, 1'b1);
+    make_hot_lines(16);
+    u_mesh.delay_low = 20;
+    u_mesh.delay_high = 200;
+    traffic_stop = 1'b0;
+    fork
+      mixed_traffic(2000, 4);
+      begin
+        tick(random.range(300, 500));
+        traffic_stop = 1'b1;
+        core_reset();
+      end
+    join
+    traffic_stop = 1'b0;
+    @(negedge core_clk);
+    released = cycle;
+    cqid = send_write(window_line(), 1'b1);
+    id = send_snoop(window_line());
+    wait_d2h_ready(1000);
+    if (d2h_ready_rise - released > WALK_CYCLES + 40) begin
+      fail($sformatf("D2H ready rose %0d cycles after core reset", d2h_ready_rise - released));
+    end
+    wait_write(cqid, 3);
+    if (scoreboard.last_write.exists(cqid) && scoreboard.last_write[cqid].accepted != d2h_ready_rise) begin
+      fail("the write offered since the reset was not taken in the first ready cycle");
+    end
+    wait_snoop(id, 2);
+    u_mesh.delay_low = 4;
+    u_mesh.delay_high = 40;
+    drain();
+    after_core_reset_checks();
+    model.reset();
+    set_window(12'h0F0, 1'b1);
+    ordering_credits();
+  endtask
+
+  // Flip and MBIST commands during the walk are refused.
+  task automatic resets_walk_commands();
+    logic [31:0] value;
+    longint released;
+    core_reset();
+    released = cycle;
+    #(APB_RESET_NS);
+    reg_write(REG_FLIP_CTRL, {1'b1, 14'd0, 1'b1, 16'h0042});
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    if (d2h_req_ready === 1'b1) begin
+      fail("the walk ended before the commands reached the unit");
+    end
+    wait_d2h_ready(1000);
+    if (d2h_ready_rise - released > WALK_CYCLES + 40) begin
+      fail("D2H ready rose late, as if MBIST had run after the walk");
+    end
+    reg_read(REG_FLIP_STATUS, value);
+    if (!value[FLIP_REFUSED] || value[FLIP_BUSY] || value[FLIP_COUNT_LO +: 16] != 0) begin
+      fail($sformatf("flip command during the walk: FLIP_STATUS %h", value));
+    end
+    reg_read(REG_MBIST_CTRL, value);
+    if (!value[MBIST_REFUSED] || value[MBIST_DONE] || value[MBIST_START]) begin
+      fail($sformatf("MBIST command during the walk: MBIST_CTRL %h", value));
+    end
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_0017);
+  endtask
+
+  // apb_rst_n alone, at its minimum length, in each APB cycle of a write,
+  // with core traffic running; the next access starts in the first cycle
+  // after the reset.
+  task automatic resets_apb_alone();
+    logic [31:0] earlier;
+    logic [31:0] value;
+    logic [31:0] ignored;
+    bit error;
+    bit aborted;
+    set_window(12'h0F0, 1'b1);
+    make_hot_lines(8);
+    fork
+      mixed_traffic(5000, 3);
+      begin
+        for (int offset = 0; offset < 12; offset++) begin
+          reg_read(REG_WINDOW, earlier);
+          fork
+            u_apb.access(1'b1, REG_WINDOW, {1'b1, 19'd0, 12'h0F0}, ignored, error, aborted);
+            begin
+              @(posedge apb_clk);
+              #(APB_PERIOD_NS * real'(offset / 2) + (offset % 2) * 3.7);
+              apb_reset();
+            end
+          join
+          reg_read(REG_WINDOW, value);
+          if (value !== earlier && value !== {1'b1, 19'd0, 12'h0F0}) begin
+            fail($sformatf("WINDOW reads %h after an APB reset during its write", value));
+          end
+          reg_write(REG_WINDOW, {1'b1, 19'd0, 12'h0F0});
+          reg_expect(REG_WINDOW, {1'b1, 19'd0, 12'h0F0});
+          reg_expect(REG_ID, ID_VALUE);
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    traffic_stop = 1'b0;
+    drain();
+  endtask
+
+  // Both resets together at their minimum lengths, in mid-traffic and
+  // mid-access.
+  task automatic resets_together();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    for (int round = 0; round < 2; round++) begin
+      set_window(12'h0F0, 1'b1);
+      make_hot_lines(8);
+      traffic_stop = 1'b0;
+      fork
+        mixed_traffic(3000, 3);
+        begin
+          tick(200);
+          fork
+            u_apb.access(1'b0, REG_STATUS, '0, value, error, aborted);
+            begin
+              #(real'(round) * 17.0);
+              traffic_stop = 1'b1;
+              fork
+                core_reset();
+                begin
+                  logic [31:0] during;
+                  bit during_error;
+                  bit during_aborted;
+                  #(real'(round) * 30.0);
+                  apb_reset();
+                  u_apb.access(1'b0, REG_ID, '0, during, during_error, during_aborted);
+                  if (core_rst_n) begin
+                    // the core reset ended first; either answer is legal
+                  end else if (!during_error || during !== 32'h0) begin
+                    fail($sformatf("read after APB reset with the core in reset gave %h, PSLVERR %0d", during,
+                                   during_error));
+                  end
+                end
+              join
+            end
+          join
+        end
+      join
+      traffic_stop = 1'b0;
+      wait_d2h_ready(1000);
+      #(APB_RESET_NS);
+      after_core_reset_checks();
+      model.reset();
+      set_window(12'h0F0, 1'b1);
+      mixed_traffic(200, 3);
+      drain();
+    end
+  endtask
+
+  // Core reset at every core cycle of an APB transfer. The access ends with
+  // the right data or with PSLVERR and zero data, and the next accesses see
+  // no stale acknowledge.
+  task automatic resets_core_during_apb();
+    logic [31:0] value;
+    logic [31:0] window_value;
+    bit error;
+    bit aborted;
+    int errors_seen;
+    int transfer_cycles;
+    longint started;
+    reg_write(REG_WINDOW, 32'h8000_0123);
+    started = cycle;
+    reg_read(REG_ID, value);
+    transfer_cycles = int'(cycle - started);
+    $display("an APB read takes %0d core cycles", transfer_cycles);
+    errors_seen = 0;
+    for (int offset = 0; offset <= transfer_cycles + 14; offset++) begin
+      @(posedge apb_clk);
+      fork
+        begin
+          if (offset % 2 == 0) begin
+            u_apb.access(1'b0, REG_ID, '0, value, error, aborted);
+            if (aborted) begin
+              fail("APB read aborted by a core reset");
+            end else if (error ? (value !== 32'h0) : (value !== ID_VALUE)) begin
+              fail($sformatf("APB read at core-reset offset %0d returned %h with PSLVERR %0d", offset, value, error));
+            end
+          end else begin
+            u_apb.access(1'b1, REG_WINDOW, 32'h8000_0456, value, error, aborted);
+            if (aborted) begin
+              fail("APB write aborted by a core reset");
+            end
+          end
+          errors_seen += int'(error);
+        end
+        begin
+          #(real'(offset) * core_period_ns);
+          core_reset();
+        end
+      join
+
+      // the first access after the reset ends may still see it
+      u_apb.access(1'b0, REG_ID, '0, value, error, aborted);
+      if (error ? (value !== 32'h0) : (value !== ID_VALUE)) begin
+        fail($sformatf("APB read just after a core reset returned %h with PSLVERR %0d", value, error));
+      end
+      #(APB_RESET_NS);
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_WINDOW, 32'h0);
+      window_value = {1'b1, 19'd0, 12'(offset)};
+      reg_write(REG_WINDOW, window_value);
+      reg_expect(REG_WINDOW, window_value);
+    end
+    $display("core reset swept over %0d offsets of an APB transfer, %0d accesses ended with PSLVERR",
+             transfer_cycles + 15, errors_seen);
+    wait_d2h_ready(1000);
+    model.reset();
+  endtask
+
+  task automatic test_resets();
+    resets_core_alone();
+    resets_walk_commands();
+    resets_apb_alone();
+    resets_together();
+    resets_core_during_apb();
+    set_window(12'h0F0, 1'b1);
+    mixed_traffic(300, 3);
+    drain();
+  endtask
+
+  // APB
+  task automatic test_apb();
+    logic [11:0] mapped [12];
+    logic [11:0] unmapped [13];
+    logic [31:0] patterns [4];
+    logic [31:0] value;
+    logic [31:0] stored;
+    bit error;
+    mapped = '{REG_ID, REG_STATUS, REG_WINDOW, REG_FLIP_CTRL, REG_FLIP_STATUS, REG_MBIST_CTRL, REG_MBIST_FAIL,
+               REG_ECC_INJECT, REG_ECC_CORRECTED, REG_ECC_POISONED, REG_STRAY_CPL, REG_UNSUPPORTED};
+    unmapped = '{12'h00C, 12'h018, 12'h01C, 12'h028, 12'h02C, 12'h044, 12'h048, 12'h100, 12'h400, 12'h800,
+                 12'hFFC, 12'h002, 12'h009};
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+
+    // reset values
+    foreach (mapped[k]) begin
+      reg_expect(mapped[k], model.reset_value(mapped[k]), (mapped[k] == REG_STATUS) ? 32'h0000_1F1F : '1);
+    end
+
+    // read-write registers keep their fields; start bits are left alone
+    foreach (patterns[p]) begin
+      reg_write(REG_WINDOW, patterns[p]);
+      reg_expect(REG_WINDOW, patterns[p] & model.stored_mask(REG_WINDOW));
+      reg_write(REG_FLIP_CTRL, patterns[p] & 32'h7FFF_FFFF);
+      reg_expect(REG_FLIP_CTRL, patterns[p] & model.stored_mask(REG_FLIP_CTRL));
+      reg_write(REG_ECC_INJECT, patterns[p]);
+      reg_expect(REG_ECC_INJECT, patterns[p] & model.stored_mask(REG_ECC_INJECT));
+    end
+    reg_write(REG_ECC_INJECT, 32'h0);
+    reg_write(REG_MBIST_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_MBIST_CTRL, 32'h0);
+    reg_write(REG_WINDOW, 32'h8000_0ABC);
+
+    // read-only registers ignore writes without error
+    foreach (mapped[k]) begin
+      if (model.stored_mask(mapped[k]) == 0 && mapped[k] != REG_MBIST_CTRL) begin
+        reg_write(mapped[k], 32'hFFFF_FFFF);
+        reg_expect(mapped[k], model.reset_value(mapped[k]), (mapped[k] == REG_STATUS) ? 32'h0000_1F1F : '1);
+      end
+    end
+
+    // unmapped addresses: PSLVERR, zero data, no effect
+    foreach (unmapped[k]) begin
+      reg_access(1'b0, unmapped[k], '0, value, error);
+      if (!error || value !== 32'h0) begin
+        fail($sformatf("read of unmapped %h gave %h with PSLVERR %0d", unmapped[k], value, error));
+      end
+      reg_access(1'b1, unmapped[k], 32'hFFFF_FFFF, value, error);
+      if (!error) begin
+        fail($sformatf("write to unmapped %h gave no PSLVERR", unmapped[k]));
+      end
+    end
+    reg_expect(REG_WINDOW, 32'h8000_0ABC);
+    reg_expect(REG_FLIP_CTRL, 32'h5A5A_5A5A & model.stored_mask(REG_FLIP_CTRL));
+    reg_expect(REG_ECC_INJECT, 32'h0);
+    reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F1F);
+
+    // accesses while the core domain is in reset
+    fork
+      core_reset(1200.0);
+      begin
+        #(CORE_RESET_NS);
+        reg_access(1'b0, REG_ID, '0, value, error);
+        if (!error || value !== 32'h0) begin
+          fail($sformatf("read during core reset gave %h with PSLVERR %0d", value, error));
+        end
+        reg_access(1'b1, REG_WINDOW, 32'h8000_0777, value, error);
+        if (!error) begin
+          fail("write during core reset gave no PSLVERR");
+        end
+        reg_access(1'b0, REG_WINDOW, '0, value, error);
+        if (!error || value !== 32'h0) begin
+          fail($sformatf("read during core reset gave %h with PSLVERR %0d", value, error));
+        end
+      end
+    join
+    #(APB_RESET_NS);
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    wait_d2h_ready(1000);
+    reg_expect(REG_WINDOW, 32'h0);
+    after_core_reset_checks();
+
+    // traffic with the registers in use
+    set_window(12'h0AA, 1'b1);
+    make_hot_lines(8);
+    fork
+      mixed_traffic(800, 3);
+      begin
+        for (int k = 0; k < 10; k++) begin
+          reg_expect(REG_ID, ID_VALUE);
+          reg_expect(REG_WINDOW, {1'b1, 19'd0, 12'h0AA});
+        end
+      end
+    join
+    drain();
+    reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F1F);
+  endtask
+
+  // STRESS
+  task automatic test_stress();
+    set_window(12'h6E1, 1'b1);
+    make_hot_lines(24);
+    mix_hot_percent = 30;
+    mix_outside_percent = 10;
+    mix_stash_percent = 60;
+    mix_snoop_percent = 25;
+    mix_unsupported_percent = 2;
+    u_link.request_gap_percent = 20;
+    u_link.data_gap_percent = 20;
+    u_link.response_stall_percent = 20;
+    u_coherence.snoop_gap_percent = 30;
+    u_coherence.response_stall_percent = 20;
+    u_mesh.stall_percent = 10;
+    u_mesh.delay_low = 1;
+    u_mesh.delay_high = 150;
+    for (int phase = 0; phase < 6; phase++) begin
+      fork
+        mixed_traffic(800, 4);
+        begin
+          int victim;
+          tick(200);
+          if (scoreboard.writes.size() > 0) begin
+            foreach (scoreboard.writes[cqid]) begin
+              victim = cqid;
+              break;
+            end
+            u_mesh.hold(victim);
+            tick(300);
+            u_mesh.release_hold(victim);
+          end
+        end
+      join
+    end
+    mix_unsupported_percent = 0;
+    drain();
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    int unsigned seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    #1;
+    random = new(seed);
+    u_link.random = new(seed * 3 + 1);
+    u_coherence.random = new(seed * 5 + 2);
+    u_mesh.random = new(seed * 7 + 3);
+    $display("test %s, seed %0d, core period %0.3f ns", test, seed, core_period_ns);
+
+    // power-on reset of both domains
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #(2.0 * CORE_RESET_NS);
+    apb_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    wait_d2h_ready(1000);
+    tick(4);
+
+    case (test)
+      "workload": test_workload();
+      "stream": test_stream();
+      "latency": test_latency();
+      "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
+      "ordering": test_ordering();
+      "flip": test_flip();
+      "ecc": test_ecc();
+      "resets": test_resets();
+      "apb": test_apb();
+      "stress": test_stress();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    drain();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    scoreboard.final_check();
+    if (u_mesh.overflows != 0) begin
+      fail($sformatf("%0d flits reached the mesh stop without a credit", u_mesh.overflows));
+    end
+    $display("cycles %0d: %0d lines, %0d push, %0d wrinv, %0d clean-invalidate, %0d snoops (%0d miss, %0d conflict, %0d done)",
+             cycle, scoreboard.accepted_lines, scoreboard.push_count, scoreboard.wrinv_count,
+             scoreboard.cleaninv_count, scoreboard.snoop_count, scoreboard.miss_count, scoreboard.conflict_count,
+             scoreboard.done_count);
+    if (scoreboard.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", scoreboard.errors);
+      $error("the bench found %0d errors", scoreboard.errors);
+    end
+    $finish;
+  endtask
+
+endmodule
