@@ -15,7 +15,8 @@ module sbu_bias_table
   output logic [1:0]               lookup_bias,    // cycle 3
 
   // FLIP ENGINE
-  // A write stores the word merged from the flip read three cycles earlier.
+  // A write stores the word merged from the flip read three cycles earlier, with
+  // the code presented in the cycle before the write.
   input  logic                     flip_read,
   input  logic                     flip_write,
   input  logic [15:0]              flip_region,

@@ -182,8 +182,15 @@ module sbu_flip_engine
   assign bias_write = (state == FLIP_MARK) || (state == FLIP_FINAL);
   assign bias_region = region_q;
 
+  // The table merges the code into the word a cycle before the write, so the
+  // flipping code is held from the mark read through the mark write.
+  logic marking;
+
+  assign marking = (state == FLIP_READ_MARK) || (state == FLIP_WAIT_MARK) || (state == FLIP_MERGE_MARK) ||
+                   (state == FLIP_MARK);
+
   always_comb begin
-    if (state == FLIP_MARK) begin
+    if (marking) begin
       bias_code = target_q ? BIAS_TO_DEVICE : BIAS_TO_HOST;
     end else begin
       bias_code = target_q ? BIAS_DEVICE : BIAS_HOST;

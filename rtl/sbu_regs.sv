@@ -82,16 +82,23 @@ module sbu_regs (
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
+  // The completed count takes the done pulse two cycles after busy drops, so busy is
+  // read as set until the count includes the flip.
+  logic flip_busy_view;
+
+  assign flip_busy_view = flip_busy || flip_done || flip_done_event;
+
   // DECODE
   always_comb begin
     mapped = 1'b1;
     read_value = '0;
     case (reg_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_STATUS: read_value = {19'd0, mesh_credits, 3'd0, epoch, unit_idle, mbist_busy, flip_busy, walk_busy};
+      ADDR_STATUS: read_value = {19'd0, mesh_credits, 3'd0, epoch, unit_idle, mbist_busy, flip_busy_view,
+                                 walk_busy};
       ADDR_WINDOW: read_value = {window_enable, 19'd0, window_base};
       ADDR_FLIP_CTRL: read_value = {15'd0, flip_target, flip_region};
-      ADDR_FLIP_STATUS: read_value = {flips_completed, 14'd0, flip_refused_sticky, flip_busy};
+      ADDR_FLIP_STATUS: read_value = {flips_completed, 14'd0, flip_refused_sticky, flip_busy_view};
       ADDR_MBIST_CTRL: read_value = {28'd0, mbist_done_sticky && (mbist_fail == '0), mbist_refused_sticky,
                                      mbist_done_sticky, mbist_busy};
       ADDR_MBIST_FAIL: read_value = {4'd0, mbist_fail};
