@@ -18,7 +18,7 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 # LEVEL SETTINGS
 sbu_slice_MACROS := fakeram7_64x256 fakeregfile_64x64
 sbu_slice_BLACKBOXES :=
-sbu_slice_SCAN := core_clk 0 39
+sbu_slice_SCAN := core_clk 0 43
 sbu_slice_DENSITY := 0.62
 sbu_slice_LAYERS := M2-M6
 sbu_slice_HOLD_MARGIN := 6
@@ -30,7 +30,7 @@ SLICE_LIB_typical := $(BUILD)/sbu_slice/sbu_slice_typical.lib
 SLICE_LIB_fast := $(BUILD)/sbu_slice/sbu_slice_fast.lib
 sbu_top_MACROS := fakeram_256x64
 sbu_top_BLACKBOXES := sbu_slice
-sbu_top_SCAN := core_clk 160 211 apb_clk 212 212
+sbu_top_SCAN := core_clk 176 227 apb_clk 228 228
 sbu_top_DENSITY := 0.60
 sbu_top_LAYERS := M2-M7
 sbu_top_HOLD_MARGIN := 0

@@ -6,7 +6,7 @@ package sbu_pkg;
   localparam int SLICES = 4;
 
   // SCAN CHAINS
-  localparam int SLICE_SCAN_CHAINS = 40;       // per slice, core_clk
+  localparam int SLICE_SCAN_CHAINS = 44;       // per slice, core_clk
   localparam int TOP_SCAN_CHAINS = 52;         // top core_clk flops
   localparam int APB_SCAN_CHAINS = 1;          // top apb_clk flops
   localparam int SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS + APB_SCAN_CHAINS;
@@ -88,7 +88,7 @@ package sbu_pkg;
   localparam int WBUF_SLOTS = 64;
 
   // QUEUE DEPTHS BETWEEN TOP AND SLICE (credits preset to these)
-  localparam int SLICE_DISP_DEPTH = 8;
+  localparam int SLICE_DISP_DEPTH = 12;
   localparam int SLICE_SNP_DEPTH = 8;
   localparam int SLICE_CPL_DEPTH = 8;
   localparam int TOP_EGR_DEPTH = 4;            // per slice, at the arbiter
