@@ -13,12 +13,28 @@ module fakeram7_64x256 (
   string        fault_path;
   string        self_path;
 
+  // A netlist names a flattened instance with an escaped identifier, so drop
+  // the backslashes and spaces, and read brackets as underscores.
+  function automatic string plain_path(input string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "[" || path[i] == "]") begin
+        result = {result, "_"};
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, string'(path[i])};
+      end
+    end
+    return result;
+  endfunction
+
   // A plusarg +sram_fault=PATH plants a stuck-at-one cell (word 5, bit 3) in
   // the macro whose instance path ends in PATH.
   initial begin
     faulty = 1'b0;
-    self_path = $sformatf("%m");
+    self_path = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_fault=%s", fault_path)) begin
+      fault_path = plain_path(fault_path);
       if (fault_path.len() <= self_path.len()) begin
         if (self_path.substr(self_path.len() - fault_path.len(), self_path.len() - 1) == fault_path) begin
           faulty = 1'b1;
