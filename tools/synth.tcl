@@ -39,7 +39,7 @@ set_design_rules -same_polarity -keep_macros
 # HIERARCHY
 # The macro wrappers stay whole, so that each collar stays one selection in front of its macro pin and no
 # functional logic merges into it.
-set_keep_hierarchy -in_place {sbu_ram_64x256 sbu_ram_256x64 sbu_rf_64x64}
+set_keep_hierarchy -in_place {sbu_ram_* sbu_rf_*}
 
 # DESIGN
 foreach module $::env(SYNTH_BLACKBOXES) {
@@ -49,7 +49,12 @@ read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+set stage_options {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+  lappend stage_options -stages $::env(SYNTH_STAGES)
+}
+synthesize -effort medium {*}$stage_options
 
 # RESULTS
 set reports $::env(SYNTH_REPORTS)
