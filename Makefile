@@ -174,3 +174,44 @@ clean:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
 
 FORCE:
+
+# PROJECT CHECKS
+-include scripts/checks.mk
+-include scripts/dft.mk
+-include tools/equiv.mk
+
+# CONTINUOUS INTEGRATION
+# The README's test command. The function checks and the layout run side by side; the checks on the
+# layout follow it. Every step must pass; a miss passes only where signoff/pending lists it.
+CI_OUT := $(BUILD)/ci
+CI_JOBS ?= 4
+
+.PHONY: ci ci-function ci-layout ci-early ci-checks ci-equiv ci-selftest
+ci: ci-selftest ci-function ci-layout
+	$(MAKE) ci-early ci-checks ci-equiv
+
+ci-selftest: check-selftest dft-selftest
+
+ci-function: $(LEVELS:%=ci-function-%)
+ci-function-%:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*-function
+
+ci-layout:
+	$(MAKE) sbu_slice-final sbu_slice-abstract sbu_top-final
+
+ci-early: $(LEVELS:%=ci-early-%)
+ci-early-%:
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(CI_OUT)/$*-early
+
+$(CI_OUT)/%.settings: Makefile
+	@mkdir -p $(CI_OUT)
+	echo "MAX_ROUTING_LAYER = $(lastword $(subst -, ,$($*_LAYERS)))" > $@
+
+ci-checks: $(CI_OUT)/sbu_slice.settings $(CI_OUT)/sbu_top.settings
+	$(MAKE) check-floorplan CHECK_STAGE=6_final \
+	  CHECK_SLICE_SETTINGS=$(CI_OUT)/sbu_slice.settings CHECK_TOP_SETTINGS=$(CI_OUT)/sbu_top.settings
+	$(MAKE) check-vt CHECK_STAGE=6_final
+	$(MAKE) check-collar check-scan-shift check-xcheck
+
+ci-equiv: equiv
