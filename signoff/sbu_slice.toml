@@ -31,6 +31,11 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["disp_payload[62]", "disp_payload[63]", "cpl_payload[21]", "cpl_payload[22]", "cpl_payload[23]", "bist_cmd[12]", "bist_cmd[13]", "test_mode"]
+reason = "reserved dispatch bits, the tag's slice and source bits (the top routes by them), the MBIST address bits of 256-deep macros, and test_mode, which the top's reset bypass serves; each slice keeps the whole bus so that one block serves every copy"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
