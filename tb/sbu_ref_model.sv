@@ -159,8 +159,14 @@ package sbu_ref_model_pkg;
       logic [1:0] bias;
       count = events.size();
       for (int k = 0; k <= count; k++) begin
-        opens = (k == 0) ? -NEVER : events[k-1].t_low;
-        closes = (k == count) ? NEVER : events[k].t_high;
+        opens = -NEVER;
+        closes = NEVER;
+        if (k > 0) begin
+          opens = events[k-1].t_low;
+        end
+        if (k < count) begin
+          closes = events[k].t_high;
+        end
         if (opens > issued || closes < accepted) begin
           continue;
         end
@@ -216,7 +222,10 @@ package sbu_ref_model_pkg;
 
     // Events seen before every outstanding write was accepted are folded in.
     function void absorb(longint oldest);
-      while (events.size() > 0 && (events[0].t_high < oldest || oldest == NEVER)) begin
+      while (events.size() > 0) begin
+        if (events[0].t_high >= oldest && oldest != NEVER) begin
+          break;
+        end
         base_bias[events[0].region] = events[0].bias;
         base_epoch = base_epoch ^ events[0].toggles_epoch;
         void'(events.pop_front());

@@ -168,6 +168,94 @@ package sbu_scoreboard_pkg;
       return lines[line];
     endfunction
 
+    // LOOK-UPS FOR THE BENCH
+    // A write or snoop that the unit never took has no record. The bench
+    // asks here, so that such a run fails with its cause.
+    function bit has_write(int cqid, string purpose);
+      if (!last_write.exists(cqid)) begin
+        fail($sformatf("no record of write cqid %0d for %s: the unit never took it", cqid, purpose));
+        return 1'b0;
+      end
+      if (last_write[cqid] == null) begin
+        fail($sformatf("no record of write cqid %0d for %s", cqid, purpose));
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function bit has_snoop(int id, string purpose);
+      if (!last_snoop.exists(id)) begin
+        fail($sformatf("no record of snoop id %0d for %s: the unit never took it", id, purpose));
+        return 1'b0;
+      end
+      if (last_snoop[id] == null) begin
+        fail($sformatf("no record of snoop id %0d for %s", id, purpose));
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Cycle at which a write reached a step (0 taken, 1 issued, 2 completed,
+    // 3 answered), or -1 when it has not or has no record.
+    function longint write_at(int cqid, int step);
+      sbu_write_record record;
+      if (!last_write.exists(cqid)) begin
+        return -1;
+      end
+      record = last_write[cqid];
+      if (record == null) begin
+        return -1;
+      end
+      case (step)
+        0: return record.accepted;
+        1: return record.issued;
+        2: return record.completed;
+        default: return record.responded;
+      endcase
+    endfunction
+
+    function logic [3:0] write_opcode(int cqid);
+      sbu_write_record record;
+      if (!has_write(cqid, "its opcode")) begin
+        return 4'hF;
+      end
+      record = last_write[cqid];
+      if (record.issued < 0) begin
+        fail($sformatf("write cqid %0d has no flit to take the opcode from", cqid));
+        return 4'hF;
+      end
+      return record.opcode;
+    endfunction
+
+    // Cycle at which a snoop reached a step (0 taken, 1 first answer, 2 last
+    // answer), or -1.
+    function longint snoop_at(int id, int step);
+      sbu_snoop_record record;
+      if (!last_snoop.exists(id)) begin
+        return -1;
+      end
+      record = last_snoop[id];
+      if (record == null) begin
+        return -1;
+      end
+      case (step)
+        0: return record.accepted;
+        1: return record.answered;
+        default: return record.done;
+      endcase
+    endfunction
+
+    function logic [1:0] snoop_code(int id);
+      if (!has_snoop(id, "its response code")) begin
+        return 2'b11;
+      end
+      if (last_snoop[id].answered < 0) begin
+        fail($sformatf("snoop id %0d has no response code yet", id));
+        return 2'b11;
+      end
+      return last_snoop[id].code;
+    endfunction
+
     function int outstanding();
       return writes.size() + snoops.size() + request_fifo.size() + data_fifo.size();
     endfunction
@@ -426,12 +514,16 @@ package sbu_scoreboard_pkg;
         return;
       end
       cqid = int'(tag[TAG_CQID_LO +: 12]);
-      if (!writes.exists(cqid) || writes[cqid].issued < 0 || writes[cqid].completed >= 0 ||
-          writes[cqid].tag != tag) begin
-        fail($sformatf("mesh completed tag %h, which is not an issued write", tag));
+      if (!writes.exists(cqid)) begin
+        fail($sformatf("mesh completed tag %h, whose cqid %0d has no outstanding write", tag, cqid));
         return;
       end
       record = writes[cqid];
+      if (record.issued < 0 || record.completed >= 0 || record.tag != tag) begin
+        fail($sformatf("mesh completed tag %h, which is not an issued write (cqid %0d issued %0d completed %0d tag %h)",
+                       tag, cqid, record.issued, record.completed, record.tag));
+        return;
+      end
       record.completed = now;
     endfunction
 

@@ -192,6 +192,8 @@ module sbu_tb;
   logic   previous_d2h_ready = 1'b0;
   bit     log_accepts = 1'b0;
   longint accept_log [$];
+  bit     log_flits = 1'b0;
+  int     flit_sources [$];                  // slice of each flit, 4 for the flip engine
 
   initial begin
     model = new();
@@ -271,6 +273,10 @@ module sbu_tb;
       end
       if (mesh_tx_valid) begin
         scoreboard.flit(mesh_tx_flit);
+        if (log_flits) begin
+          flit_sources.push_back(mesh_tx_flit[FLIT_TAG_LO + TAG_SOURCE] ? SLICES :
+                                 int'(mesh_tx_flit[FLIT_TAG_LO + TAG_SLICE_LO +: 2]));
+        end
       end
       if (mesh_cpl_valid && mesh_cpl_ready) begin
         scoreboard.completion(mesh_cpl_payload);
@@ -448,6 +454,8 @@ module sbu_tb;
     cqid = u_link.send(line, random.line_data(), stash, 8'(random.next()), opcode);
     if (cqid >= 0) begin
       scoreboard.last_write.delete(cqid);
+    end else begin
+      abort_run("the link model has no free CQID: writes are not being answered");
     end
     return cqid;
   endfunction
@@ -457,6 +465,8 @@ module sbu_tb;
     id = u_coherence.send(line, 4'(random.next()));
     if (id >= 0) begin
       scoreboard.last_snoop.delete(id);
+    end else begin
+      abort_run("the coherence model has no free snoop id: snoops are not being answered");
     end
     return id;
   endfunction
@@ -466,10 +476,8 @@ module sbu_tb;
     int waited;
     waited = 0;
     forever begin
-      if (scoreboard.last_write.exists(cqid)) begin
-        if (step == 1 && scoreboard.last_write[cqid].issued >= 0) break;
-        if (step == 2 && scoreboard.last_write[cqid].completed >= 0) break;
-        if (step == 3 && scoreboard.last_write[cqid].responded >= 0) break;
+      if (scoreboard.write_at(cqid, step) >= 0) begin
+        break;
       end
       tick();
       waited++;
@@ -485,9 +493,8 @@ module sbu_tb;
     int waited;
     waited = 0;
     forever begin
-      if (scoreboard.last_snoop.exists(id)) begin
-        if (step == 1 && scoreboard.last_snoop[id].answered >= 0) break;
-        if (step == 2 && scoreboard.last_snoop[id].done >= 0) break;
+      if (scoreboard.snoop_at(id, step) >= 0) begin
+        break;
       end
       tick();
       waited++;
@@ -629,7 +636,7 @@ module sbu_tb;
     foreach (scoreboard.lines[line]) begin
       if (line[ADDR_BITS-1:12] == {model.window_base, region} && scoreboard.lines[line].written) begin
         lines_checked++;
-        if (!u_mesh.memory_holds(line, scoreboard.lines[line].last_data)) begin
+        if (!u_mesh.memory_holds(line, scoreboard.line_state(line).last_data)) begin
           fail($sformatf("after the flip of region %h memory does not hold the last data of line %h", region, line));
         end
       end
@@ -724,22 +731,24 @@ module sbu_tb;
     // one write to an idle unit
     cqid = send_write(model.region_line(16'h0020, 12'h015), 1'b1);
     wait_write(cqid, 3);
-    latency = scoreboard.last_write[cqid].issued - scoreboard.last_write[cqid].accepted;
-    report_figure("latency_cycles", latency);
-    if (latency > 12) begin
-      $display("NOTE: latency of %0d cycles is above the limit of 12", latency);
+    if (scoreboard.has_write(cqid, "the latency") && scoreboard.write_at(cqid, 3) >= 0) begin
+      latency = scoreboard.write_at(cqid, 1) - scoreboard.write_at(cqid, 0);
+      report_figure("latency_cycles", latency);
+      if (latency > 12) begin
+        $display("NOTE: latency of %0d cycles is above the limit of 12", latency);
+      end
+      $display("H2D response %0d cycles after the completion", scoreboard.write_at(cqid, 3) - scoreboard.write_at(cqid, 2));
     end
-    $display("H2D response %0d cycles after the completion",
-             scoreboard.last_write[cqid].responded - scoreboard.last_write[cqid].completed);
     drain();
 
     // one snoop to an idle unit
     id = send_snoop(model.region_line(16'h0020, 12'h016));
     wait_snoop(id, 2);
-    if (scoreboard.last_snoop[id].code != RSP_MISS) begin
+    if (scoreboard.snoop_code(id) != RSP_MISS) begin
       fail("a snoop to an idle line was not answered MISS");
+    end else begin
+      report_figure("snoop_latency_cycles", scoreboard.snoop_at(id, 1) - scoreboard.snoop_at(id, 0));
     end
-    report_figure("snoop_latency_cycles", scoreboard.last_snoop[id].answered - scoreboard.last_snoop[id].accepted);
     drain();
 
     // a few more write and snoop pairs at random gaps
@@ -869,7 +878,7 @@ module sbu_tb;
     reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F0F);
     cqid = send_write(model.region_line(16'h7707, 12'h0AB), 1'b1);
     wait_write(cqid, 3);
-    if (scoreboard.last_write[cqid].opcode != MESH_PUSH) begin
+    if (scoreboard.write_opcode(cqid) != MESH_PUSH) begin
       fail("a stashed write to the flipped region was not a push after MBIST and the walk");
     end
     mixed_traffic(600);
@@ -930,7 +939,7 @@ module sbu_tb;
     drain();
     u_link.request_gap_percent = 0;
     u_link.data_gap_percent = 0;
-    if (!u_mesh.memory_holds(line, scoreboard.lines[line].last_data)) begin
+    if (!u_mesh.memory_holds(line, scoreboard.line_state(line).last_data)) begin
       fail("memory does not hold the last of 24 writes to one line");
     end
     if (u_mesh.cached(line)) begin
@@ -966,7 +975,7 @@ module sbu_tb;
     // snoop to an idle line
     id = send_snoop(window_line());
     wait_snoop(id, 2);
-    if (scoreboard.last_snoop[id].code != RSP_MISS) begin
+    if (scoreboard.snoop_code(id) != RSP_MISS) begin
       fail("snoop to an idle line not answered MISS");
     end
 
@@ -980,11 +989,11 @@ module sbu_tb;
     tick(5);
     id = send_snoop(line);
     wait_snoop(id, 1, 1000);
-    if (scoreboard.last_snoop[id].code != RSP_CONFLICT) begin
+    if (scoreboard.snoop_code(id) != RSP_CONFLICT) begin
       fail("snoop to a line with an issued write not answered CONFLICT");
     end
     tick(200);
-    if (scoreboard.last_snoop[id].done >= 0) begin
+    if (scoreboard.snoop_at(id, 2) >= 0) begin
       fail("RSP_DONE came while the write ahead of the snoop was not complete");
     end
     u_mesh.release_hold(cqid);
@@ -1003,7 +1012,7 @@ module sbu_tb;
     tick(60);
     id = send_snoop(line);
     wait_snoop(id, 1, 1000);
-    if (scoreboard.last_snoop[id].code != RSP_CONFLICT) begin
+    if (scoreboard.snoop_code(id) != RSP_CONFLICT) begin
       fail("snoop behind a chain of writes not answered CONFLICT");
     end
     chain[3] = send_write(line, 1'b0);
@@ -1013,7 +1022,7 @@ module sbu_tb;
     u_mesh.release_hold(chain[0]);
     wait_snoop(id, 2, 3000);
     wait_write(chain[2], 2);
-    if (scoreboard.last_snoop[id].done <= scoreboard.last_write[chain[2]].completed) begin
+    if (scoreboard.write_at(chain[2], 2) < 0 || scoreboard.snoop_at(id, 2) <= scoreboard.write_at(chain[2], 2)) begin
       fail("RSP_DONE came before the youngest write ahead of the snoop completed");
     end
     u_mesh.release_hold(chain[3]);
@@ -1069,19 +1078,19 @@ module sbu_tb;
 
         // the completion is taken 21 cycles after the flit; an item pushed
         // at the falling edge of cycle n is taken at cycle n + 2
-        completes = scoreboard.last_write[first].issued + 21;
+        completes = scoreboard.write_at(first, 1) + 21;
         while (cycle < completes + offset - 2) begin
           tick();
         end
         if (kind == 0) begin
           second = send_write(line, 1'b0);
           wait_write(second, 3, 600);
-          if (scoreboard.last_write.exists(second)) begin
-            if (scoreboard.last_write[second].accepted - scoreboard.last_write[first].completed < low_seen) begin
-              low_seen = int'(scoreboard.last_write[second].accepted - scoreboard.last_write[first].completed);
+          if (scoreboard.write_at(second, 0) >= 0 && scoreboard.write_at(first, 2) >= 0) begin
+            if (scoreboard.write_at(second, 0) - scoreboard.write_at(first, 2) < low_seen) begin
+              low_seen = int'(scoreboard.write_at(second, 0) - scoreboard.write_at(first, 2));
             end
-            if (scoreboard.last_write[second].accepted - scoreboard.last_write[first].completed > high_seen) begin
-              high_seen = int'(scoreboard.last_write[second].accepted - scoreboard.last_write[first].completed);
+            if (scoreboard.write_at(second, 0) - scoreboard.write_at(first, 2) > high_seen) begin
+              high_seen = int'(scoreboard.write_at(second, 0) - scoreboard.write_at(first, 2));
             end
           end
         end else begin
@@ -1111,10 +1120,10 @@ module sbu_tb;
     end
     tick(300);
     for (int k = 0; k < 12; k++) begin
-      if (scoreboard.last_write.exists(cqids[k]) && scoreboard.last_write[cqids[k]].issued >= 0 && k >= WAYS) begin
+      if (scoreboard.write_at(cqids[k], 1) >= 0 && k >= WAYS) begin
         fail($sformatf("write %0d to a full set issued while its set was full", k));
       end
-      if (k < WAYS && !(scoreboard.last_write.exists(cqids[k]) && scoreboard.last_write[cqids[k]].issued >= 0)) begin
+      if (k < WAYS && scoreboard.write_at(cqids[k], 1) < 0) begin
         fail($sformatf("write %0d to a set with a free way did not issue", k));
       end
     end
@@ -1133,9 +1142,9 @@ module sbu_tb;
       tick(30);
     end
     drain();
-    first_completion = scoreboard.last_write[cqids[0]].completed;
+    first_completion = scoreboard.write_at(cqids[0], 2);
     for (int k = WAYS; k < 12; k++) begin
-      if (scoreboard.last_write[cqids[k]].issued <= first_completion) begin
+      if (first_completion < 0 || scoreboard.write_at(cqids[k], 1) <= first_completion) begin
         fail($sformatf("write %0d issued before any way of its full set was freed", k));
       end
     end
@@ -1162,7 +1171,7 @@ module sbu_tb;
     tick(400);
     issued = 0;
     foreach (cqids[k]) begin
-      if (scoreboard.last_write.exists(cqids[k]) && scoreboard.last_write[cqids[k]].issued >= 0) begin
+      if (scoreboard.write_at(cqids[k], 1) >= 0) begin
         issued++;
       end
     end
@@ -1255,7 +1264,7 @@ module sbu_tb;
       cqid = send_write(window_line(), 1'b1);
     end
     drain();
-    if (scoreboard.last_write[cqid].opcode != MESH_PUSH) begin
+    if (scoreboard.write_opcode(cqid) != MESH_PUSH) begin
       fail("stashed write with the window off was not a push");
     end
     set_window(model.window_base, 1'b1);
@@ -1278,6 +1287,53 @@ module sbu_tb;
     reg_expect(REG_STRAY_CPL, stray_before + 2);
   endtask
 
+  // The egress arbiter is a round robin. With the mesh stop stalled every
+  // slice fills its arbiter queue, and once the stop drains, the flits leave
+  // in slice order 0, 1, 2, 3 while every queue still holds one.
+  task automatic ordering_round_robin();
+    u_mesh.stall = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        void'(send_write(model.region_line_at(16'h0456, 2'(slice), 6'(k + 20), 4'(slice)), random.chance(50)));
+      end
+    end
+    tick(500);
+    flit_sources.delete();
+    log_flits = 1'b1;
+    u_mesh.stall = 1'b0;
+    tick(40);
+    log_flits = 1'b0;
+    if (flit_sources.size() < 4 * TOP_EGR_DEPTH) begin
+      fail($sformatf("only %0d flits left in the 40 cycles after the mesh stop drained", flit_sources.size()));
+    end else begin
+      for (int k = 1; k < 4 * TOP_EGR_DEPTH; k++) begin
+        if (flit_sources[k] != (flit_sources[k-1] + 1) % SLICES) begin
+          fail($sformatf("egress flit %0d after the stall came from slice %0d, after slice %0d: not round robin", k,
+                         flit_sources[k], flit_sources[k-1]));
+          break;
+        end
+      end
+    end
+    drain();
+  endtask
+
+  // Every pending-table entry of every slice: eight writes to one line in
+  // each set, so that each way is allocated, blocked, woken, issued and freed.
+  task automatic ordering_every_entry();
+    u_mesh.delay_low = 30;
+    u_mesh.delay_high = 60;
+    for (int set = 0; set < SETS; set++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int k = 0; k < WAYS; k++) begin
+          void'(send_write(model.region_line_at(16'h0ACE, 2'(slice), 6'(set), 4'd0), random.chance(50)));
+        end
+      end
+    end
+    drain(20000);
+    u_mesh.delay_low = 4;
+    u_mesh.delay_high = 40;
+  endtask
+
   // +part=NAME runs one part alone, for debugging
   task automatic test_ordering();
     string part;
@@ -1286,6 +1342,8 @@ module sbu_tb;
     end
     set_window(12'h155, 1'b1);
     if (part == "all" || part == "credits") ordering_credits();
+    if (part == "all" || part == "round_robin") ordering_round_robin();
+    if (part == "all" || part == "every_entry") ordering_every_entry();
     if (part == "all" || part == "same_line") ordering_same_line();
     if (part == "all" || part == "snoops") ordering_snoops();
     if (part == "all" || part == "stage3") ordering_completion_meets_stage3();
@@ -1326,6 +1384,60 @@ module sbu_tb;
       void'(send_write(model.region_line_at(region, 2'd1, 6'(10 + k), 4'(k)), 1'b1));
     end
     tick(100);
+  endtask
+
+  // More than 1,024 writes of one epoch are outstanding with their
+  // completions held, five in every set of every slice. The flip to the
+  // device must wait for all of them, and its sweep then shares the egress
+  // with other writes while the mesh stop stalls now and then.
+  task automatic flip_many_outstanding(logic [15:0] region);
+    logic [31:0] value;
+    longint flits_before;
+    int count;
+    count = 0;
+    u_mesh.hold_all = 1'b1;
+    flits_before = scoreboard.flit_count;
+    for (int k = 0; k < 5; k++) begin
+      for (int set = 0; set < SETS; set++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          void'(send_write(model.region_line_at(region ^ 16'h0100, 2'(slice), 6'(set), 4'(k)), random.chance(50)));
+          count++;
+        end
+      end
+    end
+    while (scoreboard.flit_count - flits_before < count && cycle < 200000) begin
+      tick();
+      if (u_link.queued() == 0 && scoreboard.flit_count - flits_before < count) begin
+        tick(200);
+        if (scoreboard.flit_count - flits_before < count) begin
+          fail($sformatf("%0d of %0d writes issued with their completions held", scoreboard.flit_count - flits_before,
+                         count));
+          break;
+        end
+      end
+    end
+    flip_start(region, 1'b1);
+    tick(300);
+    reg_read(REG_FLIP_STATUS, value);
+    if (!value[FLIP_BUSY] || scoreboard.sweep_flits != 0) begin
+      fail($sformatf("flip went on with %0d writes of the old epoch held (FLIP_STATUS %h, %0d clean-invalidates)", count,
+                     value, scoreboard.sweep_flits));
+    end
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_IDLE]) begin
+      fail($sformatf("STATUS reads idle with %0d writes outstanding", count));
+    end
+    u_mesh.hold_all = 1'b0;
+    u_mesh.stall_percent = 30;
+    make_hot_lines(8);
+    fork
+      mixed_traffic(3000, 3);
+      flip_finish();
+    join
+    u_mesh.stall_percent = 0;
+    drain();
+    check_region_clean(region);
+    reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F0F);
   endtask
 
   task automatic test_flip();
@@ -1381,7 +1493,7 @@ module sbu_tb;
     set_window(model.window_base, 1'b0);
     cqid = send_write({model.window_base, first, 12'h055}, 1'b1);
     drain();
-    if (scoreboard.last_write[cqid].opcode != MESH_PUSH) begin
+    if (scoreboard.write_opcode(cqid) != MESH_PUSH) begin
       fail("stashed write to a device region with the window off was not a push");
     end
     set_window(model.window_base, 1'b1);
@@ -1424,9 +1536,11 @@ module sbu_tb;
     drain();
     cqid = send_write(random_region_line(second), 1'b1);
     drain();
-    if (scoreboard.last_write[cqid].opcode != MESH_PUSH) begin
+    if (scoreboard.write_opcode(cqid) != MESH_PUSH) begin
       fail("stashed write after the flip back to host bias was not a push");
     end
+
+    flip_many_outstanding(16'h5A17);
   endtask
 
   // ECC
@@ -1525,7 +1639,7 @@ module sbu_tb;
       fail($sformatf("D2H ready rose %0d cycles after core reset", d2h_ready_rise - released));
     end
     wait_write(cqid, 3);
-    if (scoreboard.last_write.exists(cqid) && scoreboard.last_write[cqid].accepted != d2h_ready_rise) begin
+    if (scoreboard.write_at(cqid, 0) >= 0 && scoreboard.write_at(cqid, 0) != d2h_ready_rise) begin
       fail("the write offered since the reset was not taken in the first ready cycle");
     end
     wait_snoop(id, 2);
@@ -1907,6 +2021,15 @@ module sbu_tb;
     drain();
     finish_run();
   end
+
+  // Ends the run from inside a function, where no time may pass. Traffic
+  // loops would otherwise spin in one time step once the models run dry.
+  function automatic void abort_run(string text);
+    fail(text);
+    $display("BENCH FAIL: %0d errors", scoreboard.errors);
+    $error("the bench found %0d errors", scoreboard.errors);
+    $finish;
+  endfunction
 
   task automatic finish_run();
     scoreboard.final_check();

@@ -50,11 +50,15 @@ module sbu_tb_mesh
   end
 
   function automatic void hold(int cqid);
-    held[cqid] = 1'b1;
+    if (cqid >= 0 && cqid < 4096) begin
+      held[cqid] = 1'b1;
+    end
   endfunction
 
   function automatic void release_hold(int cqid);
-    held[cqid] = 1'b0;
+    if (cqid >= 0 && cqid < 4096) begin
+      held[cqid] = 1'b0;
+    end
   endfunction
 
   function automatic void release_all();
