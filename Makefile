@@ -75,7 +75,8 @@ layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(1) FLOW_RESULTS=$(BUILD)
   FLOW_NETLIST=$(BUILD)/$(1)/1_synth.v FLOW_SDC=constraints/$(1)_layout.sdc \
   FLOW_PLACE_DENSITY=$($(1)_DENSITY) FLOW_SCAN_DOMAINS="$($(1)_SCAN)" FLOW_SCAN_LENGTH=$(SCAN_LENGTH) \
   FLOW_ROUTING_LAYERS=$($(1)_LAYERS) FLOW_CLOCK_LAYERS=M4-$(lastword $(subst -, ,$($(1)_LAYERS))) \
-  FLOW_HOLD_MARGIN=$($(1)_HOLD_MARGIN)
+  FLOW_HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
+  FLOW_MODE_SDCS="$(foreach mode,func shift mbist,constraints/$(1)_$(mode).sdc)"
 
 # $(1) level, $(2) stage script, $(3) log name
 define layout_step
@@ -125,8 +126,17 @@ $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/4_cts.odb flow/route.tcl $$($(1)_LAYOU
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call layout_step,$(1),flow/route.tcl,5_route)
 
+# ROUTING GATE
+# Stops the flow on an unconstrained endpoint, a constraint that matches nothing, an illegal macro,
+# a supply or net left open, a router DRC marker or negative slack, unless signoff/pending lists it.
+$(BUILD)/$(1)/stamps/gate: $(BUILD)/$(1)/5_route.odb flow/gate.tcl $$($(1)_LAYOUT_INPUTS) $(wildcard signoff/pending) FORCE
+	$$(call stamp,$$@,$(call layout_env,$(1)))
+$(BUILD)/$(1)/5_gate.ok: $(BUILD)/$(1)/stamps/gate
+	@rm -f $$@
+	$$(call layout_step,$(1),flow/gate.tcl,5_gate)
+
 # FINISH: fill, final checks, GDS
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/5_route.odb flow/final.tcl flow/gds.py $$($(1)_LAYOUT_INPUTS) FORCE
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/5_gate.ok flow/final.tcl flow/gds.py $$($(1)_LAYOUT_INPUTS) FORCE
 	$$(call stamp,$$@,$(call layout_env,$(1)))
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/final
 	$$(call layout_step,$(1),flow/final.tcl,6_final)
@@ -139,7 +149,7 @@ $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
-$(1)-route: $(BUILD)/$(1)/5_route.odb
+$(1)-route: $(BUILD)/$(1)/5_gate.ok
 $(1)-final: $(BUILD)/$(1)/6_final.odb
 endef
 

@@ -89,3 +89,60 @@ proc report_stage {name} {
     $name $wns $tns $hold $cells [expr {100.0 * $slvt / $cells}] $area [expr {100.0 * $area / $core_area}]]
   close $figures
 }
+
+# CLOCK PIN CHECK
+# Traces a clock pin back to its port through single-input cells. Returns an empty string when the
+# path holds only buffers and an even number of inverters from the named port, else what is wrong.
+proc clock_path_fault {iterm port} {
+  set net [$iterm getNet]
+  set inverters 0
+  set cells {}
+  while {1} {
+    if {$net eq "NULL"} {
+      return "unconnected after [join $cells { <- }]"
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set name [[lindex $bterms 0] getName]
+      if {$name ne $port} {
+        return "reaches port $name, not $port"
+      }
+      if {$inverters % 2} {
+        return "inverted on the way from $port"
+      }
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lappend cells "[$inst getName] ($master)"
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inverters
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return "driven through $master: [join $cells { <- }]"
+    }
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getSigType] ni {POWER GROUND}} {
+        set net [$input getNet]
+      }
+    }
+  }
+}
+
+# Clock pins of the SRAM macros.
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fake* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}

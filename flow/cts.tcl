@@ -6,16 +6,9 @@ load_stage $results/3_place.odb
 # read them. Their clock pins leave the clock net for the build and join the leaf net of the
 # nearest register after it, so that they share the registers' latency.
 set block [ord::get_db_block]
-set sram_pins {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match fake* $master]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend sram_pins $iterm
-      $iterm disconnect
-    }
-  }
+set sram_pins [macro_clock_pins]
+foreach iterm $sram_pins {
+  $iterm disconnect
 }
 
 # CLOCK TREE
@@ -28,12 +21,29 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -max_skew 30
 
-proc nearest_clock_net {iterm} {
+# Only a leaf that core_clk reaches through buffers and inverters alone may take an SRAM. Leaves
+# behind a clock gate are the nearest for some SRAMs (the dispatch queue's entries), and would stop
+# their clock whenever that entry holds its value.
+set macro_clock core_clk
+set free_leaves {}
+set leaf_registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [[$clock_pin getNet] getName]
+  if {![dict exists $free_leaves $leaf]} {
+    dict set free_leaves $leaf [expr {[clock_path_fault $clock_pin $macro_clock] eq ""}]
+  }
+  if {[dict get $free_leaves $leaf]} {
+    lappend leaf_registers $inst
+  }
+}
+
+proc nearest_clock_net {iterm registers} {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e30
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  foreach inst $registers {
     lassign [$inst getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$distance < $best_distance} {
@@ -44,7 +54,22 @@ proc nearest_clock_net {iterm} {
   return $best
 }
 foreach iterm $sram_pins {
-  $iterm connect [nearest_clock_net $iterm]
+  set leaf [nearest_clock_net $iterm $leaf_registers]
+  $iterm connect $leaf
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+
+# Every SRAM clock pin must reach core_clk through buffers and inverters alone.
+set faults 0
+foreach iterm [macro_clock_pins] {
+  set fault [clock_path_fault $iterm $macro_clock]
+  if {$fault ne ""} {
+    puts "SRAM clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $fault"
+    incr faults
+  }
+}
+if {$faults} {
+  error "$faults SRAM clock pins are not on an ungated leaf of $macro_clock"
 }
 
 # SCAN ORDER

@@ -10,6 +10,20 @@ save_stage 3_1_global_place
 # SCAN CHAINS
 set scan_domains $::env(FLOW_SCAN_DOMAINS)
 source flow/scan_stitch.tcl
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first, the scan pins too, so that the neighbour at either
+# level sees one known pin. Clocks are left to the tree.
+# The buffers are kept from repair, which would otherwise take some out again.
+buffer_ports -inputs -outputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    [[lindex $pins 0] getInst] setDoNotTouch 1
+  }
+}
 global_connect
 
 # REPAIR

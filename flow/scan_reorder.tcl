@@ -25,7 +25,12 @@ foreach chain $chains {
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
+  # The chain runs from behind the scan_in port's buffer to ahead of the scan_out port's buffer.
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set loads [$previous getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set previous [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  }
   foreach flop $order {
     set si [$flop findITerm SI]
     lappend freed [$si getNet]
@@ -34,9 +39,26 @@ foreach chain $chains {
     set previous [[$flop findITerm QN] getNet]
   }
   set out [$block findBTerm "scan_out\[$index\]"]
+  set port_net [$out getNet]
+  set driver [$port_net getFirstOutput]
+  if {[llength [$port_net getITerms]] == 1 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+        set out $pin
+      }
+    }
+  }
   lappend freed [$out getNet]
-  $out disconnect
-  $out connect $previous
+  if {[$out getName] ne "scan_out\[$index\]"} {
+    # The port buffer is kept from repair, and is let go only while its input moves.
+    [$out getInst] setDoNotTouch 0
+    $out disconnect
+    $out connect $previous
+    [$out getInst] setDoNotTouch 1
+  } else {
+    $out disconnect
+    $out connect $previous
+  }
   puts $chain_file [list $index $port {*}[lmap flop $order { $flop getName }]]
 }
 close $chain_file

@@ -12,3 +12,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 07,sbu_slice,final,8.4,0,6.9,0,0,16246,95.04 um high slice
 08,sbu_slice,final,28.8,0,6.6,0,0,15942,scan chains reordered by clock leaf after the tree
 08,sbu_top,final,23.6,0,5.2,0,0,116093,scan chains reordered by clock leaf; 15532 hold buffers (about 22000 before)
+09,sbu_slice,final,,,,,,,old database traced: 3 of 6 SRAM clock pins behind dispatch-queue clock gates; 789 ports unbuffered
+09,sbu_top,final,,,,,,,old database traced: 2 of 8 bias-table SRAM clock pins behind clock gates
+10,sbu_slice,route,-133.3,-704.0,,,4502,,12-line queue and 44 chains on the old macro places; router stopped; routing gate failed (30 opens)
+11,sbu_slice,place,18.5,0,-2.6,,,16709,register file under the east end of the write buffer; 1387 port buffers
+11,sbu_slice,cts,27.8,0,6.5,,,17258,SRAM clocks on ungated leaves only
+11,sbu_slice,global route,-5.4,-5.4,10.7,0,,17429,3831 tracks over 115% (9624 before)
+11,sbu_slice,final,15.5,0,9.4,0,0,17429,extracted; routing gate passed; GDS merged
+11,sbu_top,place,63.8,0,1.7,,,123129,on the run-11 slice views; 1705 port buffers
+11,sbu_top,cts,-115.1,-115.1,5.5,,,123637,scan_in[228] to the APB bridge under its 833 ps bound; mended at global route
+11,sbu_top,global route,2.7,0,5.5,0,,124472,
+11,sbu_top,final,42.6,0,1.8,0,0,124472,extracted; routing gate passed; GDS merged

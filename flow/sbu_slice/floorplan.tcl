@@ -45,10 +45,12 @@ source $platform/openRoad/make_tracks.tcl
 # MACROS
 # Data flow west to east: the two pending-table macros face each other across the compare logic near
 # the west side, and the write-buffer macros face each other across ECC and the request builder near
-# the east side, with the check-bit register file below the eastern write-buffer macro. Every fakeram
-# pin is on its left edge, so a macro whose logic lies east of it is mirrored (MY). The shares split
-# the free width into the west input logic, the compare logic, the middle, the ECC logic and the
-# east output logic.
+# the east side. Every fakeram pin is on its left edge, so a macro whose logic lies east of it is
+# mirrored (MY). The shares split the free width into the west input logic, the compare logic, the
+# middle, the ECC logic and the east output logic.
+#
+# The check-bit register file stands below the east end of the eastern write-buffer macro. Below its
+# west end, its pins and the macro's formed one column that the routes into both could not pass.
 proc macros_of {master_name pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -67,6 +69,7 @@ if {[llength $pending] != 2 || [llength $buffer] != 2 || [llength $check] != 1} 
 
 set ram_width 33.25
 set ram_height 46.8
+set rf_width 8.36
 set rf_height 28.0
 set free [expr {$die_width - 2 * $inset - 4 * $ram_width}]
 set shares {0.22 0.22 0.14 0.20 0.22}
@@ -85,12 +88,27 @@ set x [expr {$x + $ram_width + [lindex $shares 2] * $free}]
 place_macro -macro_name [lindex $buffer 0] -location [list [snap $x 0.432] $ram_y] -orientation MY
 set x [expr {$x + $ram_width + [lindex $shares 3] * $free}]
 place_macro -macro_name [lindex $buffer 1] -location [list [snap $x 0.432] $ram_y] -orientation R0
-place_macro -macro_name [lindex $check 0] -location [list [snap $x 0.432] $rf_y] -orientation R0
+place_macro -macro_name [lindex $check 0] -location [list [snap [expr {$x + $ram_width - $rf_width}] 0.432] $rf_y] -orientation R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
+}
+
+# PIN EDGES
+# The placer packs logic right up to each macro's pin edge, where the global routes into the pins
+# then overflow. A soft blockage keeps a strip in front of every pin edge clear until legalization.
+set mouth [expr {round(2.16 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $mouth}] [$box yMax]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $mouth}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  $blockage setSoft
 }
 
 # PINS
