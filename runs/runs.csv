@@ -23,3 +23,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11,sbu_top,cts,-115.1,-115.1,5.5,,,123637,scan_in[228] to the APB bridge under its 833 ps bound; mended at global route
 11,sbu_top,global route,2.7,0,5.5,0,,124472,
 11,sbu_top,final,42.6,0,1.8,0,0,124472,extracted; routing gate passed; GDS merged
+12,sbu_slice,signoff,,,,,0,15942,first full sign-off on run 08's layout; ten checks pass; macro clocks on gated leaves; ended by the memory limit
+13,sbu_top,flat timing,31.8,0,-2.85,,,,func SS met; FF hold -2.85 on scan_in to SI; shift setup -3913.6 on the APB scan chain
