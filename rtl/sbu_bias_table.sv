@@ -95,9 +95,12 @@ module sbu_bias_table
   assign flip_access = flip_read || flip_write;
   assign flip_word = read_data[flip_macro];
 
+  // The mask is decoded bit by bit, since a variable part-select on the left came
+  // out of the synthesis reader as a negative shift that simulates wrongly.
   always_comb begin
-    flip_mask = '0;
-    flip_mask[{flip_pair, 1'b0} +: 2] = 2'b11;
+    for (int b = 0; b < 64; b++) begin
+      flip_mask[b] = (flip_pair == 5'(b / 2));
+    end
   end
 
   assign flip_bits = {32{flip_code}};
