@@ -1105,6 +1105,187 @@ module sbu_tb;
     u_mesh.delay_high = 40;
   endtask
 
+  // The same sweep with the first write in way 7 of a set of slice 0 whose
+  // ways 1 to 6 stay held. Way 0 is held by another line until the first
+  // write has issued and is then freed, so the second operation finds a free
+  // way and reaches stages 2 and 3 as the completion of way 7 is applied.
+  task automatic ordering_completion_meets_high_way();
+    int holders [$];
+    int low;
+    int first;
+    int second;
+    int id;
+    longint completes;
+    logic [ADDR_BITS-1:0] line;
+    u_mesh.delay_low = 40;
+    u_mesh.delay_high = 40;
+    for (int way = 1; way < WAYS - 1; way++) begin
+      holders.push_back(send_write(model.region_line_at(16'h0F3A, 2'd0, 6'd37, 4'(way)), 1'b1));
+      u_mesh.hold(holders[$]);
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = -20; offset <= 6; offset++) begin
+        low = send_write(model.region_line_at(16'h0F3A, 2'd0, 6'd37, 4'd0), 1'b1);
+        u_mesh.hold(low);
+        wait_write(low, 1);
+        tick(45);
+        line = model.region_line_at(16'h0F3A, 2'd0, 6'd37, 4'(8 + kind));
+        first = send_write(line, 1'b1);
+        wait_write(first, 1);
+        u_mesh.release_hold(low);
+
+        // the completion is taken 41 cycles after the flit
+        completes = scoreboard.write_at(first, 1) + 41;
+        while (cycle < completes + offset - 2) begin
+          tick();
+        end
+        if (kind == 0) begin
+          second = send_write(line, 1'b0);
+          wait_write(second, 3, 600);
+        end else begin
+          id = send_snoop(line);
+          wait_snoop(id, 2, 600);
+        end
+        wait_write(first, 3, 600);
+        wait_write(low, 3, 600);
+        tick(60);
+      end
+    end
+    foreach (holders[k]) begin
+      u_mesh.release_hold(holders[k]);
+    end
+    drain();
+    u_mesh.delay_low = 4;
+    u_mesh.delay_high = 40;
+  endtask
+
+  // A wake-up changes only its own set. Every set of slice 0 in a group holds
+  // a held head and a write blocked behind it in way 1. The heads of the sets
+  // with bit b clear are released first, which wakes way 1 of those sets while
+  // way 1 of each partner set (bit b set) is still blocked. A wake that leaked
+  // into the partner would leave its write unwoken when its own head completes.
+  task automatic ordering_wake_sets();
+    int head [SETS];
+    int blocked [SETS];
+    logic [ADDR_BITS-1:0] line;
+    int group_bit;
+    for (int b = 0; b < $clog2(SETS); b++) begin
+      group_bit = (b + 1) % $clog2(SETS);
+      for (int half = 0; half < 2; half++) begin
+        for (int set = 0; set < SETS; set++) begin
+          if (set[group_bit] == half[0]) begin
+            line = model.region_line_at(16'h0D1E, 2'd0, 6'(set), 4'(b));
+            head[set] = send_write(line, random.chance(50));
+            u_mesh.hold(head[set]);
+          end
+        end
+        for (int set = 0; set < SETS; set++) begin
+          if (set[group_bit] == half[0]) begin
+            line = model.region_line_at(16'h0D1E, 2'd0, 6'(set), 4'(b));
+            blocked[set] = send_write(line, random.chance(50));
+          end
+        end
+        for (int set = 0; set < SETS; set++) begin
+          if (set[group_bit] == half[0]) begin
+            wait_write(head[set], 1, 1000);
+          end
+        end
+        tick(100);
+        for (int set = 0; set < SETS; set++) begin
+          if (set[group_bit] == half[0] && scoreboard.write_at(blocked[set], 1) >= 0) begin
+            fail($sformatf("a write to set %0d issued while the head of its line was held", set));
+          end
+        end
+
+        for (int set = 0; set < SETS; set++) begin
+          if (set[group_bit] == half[0] && !set[b]) begin
+            u_mesh.release_hold(head[set]);
+          end
+        end
+        for (int set = 0; set < SETS; set++) begin
+          if (set[group_bit] == half[0] && !set[b]) begin
+            wait_write(blocked[set], 1, 400);
+          end
+        end
+        tick(20);
+        for (int set = 0; set < SETS; set++) begin
+          if (set[group_bit] == half[0] && set[b]) begin
+            u_mesh.release_hold(head[set]);
+          end
+        end
+        for (int set = 0; set < SETS; set++) begin
+          if (set[group_bit] == half[0] && set[b]) begin
+            wait_write(blocked[set], 1, 400);
+          end
+        end
+        drain();
+      end
+    end
+  endtask
+
+  // A write blocked in a low way behind its line's youngest entry in a high
+  // way (4 to 7) is woken by that entry's completion alone. The other ways
+  // below the predecessor hold other lines and stay held until the woken
+  // write has issued. Four rounds put the blocked write in each low way of
+  // every set of slice 0.
+  task automatic ordering_predecessor_way();
+    int holders [$];
+    int first [SETS];
+    int second [SETS];
+    int low_way [SETS];
+    int high_way [SETS];
+    int first_holder [SETS];
+    logic [ADDR_BITS-1:0] line;
+    for (int round = 0; round < 4; round++) begin
+      for (int half = 0; half < 2; half++) begin
+        holders.delete();
+        for (int set = half * SETS / 2; set < (half + 1) * SETS / 2; set++) begin
+          low_way[set] = (set + round) % 4;
+          high_way[set] = 4 + ((set / 4) + round) % 4;
+          first_holder[set] = holders.size();
+          for (int way = 0; way < high_way[set]; way++) begin
+            holders.push_back(send_write(model.region_line_at(16'h0E2F, 2'd0, 6'(set), 4'(way)), 1'b1));
+            u_mesh.hold(holders[$]);
+          end
+          line = model.region_line_at(16'h0E2F, 2'd0, 6'(set), 4'(8 + round));
+          first[set] = send_write(line, random.chance(50));
+          u_mesh.hold(first[set]);
+        end
+        foreach (holders[k]) begin
+          wait_write(holders[k], 1, 2000);
+        end
+        for (int set = half * SETS / 2; set < (half + 1) * SETS / 2; set++) begin
+          wait_write(first[set], 1, 2000);
+        end
+
+        // free the low way, then chain the second write of the line into it
+        for (int set = half * SETS / 2; set < (half + 1) * SETS / 2; set++) begin
+          u_mesh.release_hold(holders[first_holder[set] + low_way[set]]);
+        end
+        tick(100);
+        for (int set = half * SETS / 2; set < (half + 1) * SETS / 2; set++) begin
+          line = model.region_line_at(16'h0E2F, 2'd0, 6'(set), 4'(8 + round));
+          second[set] = send_write(line, random.chance(50));
+        end
+        tick(200);
+
+        for (int set = half * SETS / 2; set < (half + 1) * SETS / 2; set++) begin
+          if (scoreboard.write_at(second[set], 1) >= 0) begin
+            fail($sformatf("a write to set %0d issued before the write ahead of it completed", set));
+          end
+          u_mesh.release_hold(first[set]);
+        end
+        for (int set = half * SETS / 2; set < (half + 1) * SETS / 2; set++) begin
+          wait_write(second[set], 1, 600);
+        end
+        foreach (holders[k]) begin
+          u_mesh.release_hold(holders[k]);
+        end
+        drain();
+      end
+    end
+  endtask
+
   task automatic ordering_full_set();
     int cqids [$];
     int other;
@@ -1347,6 +1528,9 @@ module sbu_tb;
     if (part == "all" || part == "same_line") ordering_same_line();
     if (part == "all" || part == "snoops") ordering_snoops();
     if (part == "all" || part == "stage3") ordering_completion_meets_stage3();
+    if (part == "all" || part == "high_way") ordering_completion_meets_high_way();
+    if (part == "all" || part == "wake_sets") ordering_wake_sets();
+    if (part == "all" || part == "predecessor_way") ordering_predecessor_way();
     if (part == "all" || part == "full_set") ordering_full_set();
     if (part == "all" || part == "full_buffer") ordering_full_buffer();
     if (part == "all" || part == "backpressure") ordering_backpressure();
