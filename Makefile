@@ -225,3 +225,24 @@ ci-checks: $(CI_OUT)/sbu_slice.settings $(CI_OUT)/sbu_top.settings
 	$(MAKE) check-collar check-scan-shift check-xcheck
 
 ci-equiv: equiv
+
+# SIGN-OFF
+# Rebuilds both levels to GDS with the slice's views, runs the sign-off of each level, the flat timing
+# across them and the project's own checks. Every step runs even when an earlier one fails, and the
+# target fails at the end if any did. It runs outside CI.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); failed=""; \
+	$(MAKE) sbu_slice-final sbu_slice-abstract || failed="$$failed sbu_slice-layout"; \
+	$(MAKE) sbu_top-final || failed="$$failed sbu_top-layout"; \
+	signoff run signoff/sbu_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sbu_slice || failed="$$failed sbu_slice-signoff"; \
+	signoff run signoff/sbu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sbu_top || failed="$$failed sbu_top-signoff"; \
+	$(MAKE) -f scripts/flat_timing.mk flat-timing FLAT_TIMING_DIR=$(SIGNOFF_OUT)/flat_timing FLAT_SLICE_OUT=$(SIGNOFF_OUT)/sbu_slice \
+	  FLAT_TOP_RUN=$(SIGNOFF_OUT)/sbu_top || failed="$$failed flat-timing"; \
+	$(MAKE) ci-checks || failed="$$failed ci-checks"; \
+	$(MAKE) ci-equiv || failed="$$failed ci-equiv"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"

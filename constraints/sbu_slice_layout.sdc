@@ -4,11 +4,10 @@ source constraints/sbu_slice_ports.sdc
 
 # SCAN
 # Synthesis and layout run with scan_en and test_mode free, so that the shift paths get hold repair
-# at the functional clock. Shift runs at 10 ns, so the scan pins get no setup budget here: their
-# paths may take the whole period.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# at the functional clock. The scan pins take the functional mode's share outside the slice.
+set_input_delay {*}$outside -max $boundary [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # scan_en and test_mode change only between test steps, while the tester holds the clock. Like the

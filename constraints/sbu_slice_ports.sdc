@@ -2,10 +2,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Every signal between the top and a slice runs from a flop on one side to a flop on the other, and its
-# wire takes a whole cycle. Flat timing of both levels (run 13) found the top using up to 0.58 of the
-# period outside the slice (dispatch inputs), so the top side gets 0.60. That leaves the slice 0.40 for
-# the pin buffer, the wire to its boundary flop and that flop's setup, which the slice meets.
-set boundary [expr {0.60 * $core_period}]
+# wire takes a whole cycle. The top side takes 0.45 of the period, which leaves the slice 0.55 for the
+# pin buffer, the wire to its boundary flop and that flop's setup. Flat timing (run 13) found the top
+# using up to 0.58 beyond the dispatch inputs; a slice built against 0.60 did not route (run 14), so
+# the budget stays at 0.45 and the gap stands open in signoff/pending.
+set boundary [expr {0.45 * $core_period}]
 
 # WEST: DISPATCH, SNOOP, SNOOP RESPONSE, H2D RESPONSE
 set west_inputs [get_ports {disp_valid disp_payload[*] snp_valid snp_payload[*] snp_rsp_credit h2d_credit}]

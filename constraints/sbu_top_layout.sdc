@@ -4,9 +4,9 @@ source constraints/sbu_top_ports.sdc
 
 # SCAN
 # Synthesis and layout run with scan_en and test_mode free, so that the shift paths get hold repair
-# at the functional clock. Shift runs at 10 ns, so the scan pins get no setup budget here: their
-# paths may take the whole period.
-port_budget $core_outside 0 {scan_in[*]} {scan_out[*]}
+# at the functional clock. The scan pins take the functional mode's nominal 10 ps, since shift runs
+# at 10 ns.
+scan_budget 10
 
 # scan_en and test_mode change only between test steps, while the tester holds the clock. Like the
 # other test pins they are bounded to 4 ns, and hold is not checked because no clock edge launches them.

@@ -25,6 +25,26 @@ port_budget $core_outside 420 {mesh_tx_credit mesh_cpl_valid mesh_cpl_payload[*]
 port_budget $apb_outside 4000 {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} \
   {apb_prdata[*] apb_pready apb_pslverr}
 
+# SCAN PINS
+# The last scan bit carries the apb_clk chain and the others carry core_clk chains, so each scan pin
+# is timed against the clock of its own chain. Budgeted against core_clk, the apb_clk chain's pins
+# were held to the crossing bound below, which no 10 ns shift cycle can meet, and its scan input lost
+# its hold check to the crossing's false path.
+set apb_scan_bit [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < $apb_scan_bit} {incr bit} {
+  lappend core_scan_inputs "scan_in\[$bit\]"
+  lappend core_scan_outputs "scan_out\[$bit\]"
+}
+set apb_scan_inputs "scan_in\[$apb_scan_bit\]"
+set apb_scan_outputs "scan_out\[$apb_scan_bit\]"
+
+proc scan_budget {budget} {
+  port_budget $::core_outside $budget $::core_scan_inputs $::core_scan_outputs
+  port_budget $::apb_outside $budget $::apb_scan_inputs $::apb_scan_outputs
+}
+
 # RESETS
 # core_rst_n and apb_rst_n are asynchronous and each enters a two-flop synchronizer of its own domain.
 # Their paths are bounded to one functional core period in every mode, and hold is not checked

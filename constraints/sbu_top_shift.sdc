@@ -9,4 +9,6 @@ set_case_analysis 1 [get_ports test_mode]
 source constraints/sbu_top_ports.sdc
 
 # SCAN PINS
-port_budget $core_outside 4000 {scan_in[*]} {scan_out[*]}
+# Each chain's pins count from its own clock, so the shift paths stay inside one clock and the
+# crossing bound between the clocks is left to the real crossings.
+scan_budget 4000
