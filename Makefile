@@ -191,13 +191,29 @@ FORCE:
 -include tools/equiv.mk
 
 # CONTINUOUS INTEGRATION
-# The README's test command. The function checks and the layout run side by side; the checks on the
-# layout follow it. Every step must pass; a miss passes only where signoff/pending lists it.
+# The README's test command. The top's function checks run first and alone, since the mutant check's
+# proofs there need most of the machine's memory; the slice's then run beside the layout, and the checks
+# on the layout follow it. A project check that fails passes only where signoff/pending lists its key
+# (a key without a colon), and it then prints PENDING with the listed reason.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 4
 
+# $(1) the check's key, $(2) the make goals that run it
+define pending_check
+	@mkdir -p $(CI_OUT); \
+	if $(MAKE) --no-print-directory $(2) > $(CI_OUT)/$(1).log 2>&1; then \
+	  echo "PASS $(1)"; \
+	elif grep -q '^$(1)[[:space:]]' signoff/pending 2>/dev/null; then \
+	  echo "PENDING $(1): $$(grep '^$(1)[[:space:]]' signoff/pending | sed 's/^$(1)[[:space:]]*//')"; \
+	else \
+	  tail -30 $(CI_OUT)/$(1).log; echo "FAIL $(1)"; exit 1; \
+	fi
+endef
+
 .PHONY: ci ci-function ci-layout ci-early ci-checks ci-equiv ci-selftest
-ci: ci-selftest ci-function ci-layout
+ci:
+	$(MAKE) ci-selftest ci-function-sbu_top
+	$(MAKE) ci-function-sbu_slice ci-layout
 	$(MAKE) ci-early ci-checks ci-equiv
 
 ci-selftest: check-selftest dft-selftest
@@ -208,7 +224,8 @@ ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*-function
 
 ci-layout:
-	$(MAKE) sbu_slice-final sbu_slice-abstract sbu_top-final
+	$(MAKE) sbu_slice-final sbu_slice-abstract
+	$(MAKE) sbu_top-final
 
 ci-early: $(LEVELS:%=ci-early-%)
 ci-early-%:
@@ -219,12 +236,16 @@ $(CI_OUT)/%.settings: Makefile
 	echo "MAX_ROUTING_LAYER = $(lastword $(subst -, ,$($*_LAYERS)))" > $@
 
 ci-checks: $(CI_OUT)/sbu_slice.settings $(CI_OUT)/sbu_top.settings
-	$(MAKE) check-floorplan CHECK_STAGE=6_final \
-	  CHECK_SLICE_SETTINGS=$(CI_OUT)/sbu_slice.settings CHECK_TOP_SETTINGS=$(CI_OUT)/sbu_top.settings
-	$(MAKE) check-vt CHECK_STAGE=6_final
-	$(MAKE) check-collar check-scan-shift check-xcheck
+	$(call pending_check,check-floorplan-slice,check-floorplan-slice CHECK_STAGE=6_final CHECK_SLICE_SETTINGS=$(CI_OUT)/sbu_slice.settings)
+	$(call pending_check,check-floorplan-top,check-floorplan-top CHECK_STAGE=6_final CHECK_TOP_SETTINGS=$(CI_OUT)/sbu_top.settings)
+	$(call pending_check,check-vt,check-vt CHECK_STAGE=6_final)
+	$(call pending_check,check-collar,check-collar)
+	$(call pending_check,check-scan-shift,check-scan-shift)
+	$(call pending_check,check-xcheck,check-xcheck)
 
-ci-equiv: equiv
+ci-equiv:
+	$(call pending_check,equiv-sbu_slice,equiv-sbu_slice)
+	$(call pending_check,equiv-sbu_top,equiv-sbu_top)
 
 # SIGN-OFF
 # Rebuilds both levels to GDS with the slice's views, runs the sign-off of each level, the flat timing

@@ -25,3 +25,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11,sbu_top,final,42.6,0,1.8,0,0,124472,extracted; routing gate passed; GDS merged
 12,sbu_slice,signoff,,,,,0,15942,first full sign-off on run 08's layout; ten checks pass; macro clocks on gated leaves; ended by the memory limit
 13,sbu_top,flat timing,31.8,0,-2.85,,,,func SS met; FF hold -2.85 on scan_in to SI; shift setup -3913.6 on the APB scan chain
+14,sbu_slice,route,-8.5,-8.5,,,34 items,,outside budget 0.60; router rested with 22992 violations
+14,sbu_slice,route,-0.5,-0.5,,,35 items,,core at 59% as well; did not route
+14,sbu_slice,final,8.2,0,8.8,0,0,17428,budget back at 0.45; routing gate passed; 67.6% utilization
+14,sbu_top,final,19.0,0,5.4,0,0,124946,on the run-14 slice views; routing gate passed

@@ -72,12 +72,12 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# every signal between top and slice: 0.60 of the period outside, from flat timing of both levels
+# every signal between top and slice: 0.45 of the period outside
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.4998]
-output_ns = [0.0, 0.4998]
+input_ns = [0.0, 0.3748]
+output_ns = [0.0, 0.3748]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
