@@ -28,17 +28,44 @@ module fakeram_256x64 (
     return result;
   endfunction
 
+  // Each name of the wanted path must follow the last one in this instance's
+  // path, and the last must end it. A flattened netlist may lengthen a name
+  // (u_table becomes u_u_table), so a name may sit inside a longer one.
+  function automatic bit path_matches(input string self, input string wanted);
+    int    position;
+    int    start;
+    int    found;
+    string name;
+    position = 0;
+    start = 0;
+    for (int i = 0; i <= wanted.len(); i++) begin
+      if (i == wanted.len() || wanted[i] == ".") begin
+        name = wanted.substr(start, i - 1);
+        found = -1;
+        for (int j = position; j + name.len() <= self.len() && found < 0; j++) begin
+          if (self.substr(j, j + name.len() - 1) == name) begin
+            found = j;
+          end
+        end
+        if (found < 0) begin
+          return 1'b0;
+        end
+        position = found + name.len();
+        start = i + 1;
+      end
+    end
+    return position == self.len();
+  endfunction
+
   // A plusarg +sram_fault=PATH plants a stuck-at-one cell (word 5, bit 3) in
-  // the macro whose instance path ends in PATH.
+  // the macro whose instance path ends in PATH, name by name.
   initial begin
     faulty = 1'b0;
     self_path = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_fault=%s", fault_path)) begin
       fault_path = plain_path(fault_path);
-      if (fault_path.len() <= self_path.len()) begin
-        if (self_path.substr(self_path.len() - fault_path.len(), self_path.len() - 1) == fault_path) begin
-          faulty = 1'b1;
-        end
+      if (path_matches(self_path, fault_path)) begin
+        faulty = 1'b1;
       end
     end
   end
