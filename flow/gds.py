@@ -35,6 +35,12 @@ used = [layout.cell(index) for index in top.called_cells() if layout.cell(index)
 abstract_shapes = {cell.cell_index(): shape_count(cell) for cell in used}
 streams = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")]
 streams += [os.path.join(build, block, "6_final.gds") for block in blocks.split()]
+
+# A block's abstract blocks every layer it uses and would stay on top of its own GDS, so the
+# block's cell is emptied before that GDS fills it.
+for cell in used:
+    if cell.name in blocks.split():
+        cell.clear()
 for stream in streams:
     layout.read(stream)
 
