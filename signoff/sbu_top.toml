@@ -48,6 +48,29 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func", "mbist"]
 reason = "outside reset pins, each synchronized in its own domain"
 
+# APB BRIDGE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.core_running"]
+reason = "the bridge's request, acknowledge and core-running flag, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_write", "u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata"]
+to = ["u_apb_bridge.reg_write", "u_apb_bridge.reg_addr", "u_apb_bridge.reg_wdata"]
+reason = "held on the APB side from before the request until after the acknowledge, and taken on the core side only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_rdata", "u_apb_bridge.hold_error"]
+to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "held on the core side from before the acknowledge until the request falls, and read on the APB side only under the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "d2h_req_payload[65]", "d2h_req_payload[66]", "d2h_req_payload[67]", "d2h_req_payload[68]", "d2h_req_payload[69]", "d2h_req_payload[70]", "d2h_req_payload[71]"]
+reason = "no register field takes APB write data bits 17 to 30 (fields end at bit 16, and bit 31 starts an action), and the D2H request's bits 71 to 65 are ignored, as the interface specifies"
+
 # Budgets that constraints/sbu_top_*.sdc set where the locked limits give none.
 # In func and mbist the scan pins take the whole period; in shift the link pins keep their functional budgets.
 [[timing.port]]
