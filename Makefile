@@ -1,6 +1,8 @@
 include tools/tools.mk
 -include model/model.mk
 
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 THREADS ?= 4
@@ -171,6 +173,28 @@ $(SLICE_LIB_slow) $(SLICE_LIB_typical) $(SLICE_LIB_fast): $(SLICE_VIEWS)
 .PHONY: sbu_slice-abstract
 sbu_slice-abstract: $(SLICE_VIEWS)
 
+# HAND-OFF VIEWS
+# The slice's views for the top, and the unit's for chip integration: GDS, LEF, Liberty for each corner
+# (the slice only), the routed netlist, its parasitics and the constraints of every mode.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: sbu_top-final sbu_slice-abstract $(BUILD)/sbu_top/sbu_top.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sbu_slice $(HANDOFF)/sbu_top
+	cp $(BUILD)/sbu_slice/6_final.gds $(BUILD)/sbu_slice/6_final.v $(BUILD)/sbu_slice/6_final.spef \
+	  $(SLICE_VIEWS) $(SLICE_LIB_slow) $(SLICE_LIB_typical) $(SLICE_LIB_fast) $(HANDOFF)/sbu_slice/
+	cp $(BUILD)/sbu_top/6_final.gds $(BUILD)/sbu_top/6_final.v $(BUILD)/sbu_top/6_final.spef \
+	  $(BUILD)/sbu_top/sbu_top.lef $(HANDOFF)/sbu_top/
+	cp constraints/sbu_slice*.sdc $(HANDOFF)/sbu_slice/
+	cp constraints/sbu_top*.sdc $(HANDOFF)/sbu_top/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+$(BUILD)/sbu_top/sbu_top.lef: $(BUILD)/sbu_top/6_final.odb flow/abstract.tcl
+	$(call layout_env,sbu_top) ABSTRACT_SOURCE=6_final ABSTRACT_VIEW=lef \
+	  $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/sbu_top/logs/abstract_lef.log 2>&1 || \
+	  { tail -20 $(BUILD)/sbu_top/logs/abstract_lef.log; exit 1; }
+
 # The top's floorplan needs the slice's views.
 $(BUILD)/sbu_top/stamps/floorplan: $(SLICE_VIEWS)
 $(BUILD)/sbu_top/stamps/synth: $(SLICE_VIEWS)
@@ -216,12 +240,13 @@ ci:
 	$(MAKE) ci-function-sbu_slice ci-layout
 	$(MAKE) ci-early ci-checks ci-equiv
 
-ci-selftest: check-selftest dft-selftest
+# The scan-shift self-test breaks copies of the slice's own database, so it runs after the layout.
+ci-selftest: check-selftest dft-selftest-collar
 
 ci-function: $(LEVELS:%=ci-function-%)
 ci-function-%:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*-function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*-function
 
 ci-layout:
 	$(MAKE) sbu_slice-final sbu_slice-abstract
@@ -236,6 +261,7 @@ $(CI_OUT)/%.settings: Makefile
 	echo "MAX_ROUTING_LAYER = $(lastword $(subst -, ,$($*_LAYERS)))" > $@
 
 ci-checks: $(CI_OUT)/sbu_slice.settings $(CI_OUT)/sbu_top.settings
+	$(MAKE) dft-selftest-scan
 	$(call pending_check,check-floorplan-slice,check-floorplan-slice CHECK_STAGE=6_final CHECK_SLICE_SETTINGS=$(CI_OUT)/sbu_slice.settings)
 	$(call pending_check,check-floorplan-top,check-floorplan-top CHECK_STAGE=6_final CHECK_TOP_SETTINGS=$(CI_OUT)/sbu_top.settings)
 	$(call pending_check,check-vt,check-vt CHECK_STAGE=6_final)
@@ -244,6 +270,7 @@ ci-checks: $(CI_OUT)/sbu_slice.settings $(CI_OUT)/sbu_top.settings
 	$(call pending_check,check-xcheck,check-xcheck)
 
 ci-equiv:
+	$(MAKE) equiv-selftest
 	$(call pending_check,equiv-sbu_slice,equiv-sbu_slice)
 	$(call pending_check,equiv-sbu_top,equiv-sbu_top)
 
