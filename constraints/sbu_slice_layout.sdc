@@ -1,13 +1,18 @@
 set core_period 833
 source constraints/sbu_slice.sdc
+
+# PORT BUDGETS
+# Synthesis and layout give the top 0.45 of the period outside every slice port, as the slice was first
+# built. Sign-off holds the slice to the budgets derived from flat timing, which give the top up to 0.60.
+set uniform_share 0.45
 source constraints/sbu_slice_ports.sdc
 
 # SCAN
 # Synthesis and layout run with scan_en and test_mode free, so that the shift paths get hold repair
-# at the functional clock. The scan pins take the functional mode's share outside the slice.
-set_input_delay {*}$outside -max $boundary [get_ports {scan_in[*]}]
+# at the functional clock. The scan pins take the flow's share outside the slice.
+set_input_delay {*}$outside -max [expr {$scan_in_share * $core_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {$scan_out_share * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # scan_en and test_mode change only between test steps, while the tester holds the clock. Like the

@@ -2,34 +2,56 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Every signal between the top and a slice runs from a flop on one side to a flop on the other, and its
-# wire takes a whole cycle. The top side takes 0.45 of the period, which leaves the slice 0.55 for the
-# pin buffer, the wire to its boundary flop and that flop's setup. Flat timing (run 13) found the top
-# using up to 0.58 beyond the dispatch inputs; a slice built against 0.60 did not route (run 14), so
-# the budget stays at 0.45 and the gap stands open in signoff/pending.
-set boundary [expr {0.45 * $core_period}]
+# wire takes a whole cycle. Each port group's share of the period outside the slice is derived from
+# flat timing across both levels: the worst delay that the top takes beyond the slice's boundary over
+# the four copies and the three modes at the slow corner (run 15), rounded up to the next 0.05 of the
+# period with at least 0.02 (17 ps) to spare. signoff/sbu_slice.toml states the same budgets.
+#
+#   group                 measured in / out   budget in / out
+#   dispatch              0.59 / 0.37         0.65 / 0.40
+#   snoop, snoop response 0.59 / 0.51         0.65 / 0.55
+#   H2D response          0.39 / 0.52         0.45 / 0.55
+#   egress                0.42 / 0.42         0.45 / 0.45
+#   completion            0.51 / 0.24         0.55 / 0.30
+#   reset, status         0.47 / 0.45         0.50 / 0.50
+#   MBIST                 0.35 / 0.36         0.40 / 0.40
+#   scan (func, mbist)    0.48 / 0.61         0.55 / 0.65
+# Where a mode or the flow sets uniform_share, it stands for every group's share.
+proc slice_budget {in_share out_share inputs outputs} {
+  if {[info exists ::uniform_share]} {
+    set in_share $::uniform_share
+    set out_share $::uniform_share
+  }
+  if {[llength $inputs] > 0} {
+    set inputs [get_ports $inputs]
+    set_input_delay {*}$::outside -max [expr {$in_share * $::core_period}] $inputs
+    set_input_delay {*}$::outside -min 0 $inputs
+  }
+  if {[llength $outputs] > 0} {
+    set outputs [get_ports $outputs]
+    set_output_delay {*}$::outside -max [expr {$out_share * $::core_period}] $outputs
+    set_output_delay {*}$::outside -min 0 $outputs
+  }
+}
 
 # WEST: DISPATCH, SNOOP, SNOOP RESPONSE, H2D RESPONSE
-set west_inputs [get_ports {disp_valid disp_payload[*] snp_valid snp_payload[*] snp_rsp_credit h2d_credit}]
-set west_outputs [get_ports {disp_credit snp_credit snp_rsp_valid snp_rsp_payload[*] h2d_valid h2d_payload[*]}]
-set_input_delay {*}$outside -max $boundary $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max $boundary $west_outputs
-set_output_delay {*}$outside -min 0 $west_outputs
+slice_budget 0.65 0.40 {disp_valid disp_payload[*]} {disp_credit}
+slice_budget 0.65 0.55 {snp_valid snp_payload[*] snp_rsp_credit} {snp_credit snp_rsp_valid snp_rsp_payload[*]}
+slice_budget 0.45 0.55 {h2d_credit} {h2d_valid h2d_payload[*]}
 
 # EAST: EGRESS AND COMPLETION
-set east_inputs [get_ports {egr_credit cpl_valid cpl_payload[*]}]
-set east_outputs [get_ports {egr_valid egr_flit[*] cpl_credit}]
-set_input_delay {*}$outside -max $boundary $east_inputs
-set_input_delay {*}$outside -min 0 $east_inputs
-set_output_delay {*}$outside -max $boundary $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+slice_budget 0.45 0.45 {egr_credit} {egr_valid egr_flit[*]}
+slice_budget 0.55 0.30 {cpl_valid cpl_payload[*]} {cpl_credit}
 
 # SOUTH: RESET, STATUS AND MBIST
 # core_rst_n comes from the top's reset synchronizer and is registered again here, so it is timed like data.
-set south_inputs [get_ports {core_rst_n slice_id[*] ecc_inject[*] bist_cmd[*]}]
-set south_outputs [get_ports {ecc_corrected ecc_poisoned stray_cpl idle bist_fail[*]}]
-set_input_delay {*}$outside -max $boundary $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max $boundary $south_outputs
-set_output_delay {*}$outside -min 0 $south_outputs
+slice_budget 0.50 0.50 {core_rst_n slice_id[*] ecc_inject[*]} {ecc_corrected ecc_poisoned stray_cpl idle}
+slice_budget 0.40 0.40 {bist_cmd[*]} {bist_fail[*]}
 
+# SCAN (the mode files set these pins' budgets)
+set scan_in_share 0.55
+set scan_out_share 0.65
+if {[info exists uniform_share]} {
+  set scan_in_share $uniform_share
+  set scan_out_share $uniform_share
+}

@@ -47,32 +47,137 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Functional and MBIST budgets by port group, as constraints/sbu_slice_ports.sdc derives them from flat
+# timing: the share of the period (0.833 ns) that the top takes outside the slice.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.4581]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.5414]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# every signal between top and slice: 0.45 of the period outside
+[[timing.port]]
+name = "disp_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5414]
+output_ns = [0.0, 0.3332]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "snp_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5414]
+output_ns = [0.0, 0.4581]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "h2d_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3748]
+output_ns = [0.0, 0.4581]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "egr_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3748]
+output_ns = [0.0, 0.3748]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4581]
+output_ns = [0.0, 0.2499]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4165]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "slice_id*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4165]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ecc_inject*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4165]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ecc_corrected"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.4165]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ecc_poisoned"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.4165]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "stray_cpl"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.4165]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "idle"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.4165]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "bist_cmd*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3332]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "bist_fail*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.3332]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# every other port (the clock and the test enables, which the SDC bounds by case analysis and maximum delay)
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
