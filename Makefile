@@ -274,6 +274,12 @@ ci-equiv:
 	$(call pending_check,equiv-sbu_slice,equiv-sbu_slice)
 	$(call pending_check,equiv-sbu_top,equiv-sbu_top)
 
+# FLAT TIMING
+# The top with its four slice copies as netlists, from the output folders of each level's sign-off run.
+.PHONY: flat-timing
+flat-timing:
+	$(MAKE) -f scripts/flat_timing.mk flat-timing
+
 # SIGN-OFF
 # Rebuilds both levels to GDS with the slice's views, runs the sign-off of each level, the flat timing
 # across them and the project's own checks. Every step runs even when an earlier one fails, and the

@@ -7,8 +7,8 @@ FLAT_CORE_PERIOD_NS ?=
 # INPUTS
 # Each level's sign-off output folder. Until a full run of the top exists, its netlist and parasitics
 # are written from its routed database.
-FLAT_SLICE_OUT ?= build/so_slice_full
-FLAT_TOP_RUN ?= build/so_top_full
+FLAT_SLICE_OUT ?= build/signoff/sbu_slice
+FLAT_TOP_RUN ?= build/signoff/sbu_top
 FLAT_TOP_DB ?= build/sbu_top/6_final.odb
 FLAT_TOP_STANDIN := $(FLAT_TIMING_DIR)/top_standin
 FLAT_TOP_OUT ?= $(if $(wildcard $(FLAT_TOP_RUN)/layout/final.v),$(FLAT_TOP_RUN),$(FLAT_TOP_STANDIN))
