@@ -34,21 +34,33 @@ for path in lefs:
 used = [layout.cell(index) for index in top.called_cells() if layout.cell(index).name in macro_names]
 abstract_shapes = {cell.cell_index(): shape_count(cell) for cell in used}
 streams = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")]
-streams += [os.path.join(build, block, "6_final.gds") for block in blocks.split()]
-
-# A block's abstract blocks every layer it uses and would stay on top of its own GDS, so the
-# block's cell is emptied before that GDS fills it.
-for cell in used:
-    if cell.name in blocks.split():
-        cell.clear()
 for stream in streams:
     layout.read(stream)
 
-# The fakeram macros ship no GDS, so they stay as their abstract's outline; every other cell must have geometry.
+# The fakeram macros ship no GDS, so they stay as their abstract's outline; every other cell but the
+# blocks must have geometry by now.
+block_names = blocks.split()
 empty = [cell.name for cell in used
-         if shape_count(cell) == abstract_shapes[cell.cell_index()] and not cell.name.startswith("fake")]
+         if shape_count(cell) == abstract_shapes[cell.cell_index()]
+         and not cell.name.startswith("fake") and cell.name not in block_names]
 if empty:
     raise RuntimeError(f"no GDS for {len(empty)} cells, such as {empty[:5]}")
+
+# Each block's GDS comes in as a cell of its own, in place of the block's abstract. Cells that the
+# layout has already, such as the standard cells, take the block's drawing of them in place of their
+# own, since adding it would draw every shape twice.
+for block in block_names:
+    abstract = layout.cell(block)
+    abstract.name = f"{block}_abstract"
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(os.path.join(build, block, "6_final.gds"), block_options)
+    drawn = layout.cell(block)
+    if drawn is None or shape_count(drawn) == 0:
+        raise RuntimeError(f"no GDS for block {block}")
+    for instance in [instance for instance in top.each_inst() if instance.cell_index == abstract.cell_index()]:
+        instance.cell_index = drawn.cell_index()
+    abstract.delete()
 
 # Only the design's own tree is written, not the rest of the cell libraries.
 save = pya.SaveLayoutOptions()
