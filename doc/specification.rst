@@ -760,28 +760,30 @@ strip. Data flows from west to east through each slice.
 Slice outline
 -------------
 
-The slice outline is derived from the first synthesis at SS and supersedes the one derived from the architecture's
-estimate. The area that the core must hold at 62% is:
+The slice outline is derived from the synthesized slice at 62% utilization:
 
-- 13,482 um2 for the synthesized slice, of which the macros are 6,458 um2 (four 64x256 macros at 33.25 x 46.8 um
-  and one 64x64 register file at 8.36 x 28 um, as their abstracts give them) and the cells 7,024 um2
-- 980 um2 more when scan replaces the 13,444 flops, since each scan flop is 0.27 um wider than the flop it replaces
-- tap and end cells, about ten a row, about 110 um2.
+- 9,352 um2 of cells in the synthesized netlist, each flop counted at the area of the scan flop that replaces it
+- about 100 um2 of tap and end cells, about ten a row
+- 6,458 um2 of macros (four 64x256 macros at 33.25 x 46.8 um and one 64x64 register file at 8.36 x 28 um, as their
+  abstracts give them).
 
-That is 14,570 um2, and 14,570 / 0.62 = 23,500 um2 of core. The slice is 99.36 um high (23 x 4.32 um) with a core
-inset of 1.08 um on each side, so the core is 97.2 um high and 241.8 um wide. Rounded up to the x step of 1.728 um,
-the outline is 245.4 x 99.36 um, with 61.6% over the core. Cells that placement and the clock tree add for repair
-and hold come on top of this.
+That is 15,910 um2, and 15,910 / 0.62 = 25,660 um2 of core. The slice is 95.04 um high (11 steps of 8.64 um) with a
+core inset of 1.08 um on each side, so the core is 92.88 um high and 276.3 um wide. Rounded up to the x step of
+1.728 um, the outline is 279.936 x 95.04 um.
 
-4.32 um is the least common multiple of the row height (0.27 um) and the M4 to M7 track pitches (48 and 64 nm), and
-1.728 um is the common x step of the sites and the M3 to M7 tracks. The slices are placed at a pitch of 108 um
-(25 x 4.32 um), so the top's tracks meet the pins of every copy. The channel between slices is then 8.64 um, within
-the 12 um allowed. There is a channel of the same height below each slice, through which the test and MBIST wires
-reach its south edge.
+The clock tree, the port and hold buffers and timing repair add 16% to the standard cells (run 14: 9,458 um2 of
+scan netlist and taps became 10,970 um2 routed), so the routed slice fills 67.6% of its core. Sized with that growth
+counted, the slice is 305.856 um wide and the routed slice fills 61.8% (run 16). That outline is not yet adopted,
+because the top built around it has not yet closed timing.
+
+8.64 um is the least common step of the row height (0.27 um) and the M4 to M7 track pitches (48 and 64 nm), and
+1.728 um is the common x step of the sites and the M3 to M7 tracks. The slices are placed at a pitch of 103.68 um
+(12 x 8.64 um), so the top's tracks meet the pins of every copy. The channel between slices is then 8.64 um, within
+the 12 um allowed. Below slice 0 there are 17.28 um, through which the test and MBIST wires reach its south edge.
 
 Inside the slice, the pending-table macros face each other across the compare logic near the west side, and the
 write-buffer macros and the register file face each other across the ECC and request builder near the east side. All
-five macros stand in one band, using 141 um of the 243 um core width. The fakeram pins are on one long side, so each
+five macros stand in one band, using 141 um of the 278 um core width. The fakeram pins are on one long side, so each
 pair is placed with mirrored orientation. The west and east edges carry the 576-bit and 600-bit buses and are kept
 clear of macros, and their pins are spread over M4 and M6.
 
@@ -803,10 +805,11 @@ Die
 The die is set by the column and the strips:
 
 - height, 17.28 um below slice 0, three slice pitches, the slice and 12.96 um above slice 3,
-  17.28 + 3 x 108 + 99.36 + 12.96 = 453.6 um
-- width, a west strip of 70.848 um, the slice and an east strip of 70.848 um, 70.848 + 245.376 + 70.848 = 387.1 um.
+  17.28 + 3 x 103.68 + 95.04 + 12.96 = 436.32 um
+- width, a west strip of 70.848 um, the slice and an east strip of 70.848 um, 70.848 + 279.936 + 70.848 = 421.632 um.
 
-The die is therefore about 387 x 454 um, against 380 x 455 um in the first plan. The strips' width is set by wiring,
+The die is therefore 421.6 x 436.3 um, against 380 x 455 um in the first plan. The west strip holds the keep-out's
+50 um and 20.8 um east of it for the snoop path. The strips' width is set by wiring,
 and is a whole number of 1.728 um steps. At mid-height the west strip carries the 576-bit dispatch bus north and
 south to every slice's west edge, with the snoop bus and the response merges beside it, on M5 and M7. The east strip
 carries the four egress buses to the arbiter at mid-height. At most two of them (1,200 wires) share a height, about
@@ -824,9 +827,51 @@ Port budgets between the levels
 -------------------------------
 
 Every signal between the top and a slice runs from a flop on one side to a flop on the other, with the whole cycle
-for the wire. Of the 808 ps left after setup uncertainty we give 500 ps to the side outside the slice (launch, the
-buffered wire in the strip and the channel) and 308 ps to the slice (its clock, the pin to its port register or from
-its port register to the pin). These budgets hold until the first route of the top gives the real wire delays.
+for the wire. The plan gave the side outside the slice 0.60 of the period, and the slice was first built against
+0.45. Flat timing across both levels measures what the top takes beyond each slice's boundary, counted from the mean
+clock arrival at that copy's registers, and the slice's budgets are derived from it: the worst of the four copies
+and the three modes at the slow corner (run 15), rounded up to the next 0.05 of the period with at least 0.02
+(17 ps) to spare. The slice's sign-off modes and settings state these shares. Synthesis and layout still use 0.45
+for every port, so that the committed flow rebuilds the slice of run 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Measured outside, in / out
+     - Budget outside, in / out
+   * - dispatch
+     - 0.59 / 0.37
+     - 0.65 / 0.40
+   * - snoop and snoop response
+     - 0.59 / 0.51
+     - 0.65 / 0.55
+   * - H2D response
+     - 0.39 / 0.52
+     - 0.45 / 0.55
+   * - egress
+     - 0.42 / 0.42
+     - 0.45 / 0.45
+   * - completion
+     - 0.51 / 0.24
+     - 0.55 / 0.30
+   * - reset, slice ID, ECC inject, status
+     - 0.47 / 0.45
+     - 0.50 / 0.50
+   * - MBIST command and fail bits
+     - 0.35 / 0.36
+     - 0.40 / 0.40
+   * - scan, in func and mbist
+     - 0.48 / 0.61
+     - 0.55 / 0.65
+
+In shift every port except scan has 4.5 ns outside, and the scan pins have 5 ns, since the top's own scan pins
+take 4 ns outside the unit.
+
+Most slice inputs enter a buffer and one flop, and most outputs leave one, so 0.35 of the period inside is enough
+for them. Two are not: ``snp_valid`` enables the 56 payload flops of the snoop queue directly, and ``disp_valid``
+also enables the dispatch queue's clock gate, whose clock arrives about 200 ps before the mean. The slice of run 14
+misses the derived budgets there by 126 ps and 11 ps, and is to be rebuilt against them.
 
 Clock plan
 ==========
@@ -887,8 +932,21 @@ The ordering rules above are model-checked, in a message model of the unit, the 
 cycle-by-cycle model of the pending-table pipeline. Their scope, properties, results and counterexamples are given in
 the Vestibule-SBU protocol models.
 
+RTL freeze
+==========
+
+The RTL is frozen as it stands in commit d2f09bf; no file in ``rtl/`` has changed since. The freeze followed the
+full sign-off runs of both levels (run 15), the equivalence proofs of both final netlists and flat timing across
+them, which found no functional fault in the RTL, and coverage runs in CI from the freeze on. After the freeze an
+RTL change needs a reason from a report, a review or a failing test, written in its commit message and in its run
+record. Two reports may call for one: the slice misses its derived port budget at the snoop inputs, where
+``snp_valid`` enables 56 payload flops directly (run 15), and the dispatch queue reads its 12 entries with a 4-bit
+pointer, which the equivalence check reads as an open value for the pointer values that never occur.
+
 Figures from runs
 =================
+
+Figures of the sign-off runs of run 15 on the layouts of run 14, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -898,37 +956,37 @@ Figures from runs
      - Measured
    * - lines per kcycle, random addresses
      - 1000
-     - not yet measured
+     - 1000
    * - lines per kcycle, sequential stream
      - 1000
-     - not yet measured
+     - 1000
    * - latency, D2H request to flit, cycles
      - at most 12
      - 11
    * - MBIST cycles
      - under 50,000
-     - 3,532 (unit bench)
-   * - slice cells and flops, first synthesis at SS
+     - 3,551
+   * - slice cells and flops, synthesis at SS
      - about 65,000 and 12,000
-     - 45,837 and 13,444
-   * - top cells and flops without the slices, first synthesis at SS
+     - 50,868 and 15,998
+   * - top cells and flops without the slices, synthesis at SS
      - about 35,000 and 17,700
-     - 38,555 and 19,083
-   * - slice utilization
+     - 38,439 and 19,083
+   * - slice utilization after routing
      - 62%
-     - not yet measured
+     - 67.6% (61.8% in the trial of run 16)
    * - worst setup and hold slack, every mode and corner
      - 0 or more
-     - not yet measured
+     - slice +12.1 ps and +8.1 ps; top passed; flat +22.4 ps and +5.1 ps
    * - static IR drop, top and slice
      - 2% and 1%
-     - not yet measured
+     - 15.1% and 1.20% (open)
    * - SLVT share of cells
      - at most 28%
-     - not yet measured
+     - slice 7.8%, top 6.2% (run 14)
    * - longest scan chain
      - at most 400 flops
-     - not yet measured
+     - 364 (run 14)
    * - message and pipeline models
      - no violation, no deadlock
      - passed (Vestibule-SBU protocol models)

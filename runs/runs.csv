@@ -29,3 +29,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14,sbu_slice,route,-0.5,-0.5,,,35 items,,core at 59% as well; did not route
 14,sbu_slice,final,8.2,0,8.8,0,0,17428,budget back at 0.45; routing gate passed; 67.6% utilization
 14,sbu_top,final,19.0,0,5.4,0,0,124946,on the run-14 slice views; routing gate passed
+15,sbu_slice,signoff,12.1,0,8.1,0,0,17325,full sign-off on the run-14 slice; FAIL on gatesim (bench's fault path) ir (1.20%) clocks (slew 99 ps); 22 GB 39 min
+15,sbu_slice,signoff,-126.4,-4078,,,,,slack alone at the budgets derived from flat timing; snp_valid to the snoop payload enables
+15,sbu_top,signoff,,,,0,,,full sign-off on the run-14 top; slack 54 of 54; FAIL on structure lvs crossings electrical ir (15.1%) clocks
+15,both,flat timing,22.4,0,5.1,,,,every mode at SS and FF passes; budgets derived from it
+16,sbu_slice,final,24.2,0,6.5,0,0,17432,trial: core sized for 62% after routing (305.9 um wide); 61.8%; routing gate passed
+16,sbu_top,route,-111.3,-53074,-52.7,,,,trial top around the wider slice; 11416 hold buffers after global routing
+16,sbu_top,global route,9.0,0,5.2,,,,second trial top; ended by the memory limit in detailed routing

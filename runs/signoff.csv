@@ -1,0 +1,36 @@
+name,figure,value
+sbu_slice,bench_latency_cycles,11
+sbu_slice,bench_lines_per_kcycle,1000
+sbu_slice,bench_mbist_cycles,3551
+sbu_slice,bench_snoop_latency_cycles,11
+sbu_slice,bench_stream_lines_per_kcycle,1000
+sbu_slice,cell_area_um2,10867
+sbu_slice,core_area_um2,25799.8
+sbu_slice,die_area_um2,26605.1
+sbu_slice,excepted_endpoints,0
+sbu_slice,exceptions,5
+sbu_slice,hold_slack_ns,0.008143
+sbu_slice,period_ns,0.833
+sbu_slice,power_mw,63.5796
+sbu_slice,setup_slack_ns,-0.126401
+sbu_slice,synth_cells,50868
+sbu_slice,timed_endpoints,101578
+sbu_slice,wire_length_um,707511
+sbu_top,bench_latency_cycles,11
+sbu_top,bench_lines_per_kcycle,1000
+sbu_top,bench_mbist_cycles,3551
+sbu_top,bench_snoop_latency_cycles,11
+sbu_top,bench_stream_lines_per_kcycle,1000
+sbu_top,cell_area_um2,12590.4
+sbu_top,core_area_um2,182118
+sbu_top,die_area_um2,183966
+sbu_top,excepted_endpoints,2488
+sbu_top,exceptions,11
+sbu_top,hold_slack_ns,0.005497
+sbu_top,max_delays_ns,0.833
+sbu_top,period_ns,0.833
+sbu_top,power_mw,357.845
+sbu_top,setup_slack_ns,0.012888
+sbu_top,synth_cells,38427
+sbu_top,timed_endpoints,127711
+sbu_top,wire_length_um,1.20859e+06
