@@ -123,3 +123,6 @@ mutants at both levels, both layouts to GDS with the routing gate, the early sig
 DEFs, the project's checks with their self-tests, and both equivalence proofs with the self-test. Its
 synthesized netlists and final DEFs are bit for bit those of run 14, so the committed flow, with
 synthesis and layout at 0.45 outside every slice port, rebuilds the layouts signed off here.
+
+``runs/sbu_slice_final.png`` is drawn by ``make build/sbu_slice/6_final.png`` (``flow/picture.tcl``)
+from the run-14 slice.
