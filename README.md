@@ -53,7 +53,8 @@ checks; the slice's port budgets, derived from flat timing.
 Open (each in `signoff/pending`): the slice's utilization and a slice rebuilt against the derived port
 budgets (run 16 shows a 62% slice that routes at +24 ps, whose top has not closed yet); IR drop at both
 levels, where the top's 15% has not been analysed; clock slew at typical on a few leaves at both levels;
-the top's port-register skew at one bias-table register; slew on the top's scan outputs; the collar rule
+the top's port-register skew at one bias-table register; slew on the top's scan outputs; Liberty views of
+the whole unit for chip integration (`make handoff` writes the slice's, and the top's LEF); the collar rule
 on the register file's read pins; the top's reset crossing into the slices; the top's DRC on the fixed GDS
 stream, not re-run.
 
