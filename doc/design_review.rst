@@ -125,32 +125,41 @@ Second review
      - RSP_CONFLICT is followed by RSP_DONE with the same id when the youngest entry of the line at the snoop's
        stage 3 completes. The slice keeps an 8-entry snoop-wait table. The home agent finishes a snooping access that
        got RSP_CONFLICT only after its RSP_DONE.
-     - message model, ordering
+     - message model, ordering (a snoop overtakes the held completion of a write that the home agent has already
+       carried out, and a snoop waits behind two blocked writes. The host access reads the line at RSP_DONE and
+       must find the youngest write ahead of the snoop)
    * - S2
      - A line pushed into an L2 and then modified is the only copy of the device's data. A host-to-device flip sends
        an invalidate for that line, which may drop the dirty copy.
      - serious
      - The sweep sends CLEANINV, whose completion means that every copy is invalid and any dirty copy has been
        written to memory. The integration notes give its meaning.
-     - flip (pushed lines modified before a host-to-device flip, then read from memory)
+     - flip (eight lines written to memory, then pushed and modified in their L2s before a host-to-device flip.
+       Memory must hold the modified lines after the sweep)
    * - S3
      - A completion of a flit sent before a core reset arrives after it. It names an entry that a new write now holds
        and frees it before that write has completed.
      - serious
      - The mesh stop discards completions of flits sent before the reset, or the reset is held until none is
-       outstanding. A completion whose entry is not issued is ignored and counted in STRAY_CPL.
-     - resets (a completion to an entry not in flight is counted and changes nothing)
+       outstanding. The integration notes and the minimum length of ``core_rst_n`` in the specification state this.
+       A completion whose entry is not issued is ignored and counted in STRAY_CPL.
+     - resets (a write held at the home agent and six flits in the mesh stop at core reset. A new write then takes
+       the same entry and must not be freed early. Completions naming a blocked entry and a free one are counted
+       and change nothing)
    * - S4
      - A write accepted in the cycle in which MBIST starts reaches its slice after MBIST has begun and is written into
        a macro under test.
      - serious
      - MBIST first holds the inputs not ready, waits 32 cycles for everything in flight to arrive, and then checks
        that the unit is idle. If not, it is refused and nothing else changes.
-     - mbist (a write in the start cycle)
+     - mbist (on an idle unit a write and a snoop are offered in each of ten cycles around the start. The start
+       is refused when the write got in before the inputs closed, and runs otherwise, and the line reaches its L2
+       intact)
    * - S5
      - The mesh credit count at reset is not defined. If the mesh stop also sent grants, the unit would overrun its
        buffer, and with neither the unit would never send.
      - moderate
      - The count is preset to 16, the mesh stop's buffer depth, at core reset, and the mesh stop sends no initial
        credits.
-     - resets (16 credits after reset and flits sent before any credit returns), workload
+     - ordering and resets (exactly 16 flits leave with no credit returned, after power-on and after a core reset
+       with flits in the mesh stop), workload

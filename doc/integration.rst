@@ -82,7 +82,8 @@ Clocks and resets
      - 10 ns, asynchronous to ``core_clk``, 10 ns in scan shift
    * - ``core_rst_n``
      - asynchronous, active low, held low at least the minimum length of the specification, section Resets, with
-       both clocks running
+       both clocks running, and longer where the mesh stop keeps completions of earlier flits (Resets of the
+       neighbours above)
    * - ``apb_rst_n``
      - asynchronous, active low, held low at least the minimum length of the specification, section Resets, with
        ``apb_clk`` running

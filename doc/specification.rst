@@ -173,6 +173,14 @@ than twice the 46 ns needed. If the core side had already raised its acknowledge
 side can see either the acknowledge or the flag. Either end is correct, because the core side's read-data register
 has no reset and holds its value while the APB side samples it.
 
+The 100 ns cover the unit alone. A flit that the home agent holds when the reset comes can be completed after it,
+and its completion would then free the entry of a new write that has taken the same set and way. The unit cannot
+tell the two apart, so the reset must also last until no completion of a flit sent before it can still reach
+``mesh_cpl``. Either the mesh stop discards those completions, and 100 ns is then enough, or ``core_rst_n`` is held
+low until the home agent has no flit of the unit outstanding, however long that takes (Vestibule-SBU integration
+notes, section Resets of the neighbours). A completion whose entry is not issued is ignored and counted in
+STRAY_CPL.
+
 At the end of the reset the queues are empty, the pending-table entries are invalid, the credit counters are at their
 preset depths (the mesh counter at 16), the epoch is 0, the registers hold their reset values and the MBIST fail bits
 are 0. The bias-table walk then writes host bias to all 65,536 regions in 256 cycles, and the D2H, snoop and

@@ -185,6 +185,7 @@ module sbu_tb;
   longint since_core_fall = 0;
   longint since_core_rise = 0;
   longint d2h_ready_rise = -1;
+  longint d2h_ready_fall = -1;
   logic   previous_h2d_stalled = 1'b0;
   logic   previous_snp_stalled = 1'b0;
   logic [H2D_BITS-1:0]  previous_h2d;
@@ -194,6 +195,7 @@ module sbu_tb;
   longint accept_log [$];
   bit     log_flits = 1'b0;
   int     flit_sources [$];                  // slice of each flit, 4 for the flip engine
+  logic [LINE_BITS-1:0] host_read_data [int];  // by snoop id, the line as the host access behind it read it
 
   initial begin
     model = new();
@@ -245,6 +247,9 @@ module sbu_tb;
       if (d2h_req_ready === 1'b1 && !previous_d2h_ready) begin
         d2h_ready_rise = cycle;
       end
+      if (d2h_req_ready !== 1'b1 && previous_d2h_ready) begin
+        d2h_ready_fall = cycle;
+      end
       previous_d2h_ready = (d2h_req_ready === 1'b1);
 
       // a valid that is not taken holds with its payload
@@ -289,9 +294,22 @@ module sbu_tb;
       end
       if (snp_rsp_valid && snp_rsp_ready) begin
         scoreboard.snoop_response(snp_rsp_payload);
+        finish_host_access(snp_rsp_payload);
       end
     end
   end
+
+  // HOST ACCESSES
+  // The home agent finishes the host access behind a snoop at the snoop's last
+  // response (RSP_MISS, or the RSP_DONE after RSP_CONFLICT) and reads the line then.
+  function automatic void finish_host_access(logic [SRSP_BITS-1:0] payload);
+    int id;
+    id = int'(payload[SRSP_ID_LO +: 12]);
+    if (payload[SRSP_CODE_LO +: 2] != RSP_CONFLICT && scoreboard.last_snoop.exists(id) &&
+        scoreboard.last_snoop[id] != null) begin
+      host_read_data[id] = u_mesh.host_read(scoreboard.last_snoop[id].line);
+    end
+  endfunction
 
   // PIN TRACE, for +trace_from=CYCLE +trace_to=CYCLE
   longint trace_from = -1;
@@ -465,6 +483,7 @@ module sbu_tb;
     id = u_coherence.send(line, 4'(random.next()));
     if (id >= 0) begin
       scoreboard.last_snoop.delete(id);
+      host_read_data.delete(id);
     end else begin
       abort_run("the coherence model has no free snoop id: snoops are not being answered");
     end
@@ -502,6 +521,25 @@ module sbu_tb;
         fail($sformatf("snoop id %0d did not reach step %0d in %0d cycles", id, step, limit));
         return;
       end
+    end
+  endtask
+
+  function automatic logic [LINE_BITS-1:0] written_data(int cqid);
+    if (!scoreboard.has_write(cqid, "its data")) begin
+      return 'x;
+    end
+    return scoreboard.last_write[cqid].data;
+  endfunction
+
+  // The host access behind the snoop must have read the data of the write,
+  // or of a later write to the line, which the home agent may take first.
+  task automatic check_host_read(int id, int cqid, string case_name, int later = -1);
+    if (!host_read_data.exists(id)) begin
+      fail($sformatf("%s: the host access behind snoop id %0d never finished", case_name, id));
+    end else if (host_read_data[id] !== written_data(cqid) &&
+                 (later < 0 || host_read_data[id] !== written_data(later))) begin
+      fail($sformatf("%s: the host access behind snoop id %0d did not read the data of write cqid %0d", case_name,
+                     id, cqid));
     end
   endtask
 
@@ -629,14 +667,22 @@ module sbu_tb;
   endtask
 
   // After a host-to-device flip the memory holds the last data of every line
-  // of the region and no L2 holds any of them.
-  task automatic check_region_clean(logic [15:0] region);
+  // of the region, from the device or from a core's store, and no L2 holds
+  // any of them.
+  task automatic check_region_clean(logic [15:0] region, output int stored_checked);
     int lines_checked;
     lines_checked = 0;
+    stored_checked = 0;
     foreach (scoreboard.lines[line]) begin
       if (line[ADDR_BITS-1:12] == {model.window_base, region} && scoreboard.lines[line].written) begin
         lines_checked++;
-        if (!u_mesh.memory_holds(line, scoreboard.line_state(line).last_data)) begin
+        if (u_mesh.stored_by_core(line)) begin
+          stored_checked++;
+          if (!u_mesh.memory_holds(line, u_mesh.last_core_store(line))) begin
+            fail($sformatf("after the flip of region %h memory does not hold the data a core stored into line %h",
+                           region, line));
+          end
+        end else if (!u_mesh.memory_holds(line, scoreboard.line_state(line).last_data)) begin
           fail($sformatf("after the flip of region %h memory does not hold the last data of line %h", region, line));
         end
       end
@@ -645,7 +691,8 @@ module sbu_tb;
       fail($sformatf("after the flip of region %h an L2 still holds %0d of its lines", region,
                      u_mesh.cached_in_region(model.window_base, region)));
     end
-    $display("region %h: %0d written lines in memory, none cached", region, lines_checked);
+    $display("region %h: %0d written lines in memory (%0d stored by a core), none cached", region, lines_checked,
+             stored_checked);
   endtask
 
   // RUNS
@@ -860,6 +907,90 @@ module sbu_tb;
     drain();
   endtask
 
+  // On an idle unit, a write and a snoop are offered together in each cycle
+  // around the one in which the controller takes the start command. Each
+  // start is aligned to apb_clk, whose phase against core_clk drifts only
+  // slowly, and the write's place is measured from the first cycle in which
+  // D2H ready is low. A write taken before that cycle is in the unit when the
+  // idle check comes, so the start is refused, and one taken after it waits
+  // for the run. Either way its line reaches the L2 intact.
+  task automatic mbist_start_sweep();
+    logic [31:0] value;
+    logic [ADDR_BITS-1:0] line;
+    longint begun;
+    longint taken;
+    longint answered;
+    int to_close;
+    int cqid;
+    int place;
+    int ran;
+    int refused;
+    bit placed [int];
+
+    drain();
+    tick(20);
+    @(posedge apb_clk);
+    @(negedge core_clk);
+    begun = cycle;
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    mbist_poll(value);
+    to_close = int'(d2h_ready_fall - begun);
+    wait_d2h_ready();
+    ran = 0;
+    refused = 0;
+
+    for (int offset = to_close - 8; offset <= to_close + 1; offset++) begin
+      drain();
+      tick(20);
+      line = window_line();
+      @(posedge apb_clk);
+      @(negedge core_clk);
+      begun = cycle;
+      fork
+        reg_write(REG_MBIST_CTRL, 32'h1);
+        begin
+          // an item queued at the falling edge of cycle n is taken at n + 2
+          tick(offset - 2);
+          cqid = send_write(line, 1'b1);
+          void'(send_snoop(window_line()));
+        end
+      join
+      mbist_poll(value);
+      wait_d2h_ready();
+      drain();
+      taken = scoreboard.write_at(cqid, 0);
+      answered = scoreboard.write_at(cqid, 3);
+      place = int'(taken - d2h_ready_fall);
+      placed[place] = 1'b1;
+      if (value[MBIST_REFUSED]) begin
+        refused++;
+        if (taken > d2h_ready_fall) begin
+          fail($sformatf("MBIST refused with the unit idle: the write came %0d cycles after the inputs closed", place));
+        end
+      end else begin
+        ran++;
+        if (!value[MBIST_PASS]) begin
+          fail($sformatf("MBIST_CTRL reads %h after a run with a write offered at the start", value));
+        end
+        if (taken < d2h_ready_fall && (answered < 0 || answered >= d2h_ready_fall)) begin
+          fail($sformatf("MBIST ran with write cqid %0d in the unit, taken %0d cycles before the inputs closed", cqid,
+                         -place));
+        end
+      end
+      if (u_mesh.host_read(line) !== written_data(cqid)) begin
+        fail($sformatf("the write taken %0d cycles from the closing of the inputs for MBIST is not in the L2 intact",
+                       place));
+      end
+    end
+
+    for (int k = -3; k <= -1; k++) begin
+      if (!placed.exists(k)) begin
+        fail($sformatf("no write was taken %0d cycles before the inputs closed for MBIST", -k));
+      end
+    end
+    $display("MBIST start with a write offered around it: %0d refused, %0d ran", refused, ran);
+  endtask
+
   task automatic test_mbist();
     int cqid;
     set_window(12'h3C1, 1'b1);
@@ -881,6 +1012,7 @@ module sbu_tb;
     if (scoreboard.write_opcode(cqid) != MESH_PUSH) begin
       fail("a stashed write to the flipped region was not a push after MBIST and the walk");
     end
+    mbist_start_sweep();
     mixed_traffic(600);
     drain();
   endtask
@@ -979,14 +1111,18 @@ module sbu_tb;
       fail("snoop to an idle line not answered MISS");
     end
 
-    // A snoop hitting an issued write whose completion is withheld until
-    // after the snoop response: it is answered at once, and DONE follows
-    // the completion.
+    // A snoop hitting an issued write that the home agent has already carried
+    // out while its completion is held back on the mesh. The snoop is answered
+    // at once, DONE follows the completion, and the host access then reads
+    // the write's data without waiting for another write.
     line = window_line();
     cqid = send_write(line, 1'b1);
     u_mesh.hold(cqid);
     wait_write(cqid, 1);
     tick(5);
+    if (u_mesh.host_read(line) !== written_data(cqid)) begin
+      fail("the home agent has not carried out the write before the snoop");
+    end
     id = send_snoop(line);
     wait_snoop(id, 1, 1000);
     if (scoreboard.snoop_code(id) != RSP_CONFLICT) begin
@@ -998,11 +1134,13 @@ module sbu_tb;
     end
     u_mesh.release_hold(cqid);
     wait_snoop(id, 2);
+    check_host_read(id, cqid, "snoop ahead of a completion");
     drain();
 
     // Writes W0..W2 to one line with W0's completion held, so W1 and W2 wait
     // blocked. A snoop then conflicts and must see DONE only when W2 (the
     // youngest ahead of it) completes, and not wait for W3, which came after.
+    // A host access finished on CONFLICT would read W0's data here.
     line = window_line();
     for (int k = 0; k < 3; k++) begin
       chain[k] = send_write(line, 1'b1);
@@ -1025,6 +1163,7 @@ module sbu_tb;
     if (scoreboard.write_at(chain[2], 2) < 0 || scoreboard.snoop_at(id, 2) <= scoreboard.write_at(chain[2], 2)) begin
       fail("RSP_DONE came before the youngest write ahead of the snoop completed");
     end
+    check_host_read(id, chain[2], "snoop behind blocked writes", chain[3]);
     u_mesh.release_hold(chain[3]);
     u_mesh.delay_low = 4;
     u_mesh.delay_high = 40;
@@ -1578,6 +1717,7 @@ module sbu_tb;
     logic [31:0] value;
     longint flits_before;
     int count;
+    int stored;
     count = 0;
     u_mesh.hold_all = 1'b1;
     flits_before = scoreboard.flit_count;
@@ -1620,7 +1760,7 @@ module sbu_tb;
     join
     u_mesh.stall_percent = 0;
     drain();
-    check_region_clean(region);
+    check_region_clean(region, stored);
     reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F0F);
   endtask
 
@@ -1628,7 +1768,9 @@ module sbu_tb;
     logic [31:0] value;
     logic [15:0] first;
     logic [15:0] second;
+    logic [ADDR_BITS-1:0] modified [$];
     int cqid;
+    int stored;
     first = 16'h1234;
     second = 16'h0456;
     set_window(12'h2C3, 1'b1);
@@ -1640,6 +1782,27 @@ module sbu_tb;
     drain();
     if (u_mesh.cached_in_region(model.window_base, first) == 0) begin
       fail("no line of the region is cached after 64 pushes");
+    end
+
+    // Eight lines are written to memory, then pushed, and then modified by
+    // the core that holds them, so memory keeps the old data and the L2 copy
+    // is the only one with the new. The sweep's clean-invalidates must write
+    // these copies back.
+    for (int k = 0; k < 8; k++) begin
+      modified.push_back(model.region_line(first, 12'(512 * k + 7)));
+      void'(send_write(modified[k], 1'b0));
+    end
+    drain();
+    foreach (modified[k]) begin
+      void'(send_write(modified[k], 1'b1));
+    end
+    drain();
+    foreach (modified[k]) begin
+      if (!u_mesh.core_store(modified[k], random.line_data())) begin
+        fail($sformatf("pushed line %h is in no L2", modified[k]));
+      end else if (u_mesh.memory_holds(modified[k], u_mesh.host_read(modified[k]))) begin
+        fail($sformatf("memory already holds the L2 copy of line %h", modified[k]));
+      end
     end
 
     // Host to device with a stream of stashed writes, so that one is in the
@@ -1664,7 +1827,10 @@ module sbu_tb;
     join
     flip_finish();
     drain();
-    check_region_clean(first);
+    check_region_clean(first, stored);
+    if (stored == 0) begin
+      fail("no line modified by a core was left for the sweep to write back");
+    end
     reg_expect(REG_STATUS, 32'h0, 32'h7);
 
     // in device bias stashed writes are WRINV, outside the window and with
@@ -1707,7 +1873,7 @@ module sbu_tb;
     end
     flip_finish();
     drain();
-    check_region_clean(second);
+    check_region_clean(second, stored);
 
     // device to host in the same way
     stage_blocked_writes(second);
@@ -1834,6 +2000,133 @@ module sbu_tb;
     model.reset();
     set_window(12'h0F0, 1'b1);
     ordering_credits();
+  endtask
+
+  // Write A sits in set 5, way 0 of slice 0 with its completion held at the
+  // home agent, and six more flits wait in the mesh stop's buffer, when the
+  // core reset comes. The mesh stop drops all of them, so the unit must send
+  // exactly its preset 16 flits before a credit returns. Write B then takes
+  // A's entry and issues, with C blocked behind it in way 1. A's completion
+  // would now free B's entry and answer A's CQID, so it must not come. A
+  // completion naming C's blocked entry, and A's completion once the entry is
+  // free, are stray: counted, and nothing else changes.
+  task automatic resets_stale_completion();
+    logic [ADDR_BITS-1:0] line;
+    logic [TAG_BITS-1:0] stale;
+    logic [TAG_BITS-1:0] blocked;
+    longint flits_before;
+    longint responses;
+    int credited [$];
+    int waited;
+    int first;
+    int second;
+    int third;
+    int later;
+    set_window(12'h0F0, 1'b1);
+    drain();
+    line = model.region_line_at(16'h0505, 2'd0, 6'd5, 4'd0);
+
+    // The link restarts its CQIDs at 0 after the reset, so A takes one far
+    // from those, and its held completion cannot stall a write after the reset.
+    u_link.next_cqid = 2048;
+    first = send_write(line, 1'b1);
+    u_mesh.hold(first);
+    wait_write(first, 1);
+    if (!scoreboard.has_write(first, "the completion from before the reset")) begin
+      return;
+    end
+    stale = scoreboard.last_write[first].tag;
+    if (stale[TAG_ENTRY_LO +: 9] != 9'd40 || stale[TAG_SLICE_LO +: 2] != 2'd0) begin
+      fail($sformatf("the first write to an empty set has tag %h, not slice 0 entry 40", stale));
+    end
+
+    u_mesh.stall = 1'b1;
+    flits_before = scoreboard.flit_count;
+    for (int k = 0; k < 6; k++) begin
+      void'(send_write(model.region_line_at(16'h0505, 2'(1 + k % 3), 6'(20 + k), 4'd0), random.chance(50)));
+    end
+    waited = 0;
+    while (scoreboard.flit_count - flits_before < 6 && waited < 200) begin
+      tick();
+      waited++;
+    end
+    reg_expect(REG_STATUS, 32'(MESH_CREDITS - 6) << STATUS_CREDITS_LO, 32'h1F << STATUS_CREDITS_LO);
+
+    core_reset();
+    wait_d2h_ready(1000);
+    after_core_reset_checks();
+    model.reset();
+    set_window(12'h0F0, 1'b1);
+
+    // The stop is still stalled, so no credit returns. These writes are waited
+    // for one by one rather than drained, so that a completion kept from
+    // before the reset shows further down as the fault it causes.
+    flits_before = scoreboard.flit_count;
+    for (int k = 0; k < 24; k++) begin
+      credited.push_back(send_write(model.region_line_at(16'h0505, 2'(1 + k % 3), 6'(k), 4'd1), random.chance(50)));
+    end
+    tick(400);
+    if (scoreboard.flit_count - flits_before != MESH_CREDITS) begin
+      fail($sformatf("%0d flits sent after a core reset with no credit returned, expected %0d",
+                     scoreboard.flit_count - flits_before, MESH_CREDITS));
+    end
+    reg_expect(REG_STATUS, 32'h0, 32'h1F << STATUS_CREDITS_LO);
+    u_mesh.stall = 1'b0;
+    foreach (credited[k]) begin
+      wait_write(credited[k], 3);
+    end
+    reg_expect(REG_STATUS, 32'(MESH_CREDITS) << STATUS_CREDITS_LO, 32'h1F << STATUS_CREDITS_LO);
+
+    second = send_write(line, 1'b1);
+    u_mesh.hold(second);
+    third = send_write(line, 1'b0);
+    if (second == first || third == first) begin
+      fail("the writes after the reset took the CQID of the write from before it");
+    end
+    wait_write(second, 1);
+    tick(40);
+    if (scoreboard.has_write(second, "the entry after the reset") &&
+        scoreboard.last_write[second].tag[TAG_ENTRY_LO +: 11] != stale[TAG_ENTRY_LO +: 11]) begin
+      fail("the write after the reset did not take the entry of the write from before it");
+    end
+    if (scoreboard.write_at(third, 1) >= 0) begin
+      fail("a write issued while the write ahead of it on its line was held");
+    end
+
+    responses = scoreboard.response_count;
+    u_mesh.release_hold(first);
+    tick(100);
+    if (scoreboard.write_at(second, 2) >= 0 || scoreboard.write_at(third, 1) >= 0 ||
+        scoreboard.response_count != responses) begin
+      fail("a completion from before the core reset freed the entry of a write after it");
+    end
+
+    blocked = stale;
+    blocked[TAG_ENTRY_LO +: 9] = 9'd41;
+    scoreboard.expect_stray(blocked);
+    u_mesh.inject(blocked);
+    tick(60);
+    if (scoreboard.write_at(third, 1) >= 0 || scoreboard.response_count != responses) begin
+      fail("a completion naming a blocked entry woke or answered a write");
+    end
+    reg_expect(REG_STRAY_CPL, 32'd1);
+
+    u_mesh.release_hold(second);
+    wait_write(third, 3);
+    if (scoreboard.has_write(third, "its entry") && scoreboard.last_write[third].tag[TAG_ENTRY_LO +: 9] != 9'd41) begin
+      fail("the blocked write was not in way 1 of set 5, so the stray completion named another entry");
+    end
+    responses = scoreboard.response_count;
+    scoreboard.expect_stray(stale);
+    u_mesh.inject(stale);
+    tick(60);
+    if (scoreboard.response_count != responses) begin
+      fail("a completion naming a free entry was answered");
+    end
+    reg_expect(REG_STRAY_CPL, 32'd2);
+    later = send_write(line, 1'b1);
+    wait_write(later, 3);
+    drain();
   endtask
 
   // Flip and MBIST commands during the walk are refused.
@@ -2013,12 +2306,18 @@ module sbu_tb;
     model.reset();
   endtask
 
+  // +part=NAME runs one part alone, for debugging
   task automatic test_resets();
-    resets_core_alone();
-    resets_walk_commands();
-    resets_apb_alone();
-    resets_together();
-    resets_core_during_apb();
+    string part;
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
+    if (part == "all" || part == "core_alone") resets_core_alone();
+    if (part == "all" || part == "walk_commands") resets_walk_commands();
+    if (part == "all" || part == "apb_alone") resets_apb_alone();
+    if (part == "all" || part == "stale_completion") resets_stale_completion();
+    if (part == "all" || part == "together") resets_together();
+    if (part == "all" || part == "core_during_apb") resets_core_during_apb();
     set_window(12'h0F0, 1'b1);
     mixed_traffic(300, 3);
     drain();

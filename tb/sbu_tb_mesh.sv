@@ -36,6 +36,7 @@ module sbu_tb_mesh
   logic [7:0]           cache_core [logic [ADDR_BITS-1:0]];
   logic [LINE_BITS-1:0] cache_data [logic [ADDR_BITS-1:0]];
   bit                   cache_poison [logic [ADDR_BITS-1:0]];
+  logic [LINE_BITS-1:0] core_stored [logic [ADDR_BITS-1:0]];   // L2 copies a core has modified since the last flit
 
   initial begin
     random = new(SEED);
@@ -97,11 +98,13 @@ module sbu_tb_mesh
     case (flit[FLIT_OPCODE_LO +: 4])
       MESH_PUSH: begin
         // the hinted core's L2 takes the line dirty; any other copy is dropped
+        core_stored.delete(line);
         cache_core[line] = flit[FLIT_CORE_LO +: 8];
         cache_data[line] = flit[FLIT_DATA_LO +: LINE_BITS];
         cache_poison[line] = flit[FLIT_POISON];
       end
       MESH_WRINV: begin
+        core_stored.delete(line);
         if (cache_core.exists(line)) begin
           cache_core.delete(line);
           cache_data.delete(line);
@@ -124,6 +127,37 @@ module sbu_tb_mesh
         overflows++;
       end
     endcase
+  endfunction
+
+  // A store by the core whose L2 holds the line. The copy stays dirty and is
+  // then the only one with the new data.
+  function automatic bit core_store(logic [ADDR_BITS-1:0] line, logic [LINE_BITS-1:0] data);
+    if (!cache_core.exists(line)) begin
+      return 1'b0;
+    end
+    cache_data[line] = data;
+    cache_poison[line] = 1'b0;
+    core_stored[line] = data;
+    return 1'b1;
+  endfunction
+
+  function automatic bit stored_by_core(logic [ADDR_BITS-1:0] line);
+    return core_stored.exists(line);
+  endfunction
+
+  function automatic logic [LINE_BITS-1:0] last_core_store(logic [ADDR_BITS-1:0] line);
+    return core_stored.exists(line) ? core_stored[line] : 'x;
+  endfunction
+
+  // What a host read of the line returns: the L2 copy if there is one, else memory.
+  function automatic logic [LINE_BITS-1:0] host_read(logic [ADDR_BITS-1:0] line);
+    if (cache_core.exists(line)) begin
+      return cache_data[line];
+    end
+    if (memory.exists(line)) begin
+      return memory[line];
+    end
+    return '0;
   endfunction
 
   function automatic bit cached(logic [ADDR_BITS-1:0] line);
