@@ -2,9 +2,6 @@ set core_period 833
 source constraints/sbu_slice.sdc
 
 # PORT BUDGETS
-# Synthesis and layout give the top 0.45 of the period outside every slice port, as the slice was first
-# built. Sign-off holds the slice to the budgets derived from flat timing, which give the top up to 0.60.
-set uniform_share 0.45
 source constraints/sbu_slice_ports.sdc
 
 # SCAN

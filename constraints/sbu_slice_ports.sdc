@@ -16,6 +16,12 @@ set outside [at_mean_arrival core_clk]
 #   reset, status         0.47 / 0.45         0.50 / 0.50
 #   MBIST                 0.35 / 0.36         0.40 / 0.40
 #   scan (func, mbist)    0.48 / 0.61         0.55 / 0.65
+#
+# Each valid input runs from one top register to one slice and enables the whole payload register
+# behind it, so it has its own budget. Measured at the top's global route on the slice's views (run 17),
+# disp_valid takes at most 0.25 of the period outside, snp_valid 0.21 and cpl_valid 0.35, and each gets
+# 0.40. With its group's share, disp_valid could not reach the clock gate of the dispatch register, which
+# the tree clocks about 210 ps ahead of the registers' mean, and cpl_valid missed by 2 ps.
 # Where a mode or the flow sets uniform_share, it stands for every group's share.
 proc slice_budget {in_share out_share inputs outputs} {
   if {[info exists ::uniform_share]} {
@@ -35,13 +41,14 @@ proc slice_budget {in_share out_share inputs outputs} {
 }
 
 # WEST: DISPATCH, SNOOP, SNOOP RESPONSE, H2D RESPONSE
-slice_budget 0.65 0.40 {disp_valid disp_payload[*]} {disp_credit}
-slice_budget 0.65 0.55 {snp_valid snp_payload[*] snp_rsp_credit} {snp_credit snp_rsp_valid snp_rsp_payload[*]}
+slice_budget 0.40 0.40 {disp_valid snp_valid cpl_valid} {}
+slice_budget 0.65 0.40 {disp_payload[*]} {disp_credit}
+slice_budget 0.65 0.55 {snp_payload[*] snp_rsp_credit} {snp_credit snp_rsp_valid snp_rsp_payload[*]}
 slice_budget 0.45 0.55 {h2d_credit} {h2d_valid h2d_payload[*]}
 
 # EAST: EGRESS AND COMPLETION
 slice_budget 0.45 0.45 {egr_credit} {egr_valid egr_flit[*]}
-slice_budget 0.55 0.30 {cpl_valid cpl_payload[*]} {cpl_credit}
+slice_budget 0.55 0.30 {cpl_payload[*]} {cpl_credit}
 
 # SOUTH: RESET, STATUS AND MBIST
 # core_rst_n comes from the top's reset synchronizer and is registered again here, so it is timed like data.

@@ -75,6 +75,27 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "disp_valid"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3332]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "snp_valid"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3332]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cpl_valid"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3332]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "disp_*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.5414]
