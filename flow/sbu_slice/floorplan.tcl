@@ -9,10 +9,13 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # SIZE
-# The core holds the cells at 62%, counting every flop at the area of the scan flop that replaces it
-# and the taps at one per 25 um of row. The height, 11 steps of 8.64 um (the least common multiple
-# of the rows and the M4 to M7 pitches), leaves the top a channel of one step between copies.
+# The core holds the cells at 62% after routing, counting every flop at the area of the scan flop that
+# replaces it and the taps at one per 25 um of row. Port, hold and tree buffers and sizing add about 16%
+# to the synthesized cell area by then (9,358 to 10,970 um2 in run 14), so the core is sized for that.
+# The height, 11 steps of 8.64 um (the least common multiple of the rows and the M4 to M7 pitches),
+# leaves the top a channel of one step between copies.
 set utilization 0.62
+set layout_growth 1.16
 set inset 1.08
 set die_height 95.04
 set core_height [expr {$die_height - 2 * $inset}]
@@ -33,7 +36,7 @@ foreach inst [$block getInsts] {
   }
 }
 set tap_area [expr {($core_height / 0.27) * 0.108 * 0.27 * 10}]   ;# about ten taps and end caps a row
-set core_width [expr {($cell_area + $macro_area + $tap_area) / ($utilization * $core_height)}]
+set core_width [expr {($layout_growth * $cell_area + $macro_area + $tap_area) / ($utilization * $core_height)}]
 set die_width [expr {ceil(($core_width + 2 * $inset) / 1.728) * 1.728}]
 puts [format "SIZE cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
 

@@ -19,12 +19,19 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# MACRO GRID
-# M5 straps across the macros' M4 supply rails, joined to the core's M6 straps.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo {1 1 1 1}
+# MACRO GRIDS
+# M5 straps across the macros' M4 supply rails, joined to the core's M6 straps. The check-bit register
+# file draws twice an SRAM's power through a quarter of its width, so its straps stand at 1.08 um:
+# at the SRAMs' 2.7 um the static drop there was 1.2% (run 15).
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo {1 1 1 1}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+define_pdn_grid -name register_file -voltage_domains CORE -macro -cells {fakeregfile_64x64} -halo {1 1 1 1}
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
