@@ -53,10 +53,27 @@ proc nearest_clock_net {iterm registers} {
   }
   return $best
 }
+set sram_leaves {}
 foreach iterm $sram_pins {
   set leaf [nearest_clock_net $iterm $leaf_registers]
   $iterm connect $leaf
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  dict set sram_leaves [$leaf getName] $leaf
+}
+
+# An SRAM clock pin loads its leaf like 40 registers, which the leaf buffer was not sized for, and the
+# slew at its registers then passes the limit. Those leaf buffers take the strongest size.
+dict for {name leaf} $sram_leaves {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        error "leaf $name with SRAM clocks is driven by [[$driver getMaster] getName], not a buffer"
+      }
+      replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
+      puts "[$driver getName] drives SRAM clocks on $name, now BUFx16f"
+    }
+  }
 }
 
 # Every SRAM clock pin must reach core_clk through buffers and inverters alone.
@@ -82,8 +99,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # REPAIR
+# The chains' new last flops drive their scan-out port buffers across the die, so the nets are
+# repaired again for slew and length before timing.
 estimate_parasitics -placement
 repair_clock_nets
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 detailed_placement

@@ -8,6 +8,12 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
 global_route -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
+
+# A level with hardened blocks skips the second design repair, which takes every net over a block for one
+# that needs sharper edges: at the top it buffered 21,225 nets (run 17).
+if {$::env(FLOW_BLOCK_LIBS_SS) eq ""} {
+  repair_design
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 detailed_placement
