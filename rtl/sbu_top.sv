@@ -64,7 +64,6 @@ module sbu_top
   logic              core_reset_n;
   logic              apb_reset_n;
   logic [SLICES-1:0] slice_reset_q;
-  logic [SLICES-1:0] slice_reset_n;
 
   sbu_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -81,12 +80,10 @@ module sbu_top
   );
 
   // One register per slice, placed at its south edge, carries the reset across the
-  // channel.
+  // channel. The slice registers it again, so it needs no test-mode path from the pin.
   always_ff @(posedge core_clk) begin
     slice_reset_q <= {SLICES{core_reset_n}};
   end
-
-  assign slice_reset_n = test_mode ? {SLICES{core_reset_n}} : slice_reset_q;
 
   // Each top unit takes the reset from its own copy of the same register stage, to
   // split the fanout of the synchronizer. In test mode the pin drives it directly.
@@ -529,7 +526,7 @@ module sbu_top
 
   sbu_slice u_slice_0 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_reset_n[0]),
+    .core_rst_n      (slice_reset_q[0]),
     .slice_id        (2'd0),
     .disp_valid      (disp_valid[0]),
     .disp_payload    (disp_payload),
@@ -564,7 +561,7 @@ module sbu_top
 
   sbu_slice u_slice_1 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_reset_n[1]),
+    .core_rst_n      (slice_reset_q[1]),
     .slice_id        (2'd1),
     .disp_valid      (disp_valid[1]),
     .disp_payload    (disp_payload),
@@ -599,7 +596,7 @@ module sbu_top
 
   sbu_slice u_slice_2 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_reset_n[2]),
+    .core_rst_n      (slice_reset_q[2]),
     .slice_id        (2'd2),
     .disp_valid      (disp_valid[2]),
     .disp_payload    (disp_payload),
@@ -634,7 +631,7 @@ module sbu_top
 
   sbu_slice u_slice_3 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_reset_n[3]),
+    .core_rst_n      (slice_reset_q[3]),
     .slice_id        (2'd3),
     .disp_valid      (disp_valid[3]),
     .disp_payload    (disp_payload),
