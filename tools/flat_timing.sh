@@ -53,8 +53,9 @@ python3 - "$out" "${FLAT_SLICE_SETTINGS:-signoff/sbu_slice.toml}" > "$summary" <
 import fnmatch, pathlib, sys, tomllib
 
 out, settings = pathlib.Path(sys.argv[1]), tomllib.load(open(sys.argv[2], "rb"))
-ports = {"in": {"disp": "disp_valid", "snp": "snp_valid", "h2d": "h2d_credit", "egr": "egr_credit",
-                "cpl": "cpl_valid", "bist": "bist_cmd", "scan": "scan_in", "control": "core_rst_n"},
+ports = {"in": {"disp": "disp_payload", "snp": "snp_payload", "h2d": "h2d_credit", "egr": "egr_credit",
+                "cpl": "cpl_payload", "bist": "bist_cmd", "scan": "scan_in", "control": "core_rst_n",
+                "disp_valid": "disp_valid", "snp_valid": "snp_valid", "cpl_valid": "cpl_valid"},
          "out": {"disp": "disp_credit", "snp": "snp_rsp_valid", "h2d": "h2d_valid", "egr": "egr_valid",
                  "cpl": "cpl_credit", "bist": "bist_fail", "scan": "scan_out", "control": "idle"}}
 
