@@ -126,6 +126,7 @@ proc clock_times {command pin} {
   return [lmap time $times { if {$time eq "nan"} continue; set time }]
 }
 proc group_of {port} {
+  if {$port in {disp_valid snp_valid cpl_valid}} { return $port }
   foreach prefix {disp snp h2d egr cpl bist scan} { if {[string match ${prefix}_* $port]} { return $prefix } }
   return control
 }
