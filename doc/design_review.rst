@@ -6,7 +6,7 @@ The plan was reviewed before any design work, from the statement of work and the
 concrete cases through the plan and reported the faults it could show. A second review of the corrected plan found
 five more cases. Each row gives the failing case, its
 severity, the fix now in the plan and the test or run that covers it. Runs are those of the top-level testbench
-(workload, stream, latency, mbist, mbist_fault, ordering, flip, ecc, resets, apb). The message model and the pipeline
+(workload, stream, latency, mbist, mbist_fault twice, ordering, flip, ecc, resets, apb, stress). The message model and the pipeline
 model are described in the Vestibule-SBU protocol models.
 
 First review

@@ -129,9 +129,14 @@ domain must therefore run while its reset pin is low.
 The synchronized core reset has a large fanout, so it is distributed through one more register stage. Each unit of
 the top takes it from its own copy of that stage (eight copies), and so does each slice, from a copy placed at its
 south edge. The slice registers it once more inside. The top's units therefore enter and leave reset one cycle after the
-synchronizer, and the slices one cycle after the top's units. With ``test_mode`` at 1 the synchronizers and the top's
-register stage are bypassed, so the tester drives the resets from the pins. The slice has no bypass of its own and
-does not use ``test_mode``. Its reset register stays on its scan chain like any other flop.
+synchronizer, and the slices one cycle after the top's units. With ``test_mode`` at 1 the synchronizers and the
+register stage of the top's units are bypassed, so the tester drives the top's resets from the pins. The slices'
+copies of the stage are not bypassed, and the slice has no bypass of its own and does not use ``test_mode``. Both
+reset registers of a slice stay on their scan chains like any other flop, and the tester reaches them there. A bypass
+in front of the slices' reset pins would give the raw reset pin a path to a partition pin: synthesis builds each
+test selection as one OA222 cell with a redundant term, through which the pin still reaches the output in functional
+mode, and the sign-off's crossing check failed on it (run 17a). The slices' bypass was removed for this reason
+after the RTL freeze.
 
 No port accepts a transfer while the logic behind it is in reset. The ready outputs and valid outputs of the
 ``core_clk`` ports are reset by the same reset stage as the logic behind them, so they fall at the first edge at
@@ -768,21 +773,19 @@ strip. Data flows from west to east through each slice.
 Slice outline
 -------------
 
-The slice outline is derived from the synthesized slice at 62% utilization:
+The slice outline is derived from the synthesized slice at 62% utilization after routing:
 
 - 9,352 um2 of cells in the synthesized netlist, each flop counted at the area of the scan flop that replaces it
+- 16% of growth on those cells by the end of routing, from the clock tree, the port and hold buffers and timing
+  repair (run 14: 9,458 um2 of scan netlist and taps became 10,970 um2 routed)
 - about 100 um2 of tap and end cells, about ten a row
 - 6,458 um2 of macros (four 64x256 macros at 33.25 x 46.8 um and one 64x64 register file at 8.36 x 28 um, as their
   abstracts give them).
 
-That is 15,910 um2, and 15,910 / 0.62 = 25,660 um2 of core. The slice is 95.04 um high (11 steps of 8.64 um) with a
-core inset of 1.08 um on each side, so the core is 92.88 um high and 276.3 um wide. Rounded up to the x step of
-1.728 um, the outline is 279.936 x 95.04 um.
-
-The clock tree, the port and hold buffers and timing repair add 16% to the standard cells (run 14: 9,458 um2 of
-scan netlist and taps became 10,970 um2 routed), so the routed slice fills 67.6% of its core. Sized with that growth
-counted, the slice is 305.856 um wide and the routed slice fills 61.8% (run 16). That outline is not yet adopted,
-because the top built around it has not yet closed timing.
+That is 1.16 x 9,352 + 100 + 6,458 = 17,406 um2, and 17,406 / 0.62 = 28,074 um2 of core. The slice is 95.04 um high
+(11 steps of 8.64 um) with a core inset of 1.08 um on each side, so the core is 92.88 um high and 302.3 um wide.
+Rounded up to the x step of 1.728 um, the outline is 305.856 x 95.04 um, and the routed slice fills 61.9% of its core
+(run 17). Sized without the growth, as up to run 16, the slice was 279.936 um wide and filled 67.6%.
 
 8.64 um is the least common step of the row height (0.27 um) and the M4 to M7 track pitches (48 and 64 nm), and
 1.728 um is the common x step of the sites and the M3 to M7 tracks. The slices are placed at a pitch of 103.68 um
@@ -791,7 +794,7 @@ the 12 um allowed. Below slice 0 there are 17.28 um, through which the test and 
 
 Inside the slice, the pending-table macros face each other across the compare logic near the west side, and the
 write-buffer macros and the register file face each other across the ECC and request builder near the east side. All
-five macros stand in one band, using 141 um of the 278 um core width. The fakeram pins are on one long side, so each
+five macros stand in one band, using 141 um of the 304 um core width. The fakeram pins are on one long side, so each
 pair is placed with mirrored orientation. The west and east edges carry the 576-bit and 600-bit buses and are kept
 clear of macros, and their pins are spread over M4 and M6.
 
@@ -814,9 +817,9 @@ The die is set by the column and the strips:
 
 - height, 17.28 um below slice 0, three slice pitches, the slice and 12.96 um above slice 3,
   17.28 + 3 x 103.68 + 95.04 + 12.96 = 436.32 um
-- width, a west strip of 70.848 um, the slice and an east strip of 70.848 um, 70.848 + 279.936 + 70.848 = 421.632 um.
+- width, a west strip of 70.848 um, the slice and an east strip of 70.848 um, 70.848 + 305.856 + 70.848 = 447.552 um.
 
-The die is therefore 421.6 x 436.3 um, against 380 x 455 um in the first plan. The west strip holds the keep-out's
+The die is therefore 447.6 x 436.3 um, against 380 x 455 um in the first plan. The west strip holds the keep-out's
 50 um and 20.8 um east of it for the snoop path. The strips' width is set by wiring,
 and is a whole number of 1.728 um steps. At mid-height the west strip carries the 576-bit dispatch bus north and
 south to every slice's west edge, with the snoop bus and the response merges beside it, on M5 and M7. The east strip
@@ -839,8 +842,8 @@ for the wire. The plan gave the side outside the slice 0.60 of the period, and t
 0.45. Flat timing across both levels measures what the top takes beyond each slice's boundary, counted from the mean
 clock arrival at that copy's registers, and the slice's budgets are derived from it: the worst of the four copies
 and the three modes at the slow corner (run 15), rounded up to the next 0.05 of the period with at least 0.02
-(17 ps) to spare. The slice's sign-off modes and settings state these shares. Synthesis and layout still use 0.45
-for every port, so that the committed flow rebuilds the slice of run 14.
+(17 ps) to spare. The slice's constraints for synthesis, layout and sign-off all state these shares (since run
+17; up to run 16 synthesis and layout gave every port 0.45).
 
 .. list-table::
    :header-rows: 1
@@ -872,14 +875,22 @@ for every port, so that the committed flow rebuilds the slice of run 14.
    * - scan, in func and mbist
      - 0.48 / 0.61
      - 0.55 / 0.65
+   * - ``disp_valid``, ``snp_valid``, ``cpl_valid``
+     - 0.25, 0.21, 0.35 (run 17)
+     - 0.40
 
 In shift every port except scan has 4.5 ns outside, and the scan pins have 5 ns, since the top's own scan pins
 take 4 ns outside the unit.
 
 Most slice inputs enter a buffer and one flop, and most outputs leave one, so 0.35 of the period inside is enough
-for them. Two are not: ``snp_valid`` enables the 56 payload flops of the snoop queue directly, and ``disp_valid``
-also enables the dispatch queue's clock gate, whose clock arrives about 200 ps before the mean. The slice of run 14
-misses the derived budgets there by 126 ps and 11 ps, and is to be rebuilt against them.
+for them. The three valid inputs are not: each enables the whole payload register of its queue (56 flops behind
+``snp_valid``), and ``disp_valid`` also enables the dispatch queue's clock gate, whose clock arrives about 210 ps
+before the mean. A valid runs from one top register to one slice, while its payload fans out to all four copies,
+so each valid has its own budget. Its share was measured at the top's global route on the slice's views of run 17,
+placement estimates, the worst of the four copies, and the budget of 0.40 leaves at least 0.05 for extraction and
+later layouts. With the group's share the slice of run 14 missed at ``snp_valid`` by 126 ps, and a slice built
+against the group's share missed at ``disp_valid`` by 78 ps and at ``cpl_valid`` by 2 ps (run 17). Flat timing
+checks the valid budgets on the final layouts.
 
 Clock plan
 ==========
@@ -887,7 +898,9 @@ Clock plan
 The ``core_clk`` pin is on the south edge below the column. The top's tree runs a trunk north along the west side of
 the column, with taps into each slice's clock pin on its south edge near the west corner, and into both strips. It
 is balanced so that slice registers, top registers and macro clock pins meet within the sign-off skew limit for port
-registers. The macros' clock pins are taken off a separate macro tree and hung on the register tree. ``apb_clk``
+registers. The macros' clock pins are taken off a separate macro tree and hung on the register tree. Each macro
+clock pin loads its leaf like about 40 register clock pins, so the buffer of every leaf that takes one is sized up to
+the strongest buffer, which keeps the slew at that leaf's registers within the limit. ``apb_clk``
 reaches only the APB side of the bridge, near the APB pins. In shift both clocks come from the tester at 10 ns, and
 no chain crosses between them.
 
@@ -895,8 +908,19 @@ Power plan
 ==========
 
 The slice grid uses M1 to M6, with M5 straps over the macros' M4 supply pins and M6 straps as the slice's supply
-pins. The top adds M7 straps over the slices onto those M6 pins, and a mesh on M8 and M9 fed at a bump array of 50 um
-pitch for each rail. The keep-out has no grid below M8.
+pins. The top adds M7 straps over the slices onto those M6 pins, M8 straps at the M7 pitch of 10.8 um, and M9 straps
+at the 50 um pitch of the bump array for each rail. The keep-out has no grid below M8.
+
+The sign-off's drop analysis takes each macro's current at one node that it joins to the grid where the macro's
+supply pins meet it, so a macro's drop falls with the number of straps that cross its pins. The grid is therefore
+denser over the macros that draw most for their size:
+
+- the slice's register file (6.6 mW through 8.36 um of pin rails) has M5 straps at 1.08 um, where the SRAMs have
+  2.7 um. At 2.7 um its drop was 1.20% (run 15).
+- the top's bias macros (7.4 mW each with their 4 mW of array power) have M5 straps at 1.08 um, and the strips have
+  M6 straps at 5.4 um. Before, the bias macros dropped 3.0% to 5.3% (run 17a).
+- M8 runs at 10.8 um, because at 50 um each slice's current ran up to 25 um along the thin M7 straps to reach M8,
+  and the drop at the slices was 15% (run 15).
 
 The static IR drop limit is 3% of the 0.63 V supply on each rail, 18.9 mV. Because the drops of the two levels add,
 we give 2% (12.6 mV) to the top and 1% (6.3 mV) to the slice.
@@ -930,8 +954,9 @@ we give 2% (12.6 mV) to the top and 1% (6.3 mV) to the slice.
      - 120 mW
      - 190 mA
 
-Each slice draws 22 mW (35 mA) for its macros, and the bias macros draw 32 mW at the west strip, which is the
-densest load at the top. The logic's power comes from the activity of the sustained workload and is not yet measured.
+These are the plan's figures. The sign-off's power run on the sustained workload gives the register file 6.6 mW and
+each 64x256 macro 3.5 mW from their Liberty, each bias macro 3.4 mW from its Liberty plus the 4 mW stated for its
+array, and each slice 63.6 mW in all (run 17a).
 
 Protocol models
 ===============
@@ -943,18 +968,21 @@ the Vestibule-SBU protocol models.
 RTL freeze
 ==========
 
-The RTL is frozen as it stands in commit d2f09bf; no file in ``rtl/`` has changed since. The freeze followed the
-full sign-off runs of both levels (run 15), the equivalence proofs of both final netlists and flat timing across
-them, which found no functional fault in the RTL, and coverage runs in CI from the freeze on. After the freeze an
-RTL change needs a reason from a report, a review or a failing test, written in its commit message and in its run
-record. Two reports may call for one: the slice misses its derived port budget at the snoop inputs, where
-``snp_valid`` enables 56 payload flops directly (run 15), and the dispatch queue reads its 12 entries with a 4-bit
-pointer, which the equivalence check reads as an open value for the pointer values that never occur.
+The RTL was frozen in commit d2f09bf. The freeze followed the full sign-off runs of both levels (run 15), the
+equivalence proofs of both final netlists and flat timing across them, which found no functional fault in the RTL,
+and coverage runs in CI from the freeze on. After the freeze an RTL change needs a reason from a report, a review or
+a failing test, written in its commit message and in its run record.
+
+One change has been made since. The top no longer bypasses the slices' reset register in test mode, because the
+sign-off's crossing check found the raw reset pin reaching the slices' reset pins through the bypass (run 17a, see
+Resets). Functional mode is unchanged. The slice's port budget at the snoop inputs, which run 15 missed, is met by
+a budget of its own for each valid input instead (run 17). The dispatch queue still reads its 12 entries with a
+4-bit pointer, which the equivalence check reads as an open value for the pointer values that never occur.
 
 Figures from runs
 =================
 
-Figures of the sign-off runs of run 15 on the layouts of run 14, unless another run is named.
+Figures of the sign-off runs of run 17, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -976,22 +1004,22 @@ Figures of the sign-off runs of run 15 on the layouts of run 14, unless another 
      - 3,551
    * - slice cells and flops, synthesis at SS
      - about 65,000 and 12,000
-     - 50,868 and 15,998
+     - 50,720 and 15,998
    * - top cells and flops without the slices, synthesis at SS
      - about 35,000 and 17,700
-     - 38,439 and 19,083
+     - 38,439 and 19,083 (run 15)
    * - slice utilization after routing
      - 62%
-     - 67.6% (61.8% in the trial of run 16)
+     - 61.9% (67.6% in run 14)
    * - worst setup and hold slack, every mode and corner
      - 0 or more
-     - slice +12.1 ps and +8.1 ps; top passed; flat +22.4 ps and +5.1 ps
+     - slice +20.2 ps and +7.8 ps; top not yet judged; flat +31.8 ps and +5.0 ps
    * - static IR drop, top and slice
      - 2% and 1%
-     - 15.1% and 1.20% (open)
+     - top not yet judged (1.50% with the slices' current left out); slice 0.68%
    * - SLVT share of cells
      - at most 28%
-     - slice 7.8%, top 6.2% (run 14)
+     - slice 8.8%, top 5.0%
    * - longest scan chain
      - at most 400 flops
      - 364 (run 14)

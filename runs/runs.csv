@@ -36,3 +36,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16,sbu_slice,final,24.2,0,6.5,0,0,17432,trial: core sized for 62% after routing (305.9 um wide); 61.8%; routing gate passed
 16,sbu_top,route,-111.3,-53074,-52.7,,,,trial top around the wider slice; 11416 hold buffers after global routing
 16,sbu_top,global route,9.0,0,5.2,,,,second trial top; ended by the memory limit in detailed routing
+17a,both,final,,,,,,,run 14 rebuilt on a new machine; same figures as run 14
+17,sbu_slice,route,-77.8,-78.0,9.6,440,123 items,,group shares at disp_valid; M6 at 5.4 um did not route
+17,sbu_slice,route,-2.3,-2.3,,,0,,grid at the register file; cpl_valid short by 2 ps at the routing gate
+17,sbu_slice,final,17.9,0,8.1,0,0,17455,own budgets for the valid inputs; 61.9%; routing gate passed
+17,sbu_top,global route,6.8,0,5.4,,,135181,design repair after global routing buffered 21225 nets over the slices; stopped
+17,sbu_top,final,24.1,0,3.5,0,0,134009,on the run-17 slice; 8578 hold buffers; routing gate passed
+17,both,flat timing,31.8,0,5.0,,,,every mode at SS and FF passes; cpl_credit 0.35 outside against 0.30

@@ -4,18 +4,18 @@ sbu_slice,bench_lines_per_kcycle,1000
 sbu_slice,bench_mbist_cycles,3551
 sbu_slice,bench_snoop_latency_cycles,11
 sbu_slice,bench_stream_lines_per_kcycle,1000
-sbu_slice,cell_area_um2,10867
-sbu_slice,core_area_um2,25799.8
-sbu_slice,die_area_um2,26605.1
+sbu_slice,cell_area_um2,10888.6
+sbu_slice,core_area_um2,28207.3
+sbu_slice,die_area_um2,29068.6
 sbu_slice,excepted_endpoints,0
 sbu_slice,exceptions,5
-sbu_slice,hold_slack_ns,0.008143
+sbu_slice,hold_slack_ns,0.007842
 sbu_slice,period_ns,0.833
-sbu_slice,power_mw,63.5796
-sbu_slice,setup_slack_ns,-0.126401
-sbu_slice,synth_cells,50868
+sbu_slice,power_mw,63.7145
+sbu_slice,setup_slack_ns,0.020184
+sbu_slice,synth_cells,50720
 sbu_slice,timed_endpoints,101578
-sbu_slice,wire_length_um,707511
+sbu_slice,wire_length_um,721949
 sbu_top,bench_latency_cycles,11
 sbu_top,bench_lines_per_kcycle,1000
 sbu_top,bench_mbist_cycles,3551
