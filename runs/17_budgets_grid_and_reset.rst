@@ -32,7 +32,7 @@ gave run 14's figures again (slice final +8.2 ps setup, +8.8 ps hold, 67.6%; top
   Keeping the synchronizer's hierarchy did not help: synthesis builds its own bypass the same way.
 
 Flow analyses of our own, outside sign-off: the drop at the macros' nodes with only the macros'
-power set, on the floorplan databases, for each grid variant (laypnr's analyze_power_grid, with the
+power set, on the floorplan databases, for each grid variant (the layout tool's analyze_power_grid, with the
 sign-off's layer resistances), and the delay outside the slice at each valid input, from the top at
 global route on the slice's views with placement estimates.
 
