@@ -1013,10 +1013,10 @@ Figures of the sign-off runs of run 17, unless another run is named.
      - 61.9% (67.6% in run 14)
    * - worst setup and hold slack, every mode and corner
      - 0 or more
-     - slice +20.2 ps and +7.8 ps; top not yet judged; flat +31.8 ps and +5.0 ps
+     - slice +20.2 ps and +7.8 ps; top +506 ps and +5.1 ps in func and shift (partial); flat +31.8 ps and +5.0 ps
    * - static IR drop, top and slice
      - 2% and 1%
-     - top not yet judged (1.50% with the slices' current left out); slice 0.68%
+     - top 5.7% at the slices' nodes (open), 1.50% elsewhere; slice 0.68%
    * - SLVT share of cells
      - at most 28%
      - slice 8.8%, top 5.0%

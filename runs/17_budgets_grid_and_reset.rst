@@ -42,8 +42,10 @@ macro node drop, macros' power only          before          after
 slice register file (6.6 mW)                 9.1 mV          4.1 mV
 slice SRAMs (3.5 mW)                         1.8 mV          1.8 mV
 top bias macros (7.4 mW)                     up to 40 mV     up to 7.4 mV
-top slices (63.6 mW)                         up to 50 mV     up to 6.6 mV
+top slices (63.6 mW)                         up to 50 mV     6.6 mV (*)
 ===========================================  ==============  ==============
+
+(*) The sign-off's analysis of the routed top gave 40.1 mV there (below).
 
 Before the register-file grid, halving the slice's M6 pitch everywhere (run 16's change) took the
 register file only from 9.1 to 7.9 mV, and a slice built with it did not route (123 markers west
@@ -149,7 +151,11 @@ misses. The leaf buffers that took the bias macros' clock pins drive 25 or 26 pi
 against 24), and two INVx1 cells drive nets at up to 213.7 ps of slew (against 200 ps). The scan
 outputs' slew of run 15 (0.45 ns) is gone. The drop with the slices' current left out, because the
 slice's own run had not finished when power was computed, is 10.5 mV (1.50%) at most, in the west
-strip beside the bias macros, which drop 5.4 to 9.3 mV.
+strip beside the bias macros, which drop 5.4 to 9.3 mV. A third partial run, with each slice at the
+63.7 mW of its own run, gives 33.5 to 40.1 mV (5.7%) at the slices' nodes on VDD. Our floorplan-stage
+model of the same grid gave about 6.6 mV there, and the difference is not explained yet. The timing
+reports give, in func and shift, setup +506 ps at SS and hold +5.1 ps at FF; mbist had not been timed
+when this was written.
 
 Flat timing (``make flat-timing``, the slice's sign-off parasitics for each copy and the top's run):
 every mode passes at SS and FF, setup +31.8 ps and hold +5.0 ps. The valid inputs take 0.38

@@ -22,15 +22,15 @@ the macros and the slices' reset fix. The slice had a full sign-off run on its G
 fails only on two clock-leaf buffers with a fanout of 25 against the constraints' 24, and on the three
 pending rows that its fixes emptied (timing, drop and clocks, removed since). The top had no whole run.
 In partial runs on its GDS, bench (16 of 16), gate-level runs (24 of 24), coverage, equivalence, RTL
-match, structure, crossings, placement, grid, power and LVS passed. Its timing, clock and drop checks
-had not reported when this was written, its timing reports show fanout and slew misses, and its DRC run
-was ended by our own memory guard before it finished. The runs are in
+match, structure, crossings, placement, grid, power and LVS passed. Its drop at the slices is still 5.7%, its timing and clock checks had not reported
+when this was written, its timing reports show fanout and slew misses, and its DRC run was ended by our
+own memory guard before it finished. The runs are in
 `runs/17_budgets_grid_and_reset.rst`, and every known miss stands in `signoff/pending` with its figure.
 Figures are from run 17 unless a row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | slice +20.2 ps setup (SS), +7.8 ps hold (FF), at the derived budgets; top not judged yet in run 17 (passed in run 15) | 17 |
+| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | slice +20.2 ps setup (SS), +7.8 ps hold (FF), at the derived budgets; top +506 ps setup (SS), +5.1 ps hold (FF) in func and shift from a partial run's reports, mbist not yet | 17 |
 | slice port budgets derived from flat timing | slice meets them | met, 54 of 54 timing items | 17 |
 | flat timing across both levels, every mode, SS and FF | no negative slack | setup +31.8 ps, hold +5.0 ps (FF); passes | 17 |
 | random workload | 1000 lines/kcycle | 1000 | 17 (bench) |
@@ -47,7 +47,7 @@ Figures are from run 17 unless a row names another run.
 | keep-out, pin sides, routing layers, channels | as specified | pass | 14 |
 | collar: one 2:1 mux per macro input | every pin | 1,091 of 1,134 slice pins (open) | 14 |
 | DRC, LVS | clean | slice clean; top LVS clean; top DRC not judged on the GDS of run 17 (open) | 17 |
-| static IR drop | slice 1%, top 2% of the supply | slice 0.68%; top 1.50% with the slices' current left out (partial run), not yet judged with it; 15.1% in run 15 | 17 |
+| static IR drop | slice 1%, top 2% of the supply | slice 0.68%; top 5.7% at the slices' current nodes (open; 15.1% in run 15), 1.50% elsewhere | 17 |
 | clock slew at typical | at most 60 ps | slice 48.2 ps (99.4 ps in run 15); top not yet judged (80.8 ps in run 15, open) | 17 |
 | fanout, as the constraints set it | at most 24 | slice 25 at two clock-leaf buffers (open); top 25 and 26 at six such buffers, and slew up to 213.7 ps against 200 ps on two nets (open) | 17 |
 
@@ -55,11 +55,11 @@ Closed: the specification, interface, integration notes and design review, with 
 second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512; the
 testbench with twelve runs and its reference model; both levels synthesized, placed, routed and streamed
 to GDS at 0.833 ns with no router violation; the slice built against the port budgets that flat timing
-derived; the slice's utilization, drop, timing, DRC and LVS; the top's reset crossing, drop and scan-output
+derived; the slice's utilization, drop, timing, DRC and LVS; the top's reset crossing, the drop at its bias macros and its scan-output
 slew; equivalence proofs of both final netlists; coverage in CI; the project's floorplan, threshold,
 scan-shift and four-state checks.
 
-Open (each in `signoff/pending`): the clock-leaf fanout at both levels, where the tree stage must hang an SRAM clock pin on a leaf with room for it; slew on two of the top's nets; a whole sign-off run of the top on the layouts of run 17, with its DRC, drop, clock and mutant checks; the top's verdict on the slice (levels), which follows the slice's fanout miss; `cpl_credit`, where the top takes 0.35 of the period outside against the slice's budget of 0.30 while flat timing passes; Liberty views of the whole unit for chip integration (`make
+Open (each in `signoff/pending`): the clock-leaf fanout at both levels, where the tree stage must hang an SRAM clock pin on a leaf with room for it; slew on two of the top's nets; a whole sign-off run of the top on the layouts of run 17, with its DRC, drop, clock and mutant checks; the top's verdict on the slice (levels), which follows the slice's fanout miss; the top's drop at the slices' current nodes; `cpl_credit`, where the top takes 0.35 of the period outside against the slice's budget of 0.30 while flat timing passes; Liberty views of the whole unit for chip integration (`make
 handoff` writes the slice's, and the top's LEF); the collar rule on the register file's read pins.
 
 ## Building and testing
