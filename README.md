@@ -72,8 +72,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks a
 both levels from RTL to GDS and the slice's views for the top, runs the early sign-off on each placed DEF,
 the project's floorplan, threshold, collar, scan-shift and four-state checks with their self-tests, and
 proves each final netlist equal to the RTL. The top's mutant proofs need most of the machine's 48 GB, so
-they run before anything else. A run from a clean clone with an empty HOME took 43 minutes on 15 cores,
-against the 30 minutes aimed at, and rebuilt both levels' netlists and final DEFs bit for bit. Other targets:
+they run before anything else. A run from a clean clone of commit 94670c7 with an empty HOME took 43
+minutes on 15 cores, against the 30 minutes aimed at, and rebuilt that commit's netlists and final DEFs
+bit for bit. The commits of run 17 have not had such a rehearsal. Other targets:
 
 | target | what it does |
 |---|---|
