@@ -152,7 +152,7 @@ against 24), and two INVx1 cells drive nets at up to 213.7 ps of slew (against 2
 outputs' slew of run 15 (0.45 ns) is gone. The drop with the slices' current left out, because the
 slice's own run had not finished when power was computed, is 10.5 mV (1.50%) at most, in the west
 strip beside the bias macros, which drop 5.4 to 9.3 mV. A third partial run, with each slice at the
-63.7 mW of its own run, gives 33.5 to 40.1 mV (5.7%) at the slices' nodes on VDD. Our floorplan-stage
+63.7 mW of its own run, gives 33.5 to 40.1 mV (5.7%) at the slices' nodes on VDD and 37.8 mV (5.4%) on VSS. Our floorplan-stage
 model of the same grid gave about 6.6 mV there, and the difference is not explained yet. The timing
 reports give, in func and shift, setup +506 ps at SS and hold +5.1 ps at FF; mbist had not been timed
 when this was written.
