@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_64x256 = 5.0, fakeregfile_64x64 = 2.0 }
+
+# outline at 62% utilization after routing, 305.856 x 95.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 29069
