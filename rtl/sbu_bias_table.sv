@@ -143,6 +143,11 @@ module sbu_bias_table
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic [63:0] rd;
 
+    // The MBIST mode constraints hold this net at 1 by its name.
+    (* keep *) logic bist_mode;
+
+    assign bist_mode = bist_q[m][BIST_MODE];
+
     sbu_ram_256x64 u_ram (
       .clk       (clk),
       .ce        (port_ce[m]),
@@ -150,7 +155,7 @@ module sbu_bias_table
       .addr      (port_addr),
       .wd        (port_wdata),
       .rd        (rd),
-      .bist_mode (bist_q[m][BIST_MODE]),
+      .bist_mode (bist_mode),
       .bist_ce   (bist_q[m][BIST_ENABLE]),
       .bist_we   (bist_q[m][BIST_WRITE]),
       .bist_addr (bist_q[m][BIST_ADDR_LO +: 8]),

@@ -18,10 +18,16 @@ module sbu_ram_64x256 (
   logic [5:0]   addr_in;
   logic [255:0] wd_in;
 
+  (* keep *) logic [7:0] test_term;
+  (* keep *) logic [7:0] func_term;
+
   // COLLAR
-  assign ce_in = bist_mode ? bist_ce : ce;
-  assign we_in = bist_mode ? bist_we : we;
-  assign addr_in = bist_mode ? bist_addr : addr;
+  // The control and address pins take their test and functional terms from kept nets. Synthesis
+  // otherwise folds the select into a wider gate (an AO32 with a repeated input), and the collar
+  // then no longer reads as one 2:1 mux at the macro pin.
+  assign test_term = {bist_ce, bist_we, bist_addr} & {8{bist_mode}};
+  assign func_term = {ce, we, addr} & {8{~bist_mode}};
+  assign {ce_in, we_in, addr_in} = test_term | func_term;
   assign wd_in = bist_mode ? {256{bist_data}} : wd;
 
   fakeram7_64x256 u_macro (

@@ -20,11 +20,16 @@ module sbu_rf_64x64 (
   logic [5:0]  waddr_in;
   logic [63:0] wdata_in;
 
+  (* keep *) logic [13:0] test_term;
+  (* keep *) logic [13:0] func_term;
+
   // COLLAR
-  assign ren_in = bist_mode ? bist_re : re;
-  assign raddr_in = bist_mode ? bist_addr : raddr;
-  assign wen_in = bist_mode ? bist_we : we;
-  assign waddr_in = bist_mode ? bist_addr : waddr;
+  // The control and address pins take their test and functional terms from kept nets. Synthesis
+  // otherwise folds the select into a wider gate (an AO32 with a repeated input), and the collar
+  // then no longer reads as one 2:1 mux at the macro pin.
+  assign test_term = {bist_re, bist_addr, bist_we, bist_addr} & {14{bist_mode}};
+  assign func_term = {re, raddr, we, waddr} & {14{~bist_mode}};
+  assign {ren_in, raddr_in, wen_in, waddr_in} = test_term | func_term;
   assign wdata_in = bist_mode ? {64{bist_data}} : wd;
 
   // Every write is a whole word, so the mask is tied high.
