@@ -39,26 +39,57 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc nearest_clock_net {iterm registers} {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach inst $registers {
-    lassign [$inst getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [[$inst findITerm CLK] getNet]
+# Each SRAM clock pin goes to the nearest leaf that still has room for it under the constraints'
+# fanout limit, counted with the pins that the leaf already drives. The nearest leaf is often full,
+# since the tree builder packs its leaves to the limit.
+foreach inst $leaf_registers {
+  set leaf [[$inst findITerm CLK] getNet]
+  lappend leaf_sites($leaf) [$inst getLocation]
+}
+proc leaf_sinks {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
     }
   }
-  return $best
+  return $sinks
 }
+set any_leaf [lindex [array names leaf_sites] 0]
+set leaf_driver [[$any_leaf getFirstOutput] getInst]
+set fanout_limit [sta::max_fanout_check_limit [get_pins [$leaf_driver getName]/Y] max]
+if {$fanout_limit <= 0} {
+  error "the constraints set no fanout limit for the clock leaves"
+}
+puts "clock leaf fanout limit $fanout_limit"
+
 set sram_leaves {}
 foreach iterm $sram_pins {
-  set leaf [nearest_clock_net $iterm $leaf_registers]
-  $iterm connect $leaf
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
-  dict set sram_leaves [$leaf getName] $leaf
+  lassign [$iterm getAvgXY] found x y
+  set ranked {}
+  foreach leaf [array names leaf_sites] {
+    set distance 1e30
+    foreach site $leaf_sites($leaf) {
+      lassign $site fx fy
+      set distance [expr {min($distance, abs($fx - $x) + abs($fy - $y))}]
+    }
+    lappend ranked [list $distance $leaf]
+  }
+  set chosen ""
+  foreach entry [lsort -real -index 0 $ranked] {
+    set leaf [lindex $entry 1]
+    if {[leaf_sinks $leaf] + 1 <= $fanout_limit} {
+      set chosen $leaf
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "no clock leaf has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $chosen
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$chosen getName]\
+    ([leaf_sinks $chosen] pins, [format %.1f [expr {[lindex $entry 0] / double([$block getDbUnitsPerMicron])}]] um from its nearest register)"
+  dict set sram_leaves [$chosen getName] $chosen
 }
 
 # An SRAM clock pin loads its leaf like 40 registers, which the leaf buffer was not sized for, and the
