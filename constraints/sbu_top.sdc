@@ -15,7 +15,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Abstract views are written without the driver, which would otherwise be counted into every arc.
+if {![info exists abstract_view] || !$abstract_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # DESIGN RULES
