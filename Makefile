@@ -160,7 +160,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # SLICE VIEWS FOR THE TOP
 # The abstract and each corner's timing view are written in sessions of their own.
 $(BUILD)/sbu_slice/stamps/abstract: $(BUILD)/sbu_slice/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/common.tcl \
-    $(wildcard constraints/sbu_slice*.sdc) FORCE
+    flow/supply_pins.tcl $(wildcard constraints/sbu_slice*.sdc) FORCE
 	$(call stamp,$@,$(ABSTRACT_SOURCE))
 $(SLICE_VIEWS): $(BUILD)/sbu_slice/stamps/abstract
 	for view in lef slow typical fast; do \
@@ -168,6 +168,7 @@ $(SLICE_VIEWS): $(BUILD)/sbu_slice/stamps/abstract
 	    $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/sbu_slice/logs/abstract_$$view.log 2>&1 || \
 	    { tail -20 $(BUILD)/sbu_slice/logs/abstract_$$view.log; exit 1; }; \
 	done
+	tclsh flow/supply_pins.tcl $(BUILD)/sbu_slice/sbu_slice.lef > $(BUILD)/sbu_slice/logs/abstract_supply_pins.log
 $(SLICE_LIB_slow) $(SLICE_LIB_typical) $(SLICE_LIB_fast): $(SLICE_VIEWS)
 
 .PHONY: sbu_slice-abstract
