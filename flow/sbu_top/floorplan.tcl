@@ -130,4 +130,32 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_dist
 # SCAN FLOPS
 source flow/scan_swap.tcl
 
+# CREDIT RETURN REGISTERS
+# A slice's completion credit leaves its east edge 13 um above the slice's base and has 0.30 of the
+# period outside the slice. The placer drew all four credit registers to the credit counters near
+# slice 1, 210 um from slice 3's pin, which then took 0.35 (run 17). Each register is held to a small
+# region beside its own slice's pin; the longer wire moves to the register's output, which has the
+# whole cycle to the counter.
+set slice_index 0
+foreach name $slices {
+  set slice [$block findInst $name]
+  set pin_box [[$slice findITerm cpl_credit] getBBox]
+  set registers [lmap inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[string first "u_completion_router.cpl_credit_q\[$slice_index\]" $plain] != 0} continue
+    set inst
+  }]
+  if {[llength $registers] != 1} {
+    error "expected one credit register for $name, found [llength $registers]"
+  }
+  set x [expr {[$pin_box xMax] + [um 2.16]}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set region [odb::dbRegion_create $block "cpl_credit_$slice_index"]
+  odb::dbBox_create $region $x [expr {$y - [um 3.24]}] [expr {$x + [um 8.64]}] [expr {$y + [um 3.24]}]
+  set group [odb::dbGroup_create $region "cpl_credit_$slice_index"]
+  $group addInst [lindex $registers 0]
+  puts "[[lindex $registers 0] getName] held beside $name/cpl_credit"
+  incr slice_index
+}
+
 save_stage 2_1_floorplan
