@@ -464,7 +464,7 @@ one every four cycles by the same-set stall.
 Four slices give two lines a cycle against the one offered. The slice hash XOR-folds low line-address bits with
 higher ones, so a sequential stream visits the four slices in turn and random addresses spread evenly. The margin of
 two absorbs snoops (one port cycle each), issue-reads of blocked writes and the short-term imbalance of random
-addresses, which the eight-entry dispatch queues smooth.
+addresses, which the twelve-entry dispatch queues smooth.
 
 Dispatch, egress, H2D responses and completion routing each carry one line a cycle. Each is work-conserving, and
 dispatch is in order, so a slice that runs out of credits stalls the whole unit. Every link between the levels is
@@ -494,9 +494,9 @@ one AND-OR deep.
      - Rate covered
      - Rate needed
    * - dispatch, top to slice
-     - SLICE_DISP_DEPTH = 8
+     - SLICE_DISP_DEPTH = 12
      - 7
-     - 1 a cycle, 1 credit spare
+     - 1 a cycle, 5 credits spare
      - 1 in a burst to one slice
    * - snoop, top to slice
      - SLICE_SNP_DEPTH = 8
@@ -568,12 +568,12 @@ counted. Unsupported requests are not counted.
 
 The writes counted for one slice are bounded by its credits and entries:
 
-- 8 dispatch credits, which cover a write from issue until the slice pops it from its dispatch queue
+- 12 dispatch credits, which cover a write from issue until the slice pops it from its dispatch queue
 - 3 pipeline stages before a write takes its entry
 - 512 entries, each held until its completion
 - 4 H2D credits, which cover a response until the merge takes it.
 
-One more write is counted in the cycle after the merge, so at most 4 x (8 + 3 + 512 + 4) + 1 = 2,109 writes are
+One more write is counted in the cycle after the merge, so at most 4 x (12 + 3 + 512 + 4) + 1 = 2,125 writes are
 counted at once, and each counter has 12 bits.
 
 Flip
@@ -724,7 +724,8 @@ from the RTL by unit:
 
 The check bits queued with the lines and the has-successor bit of every entry are new since the estimate, and the
 flit output queue of the estimate is gone. At 400 flops a chain the slice needs at least 34 chains.
-SLICE_SCAN_CHAINS stays 40, which gives about 336 flops a chain and holds 16,000, leaving 19% for growth.
+We first planned 40 chains. Deepening the dispatch queue to 12 lines added 2,560 flops a slice, so
+SLICE_SCAN_CHAINS is 44: the slice's 15,998 flops fill chains of 363 and 364 flops, which leaves 10% for growth.
 
 The top's flop estimate:
 
@@ -757,7 +758,7 @@ The top's flop estimate:
 The egress queues alone fill 24 chains of 400. The estimate needed at least 45 ``core_clk`` chains, and we planned 52
 (20,800 flops). The first synthesis of the top without the slices at SS has 19,083 registers, more than the estimate,
 and needs at least 48 chains. TOP_SCAN_CHAINS stays 52, about 367 flops a chain, which leaves about 9% for growth. The APB side fits one chain (APB_SCAN_CHAINS = 1). SCAN_CHAINS at the top's pins is then
-4 x 40 + 52 + 1 = 213.
+4 x 44 + 52 + 1 = 229.
 
 The synthesized top covers about 8,200 um2 of cells (its registers at 0.36 um2 and its other cells at about
 0.07 um2), against the 4,200 um2 of the first estimate. This does not change the die, because the strips' width is
