@@ -3,9 +3,260 @@ Vestibule-SBU integration notes
 ===============================
 
 Vestibule-SBU sits between the CXL link layer of one x16 root port (west), the coherence engine (north) and a mesh
-stop (east), with APB, clocks, resets and test on the south edge. The CPU holds four copies. These notes give what the
-unit needs from its neighbours and from the chip. The ports, payloads and registers are specified in the
-Vestibule-SBU interface, and sizes and derivations in the Vestibule-SBU specification.
+stop (east), with APB, clocks, resets and test on the south edge. The CPU holds four copies. Each copy is one hard
+block, ``sbu_top``, which contains four copies of the hardened slice ``sbu_slice``. These notes give what the unit
+needs from the chip and from its neighbours. The ports, payloads and registers are specified in the Vestibule-SBU
+interface, and the sizes and their derivations in the Vestibule-SBU specification.
+
+Measured figures are from run 17, the latest layouts of both levels. Every table of measured figures has a column
+that names the run, so that the figures can be replaced by those of a later run row by row.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Outline (um)
+     - Placed
+     - Routing layers
+     - Run
+   * - ``sbu_top``
+     - 447.552 x 436.32, core inset 1.08 on every side
+     - by the chip
+     - M1 to M7 for signals, M8 and M9 for power only
+     - 17
+   * - ``sbu_slice``
+     - 305.856 x 95.04, core inset 1.08 on every side
+     - four times inside the top, R0, at x = 70.848 and y = 17.28 + 103.68 s for slice s
+     - M1 to M6, and the top routes over it on M7
+     - 17
+
+Pin sides by interface
+----------------------
+
+The floorplan fixes the edge of each interface. The west pins stay between y = 2 and 384.32 um, below the
+keep-out, and the north pins between x = 52 and 445.55 um, east of it. Within those ranges the pins are placed
+anew in every layout run, so the spans below are those of run 17 and may move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Ports
+     - Layers
+     - Span in run 17 (um)
+   * - link layer
+     - west
+     - ``d2h_req_*``, ``d2h_data_*``, ``h2d_rsp_*``
+     - M4, M6
+     - y 2.0 to 384.1 (data beat y 203.7 to 266.9, H2D response y 146.3 to 153.1)
+   * - coherence engine
+     - north
+     - ``snp_req_*``, ``snp_rsp_*``
+     - M5, M7
+     - x 56.7 to 69.7
+   * - mesh stop
+     - east
+     - ``mesh_tx_*``, ``mesh_cpl_*``
+     - M4, M6
+     - y 119.6 to 277.5
+   * - APB
+     - south
+     - ``apb_*``
+     - M5, M7
+     - x 2.0 to 176.8
+   * - clocks and resets
+     - south
+     - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
+     - M5, M7
+     - x 125.7 to 180.4
+   * - test
+     - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5, M7
+     - x 2.8 to 445.5
+
+The slice's pins, which only the top's own wiring meets, are on three edges. Its north edge has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice edge
+     - Pins
+     - Layers
+   * - west
+     - dispatch, snoop, snoop response, H2D response
+     - M4, M6
+   * - east
+     - egress, completion
+     - M4, M6
+   * - south
+     - clock, reset, slice ID, ECC inject, status pulses, MBIST command and fail bits, scan
+     - M5
+   * - supply
+     - VDD and VSS as M6 straps across the whole width, 10.8 um pitch
+     - M6
+
+Keep-out
+--------
+
+The northwest corner of the top, x = 0 to 50 um and y = 386.32 to 436.32 um, is kept free for the die's thermal
+sensor and process monitor. It touches the unit's west and north edges, so the sensor can be wired in from outside
+the unit. The top has no rows there and obstructs M1 to M7 over the whole square, and no unit pin lies on the two
+edges of the keep-out.
+
+Only M8 and above may cross it. The unit's own M8 and M9 supply straps run over it, and chip wiring on M8 and above
+may do the same. In the routed top of run 17 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
+and only the unit's M8 and M9 supply straps cross it.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function and MBIST
+     - Scan shift
+     - Reaches
+   * - ``core_clk``
+     - 0.833 ns (1.2 GHz)
+     - 10 ns (100 MHz), from the tester
+     - everything but the APB side of the bridge
+   * - ``apb_clk``
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - 10 ns (100 MHz), from the tester
+     - the APB side of the bridge
+
+The unit generates and divides no clock. Both clocks carry 25 ps of setup and 8 ps of hold uncertainty in the
+constraints, which must cover the chip's jitter. The two clocks need no phase or frequency relation, because only
+the bridge's request, acknowledge and core-running flag cross between them, each through a two-flop synchronizer.
+No scan chain crosses between the clocks.
+
+The external delays below count from the mean arrival of each clock at the unit's own registers, not from the pin.
+A neighbour's register is assumed to be clocked at that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at SS
+     - Value
+     - Run
+   * - mean arrival of ``core_clk`` at the top's registers, after the pin
+     - 523.5 ps
+     - 17
+   * - mean arrival of ``apb_clk`` at the APB side of the bridge, after the pin
+     - 61.2 ps
+     - 17
+   * - mean arrival of ``core_clk`` at each slice's registers, in flat timing
+     - 527.4 to 533.0 ps
+     - 17
+
+The top's figures were taken with OpenSTA from the top's final netlist and its extracted parasitics at SS, the
+slice's slow timing view and the functional constraints. The arrivals at TT and FF are not yet measured.
+
+Port timing
+===========
+
+Every input is registered at the pin with no logic in front of its register, and every output comes straight from a
+register. The two exceptions are ``h2d_rsp_ready`` and ``snp_rsp_ready``, each of which drives one hold select in
+front of its output's pin register, within the same budget as the rest of its interface.
+
+Each delay is the maximum external delay that the constraints set, for inputs and outputs alike. The minimum
+external delay is 0 on every timed port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - func
+     - mbist
+     - shift
+   * - link layer, west
+     - ``d2h_*``, ``h2d_*``
+     - ``core_clk``
+     - 330 ps
+     - 330 ps
+     - 330 ps
+   * - coherence engine, north
+     - ``snp_*``
+     - ``core_clk``
+     - 380 ps
+     - 380 ps
+     - 380 ps
+   * - mesh stop, east
+     - ``mesh_*``
+     - ``core_clk``
+     - 420 ps
+     - 420 ps
+     - 420 ps
+   * - APB, south
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``,
+       ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     - 4 ns
+     - 4 ns
+     - 4 ns
+   * - scan, south
+     - ``scan_in[227:0]``, ``scan_out[227:0]``
+     - ``core_clk``
+     - 10 ps, held still
+     - 10 ps, held still
+     - 4 ns
+   * - scan, south
+     - ``scan_in[228]``, ``scan_out[228]``
+     - ``apb_clk``
+     - 10 ps, held still
+     - 10 ps, held still
+     - 4 ns
+   * - test enables, south
+     - ``test_mode``, ``scan_en``
+     - none
+     - constant 0
+     - constant 0
+     - constant 1
+   * - resets, south
+     - ``core_rst_n``, ``apb_rst_n``
+     - none
+     - 833 ps to the first flops, no hold check
+     - as func
+     - as func
+
+In shift the link-layer, coherence-engine and mesh ports keep their functional delays against the 10 ns period.
+In func and mbist the scan pins do not move, so they get a nominal 10 ps and the wires to them keep the rest of the
+period. ``test_mode`` and ``scan_en`` change only between test steps while the tester holds the clocks, and the
+layout bounds their paths to 4 ns. The reset pins are asynchronous in function. In test mode they reach the top's
+flops directly, so the tester must change them at least 833 ps before the next clock edge.
+
+Every input is driven by a BUFx2_ASAP7_75t_R in the constraints, and every output drives 10 fF. The design rules are
+200 ps of slew and a fanout of 24.
+
+Link layer and coherence engine
+===============================
+
+- The link layer may send requests and data beats in either order. The unit pairs them by their order.
+- After core reset the D2H, snoop and completion inputs stay not ready for the walk of the bias table, and during
+  MBIST for the whole run (Vestibule-SBU specification, section MBIST). The link layer and the coherence engine must
+  tolerate this, and the coherence engine's snoops wait for the whole time.
+- The unit does not check cqids or snoop ids for uniqueness.
+- The link layer must keep outstanding writes within what its cqids can name.
+
+Mesh stop
+=========
+
+- Its input buffer for the unit holds 16 flits. The unit presets its credit count to 16 (MESH_CREDITS) at core
+  reset, and the mesh stop must send no initial credits. STATUS[12:8] reads 16 after reset.
+- It returns one credit, by one cycle of ``mesh_tx_credit``, for each flit that leaves its buffer, and never more
+  credits than flits received.
+- To carry one flit a cycle it must return each credit within 13 cycles of the flit at its input, counted from the
+  cycle the flit is on the pins to the cycle the credit is on the pins.
+- It returns the flit's 24-bit tag unchanged as the completion, on a valid/ready port. Completions may return in any
+  order.
 
 Home agent
 ==========
@@ -24,23 +275,63 @@ does not wait on the mesh, so the home agent must keep three rules:
   id. RSP_CONFLICT means that writes of the unit to the line are ordered ahead of the access, and RSP_DONE means that
   the last of them has completed. RSP_MISS means that no write of the unit to the line is ordered ahead.
 
-CLEANINV is the flip engine's header-only request (no data). It is ordered after every host access to the line that
-is open when it arrives, and its completion must mean that every cached copy of the line is invalid and that any
-dirty copy has first been written to memory. This differs from the invalidate half of a WRINV, which may drop a
-dirty copy because a full line follows. A line pushed into an L2 may be the only copy of the device's data, and a
+CLEANINV is the flip engine's header-only request. It is ordered after every host access to the line that is open
+when it arrives, and its completion must mean that every cached copy of the line is invalid and that any dirty copy
+has first been written to memory. This differs from the invalidate half of a WRINV, which may drop a dirty copy
+because a full line follows. A line pushed into an L2 may be the only copy of the device's data, and a
 host-to-device flip relies on CLEANINV to keep it.
 
-Mesh stop
-=========
+Resets
+======
 
-- Its input buffer for the unit holds 16 flits. The unit presets its credit count to 16 at core reset, and the mesh
-  stop must send no initial credits.
-- It returns one credit, by one cycle of ``mesh_tx_credit``, for each flit that leaves its buffer, and never more
-  credits than flits received.
-- To carry one flit a cycle it must return each credit within 13 cycles of the flit at its input, counted from the
-  cycle the flit is on the pins to the cycle the credit is on the pins.
-- It returns the flit's 24-bit tag unchanged as the completion, on a valid/ready port. Completions may return in any
-  order.
+Both reset pins are asynchronous and active low, and each is synchronized in its own domain by two flops and then
+used as a synchronous reset. The clock of a domain must therefore run while its reset pin is low. Neither reset
+needs the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low time
+     - Clocks running
+     - Resets
+   * - ``core_rst_n``
+     - 100 ns, and longer where the mesh stop keeps completions of earlier flits (Resets of the neighbours)
+     - ``core_clk`` and ``apb_clk``
+     - the whole core domain, the registers included
+   * - ``apb_rst_n``
+     - 40 ns
+     - ``apb_clk``
+     - the APB side of the bridge only
+
+The Vestibule-SBU specification, section Resets, derives both lengths. The longest chain that ``core_rst_n`` must
+clear is the bridge handshake, 46 ns, and 100 ns is more than twice that. ``apb_rst_n`` needs four ``apb_clk``
+cycles.
+
+A reset of the core domain alone does the following:
+
+- The ready and valid outputs on ``core_clk`` fall within four cycles of the pin falling. A transfer taken before
+  that edge is discarded with the rest of the state.
+- At the end of the reset the queues are empty, the mesh credit count is 16, the epoch is 0, the registers hold their
+  reset values and the MBIST fail bits are 0. WINDOW and every flip are lost, so software must program them again.
+- The walk then writes host bias to every region in 256 cycles. ``d2h_req_ready``, ``d2h_data_ready``,
+  ``snp_req_ready`` and ``mesh_cpl_ready`` rise no later than 300 cycles after the first ``core_clk`` edge that
+  samples the pin high.
+- The APB side keeps running. An APB access that meets the core reset completes with PSLVERR = 1, PRDATA = 0 and no
+  effect. One that starts within four ``apb_clk`` cycles after the core reset ends may complete either that way or
+  normally, and later ones complete normally.
+
+A reset of the APB side alone does the following:
+
+- The registers and the whole core domain keep their state and go on working.
+- ``apb_pready`` can stay high for up to two ``apb_clk`` cycles after the pin falls and is then 0 until the APB
+  side leaves reset.
+- A write cut short by the reset takes effect once or not at all. An access that starts in the first cycle after the
+  reset is held with ``apb_pready`` low for a few cycles longer than usual.
+
+With ``test_mode`` at 1 the top's synchronizers and its reset register stage are bypassed, so the reset pins act on
+the top's flops directly. The slices' reset registers (the top's copy at each slice's south edge and the slice's
+own) are not bypassed. They stay on the scan chains, and the tester sets them there.
 
 Resets of the neighbours
 ========================
@@ -58,94 +349,198 @@ a new write may hold, and would free that entry and send the wrong CQID. Either 
 The unit counts a completion whose entry is not issued (STRAY_CPL) and ignores it, but it cannot tell an old
 completion from a new one when the entry is in flight again.
 
-Link layer and coherence engine
-===============================
-
-- The link layer may send requests and data beats in either order. The unit pairs them by their order.
-- After core reset the D2H, snoop and completion inputs stay not ready for the walk of the bias table, and during
-  MBIST for the whole run (Vestibule-SBU specification, section MBIST). The link layer and the coherence engine must
-  tolerate this, and the coherence engine's snoops wait for the whole time.
-- The unit does not check cqids or snoop ids for uniqueness.
-- The link layer must keep outstanding writes within what its cqids can name.
-
-Clocks and resets
-=================
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Requirement
-   * - ``core_clk``
-     - 0.833 ns (1.2 GHz) in function and MBIST, 10 ns in scan shift
-   * - ``apb_clk``
-     - 10 ns, asynchronous to ``core_clk``, 10 ns in scan shift
-   * - ``core_rst_n``
-     - asynchronous, active low, held low at least the minimum length of the specification, section Resets, with
-       both clocks running, and longer where the mesh stop keeps completions of earlier flits (Resets of the
-       neighbours above)
-   * - ``apb_rst_n``
-     - asynchronous, active low, held low at least the minimum length of the specification, section Resets, with
-       ``apb_clk`` running
-
-Both resets are synchronized inside the unit, and neither needs the other. Each clock must run while its reset is
-low, because the unit's flops have synchronous resets. In test mode (``test_mode`` = 1) the reset pins act directly.
-
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Interface
-     - External delay
-   * - west
-     - D2H request, D2H data, H2D response (link layer)
-     - 330 ps
-   * - north
-     - snoop and snoop response (coherence engine), east of the keep-out
-     - 380 ps
-   * - east
-     - mesh egress and completions (mesh stop)
-     - 420 ps
-   * - south
-     - APB, test and scan pins
-     - 4 ns
-   * - south
-     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``
-     -
-
-Every input and output is registered at the pin, except ``h2d_rsp_ready`` and ``snp_rsp_ready``. Each of these
-drives one hold select in front of its output's pin register, so its external delay must leave room for that select
-(Vestibule-SBU interface, section Transfers). The northwest corner holds a keep-out of 50 x 50 um for the die's
-thermal sensor and process monitor, with no cells and no routing below M8. The unit routes on M1 to M7 and uses M8 and
-M9 for power. The outline, derived from the first synthesis, is about 387 x 454 um.
-
 Power
 =====
 
-The unit has one core supply. Its M8 and M9 mesh is fed at a bump array of 50 um pitch for each rail. The keep-out
-has the M8 and M9 mesh over it and no grid below M8. The unit's static IR drop is at most 3% of the supply on each
-rail, measured from the bumps, with 2% at the top and 1% inside each slice.
+The unit has one supply, VDD and VSS at 0.63 V at SS. Its supply pins are vertical M9 straps, 1.6 um wide, across the
+whole height of the block (y = 1.07 to 435.25 um), nine for each rail at a pitch of 50 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Strap centres, x (um)
+   * - VDD
+     - 14.28 + 50 k, k = 0 to 8 (14.28 to 414.28)
+   * - VSS
+     - 11.08 + 50 k, k = 0 to 8 (11.08 to 411.08)
+
+Below them the top has M8 straps at 10.8 um, M7 straps at 10.8 um over the whole block with the slices included,
+and M5 and M6 straps in the strips. The M9 straps follow the 50 um pitch of the chip's bump array, and the chip is
+expected to feed both rails there, so the unit must be placed with its straps under the bump columns. The keep-out
+has the M8 and M9 grid over it and none below M8.
+
+The specification allows the unit 3% of the supply on each rail, measured from the bumps, which is 18.9 mV at 0.63 V.
+Because the drops of the levels add, the slice takes 1% (6.3 mV) inside itself and the top 2% (12.6 mV). The
+sign-off holds every M9 strap at the supply over its whole length, so the drop along M9 between bumps is not
+included and belongs to the chip. It computes the drop at the typical corner and states it as a share of that
+corner's 0.7 V, against 1% (7 mV) for the slice and 2% (14 mV) for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Allowed
+     - Measured
+     - Run
+   * - slice drop, VDD / VSS
+     - 6.3 mV
+     - 4.7 mV / 4.0 mV (0.68% / 0.57% of 0.7 V)
+     - 17
+   * - top drop away from the slices, VDD
+     - 12.6 mV
+     - 10.5 mV (1.50% of 0.7 V), in the west strip beside the bias macros
+     - 17
+   * - top drop at the slices' supply nodes, VDD
+     - 12.6 mV
+     - 33.5 to 40.1 mV (5.7% of 0.7 V), open
+     - 17
+   * - top drop at the slices' supply nodes, VSS
+     - 12.6 mV
+     - up to 37.8 mV (5.4% of 0.7 V), open
+     - 17
+   * - slice power in the sustained workload
+     -
+     - 63.7 mW
+     - 17
+   * - unit power in the sustained workload, the four slices included
+     -
+     - 357.8 mW
+     - 15
+
+The top's drop at the slices misses its share. The sign-off draws each slice's whole current at one node, and our
+own model of the same grid at the floorplan stage gave about 6.6 mV there. The difference is not yet explained. The
+unit's power has not yet been measured on the layouts of run 17.
 
 Scan and test
 =============
 
-- ``test_mode`` is static and 1 for scan. ``scan_en`` is the shift enable and opens every clock gate.
-- ``scan_in`` and ``scan_out`` have SCAN_CHAINS bits each, in the chain map of the interface. Each chain has at most
-  400 flops, and stays within one clock domain and one level.
-- ASAP7's scan flop has only an inverting output, so a chain may invert its data. The chip's pattern set must allow
-  for it.
-- Shift runs at 100 MHz on both clock pins.
-- MBIST is started and read through APB (MBIST_CTRL and MBIST_FAIL). It needs the unit idle, runs at 1.2 GHz and
-  leaves every region in host bias.
+- ``test_mode`` is static, 1 for scan and 0 otherwise, MBIST included. It bypasses the top's reset synchronizers
+  and reset register stage.
+- ``scan_en`` is the shift enable. It is 1 only in shift and opens every clock gate.
+- Shift runs at 100 MHz on both clock pins, with both clocks driven by the tester.
+- ASAP7's scan flop has only an inverting output, so a chain may invert its data, and the chip's pattern set must
+  allow for it.
+
+``scan_in`` and ``scan_out`` have SCAN_CHAINS = 4 x 44 + 52 + 1 = 229 bits each. Each chain stays within one clock
+domain and one level, and the slices' chains are closed within each slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Clock
+     - Flops per chain
+     - Inverting
+     - Run
+   * - 44 s to 44 s + 43, for slice s
+     - 44 per slice
+     - ``core_clk``
+     - 363 to 364
+     - 18 per slice
+     - 17
+   * - 176 to 227
+     - 52 of the top
+     - ``core_clk``
+     - 365 to 366
+     - 23
+     - 17
+   * - 228
+     - 1, the APB side of the bridge
+     - ``apb_clk``
+     - 74
+     - none
+     - 17
+
+The chains were traced on the final netlists of run 17, and a shift simulation through every chain passed at both
+levels. Every chain is within the 400 flops allowed. A full load takes 366 shift cycles, 3.66 us at 100 MHz.
+
+MBIST
+=====
+
+MBIST runs March C- on all 28 macros at 1.2 GHz and is started and read over APB. The unit has no MBIST pins. It
+runs in functional mode (``test_mode`` and ``scan_en`` at 0), with ``core_clk`` at 0.833 ns.
+
+1. Stop device writes and snoops to the unit, and wait until every flit has completed and STATUS[3] (unit idle)
+   reads 1. A run that finds the unit busy is refused.
+2. Write MBIST_CTRL with bit 0 set.
+3. Poll MBIST_CTRL until bit 0 (busy) reads 0, then read done, refused and pass.
+4. If pass is 0 after done, read MBIST_FAIL for the failing macros.
+
+While MBIST runs, the D2H, snoop and completion inputs are not ready. At the end the walk returns every region to
+host bias, so software must repeat its flips. The fail bits are cleared when the idle check passes, and a refused
+command leaves them as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Bits
+     - Field
+   * - MBIST_CTRL
+     - 0x020
+     - [0]
+     - start, a write of 1 is an MBIST command, reads MBIST busy
+   * -
+     -
+     - [1]
+     - done, cleared when a command is accepted
+   * -
+     -
+     - [2]
+     - refused, set by a refused command or an idle check that failed, cleared when a command is accepted
+   * -
+     -
+     - [3]
+     - pass, done with no fail bit set
+   * - MBIST_FAIL
+     - 0x024
+     - [27:0]
+     - one sticky fail bit per macro, below, and [31:28] read 0
+   * - STATUS
+     - 0x004
+     - [2]
+     - MBIST busy, from the accepted start command to done or refusal
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST_FAIL bit
+     - Macro
+   * - 2 b + h, bits 0 to 7
+     - bias table, bank b, half h (region[15])
+   * - 8 + 5 s
+     - slice s, pending table, ways 0 to 3
+   * - 8 + 5 s + 1
+     - slice s, pending table, ways 4 to 7
+   * - 8 + 5 s + 2
+     - slice s, write buffer, line bits 255:0
+   * - 8 + 5 s + 3
+     - slice s, write buffer, line bits 511:256
+   * - 8 + 5 s + 4
+     - slice s, check-bit register file
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Allowed
+     - Measured
+     - Run
+   * - ``core_clk`` cycles from the accepted start command to done
+     - under 50,000
+     - 3,551 (at most 3,556 over the testbench's runs), about 3.0 us
+     - 17
+
+The APB accesses that start the run and poll it add their own bridge crossings to this time.
 
 Software
 ========
 
 - After core reset, program WINDOW before sending device-memory writes. Until then every write takes host bias.
-- Flips, and the window, are lost on core reset, and MBIST returns every region to host bias. Repeat the flips after
+- Flips and the window are lost on core reset, and MBIST returns every region to host bias. Repeat the flips after
   either.
 - Start one flip at a time and poll FLIP_STATUS until busy is 0. A command given while busy is refused and sets
   FLIP_STATUS[1].
@@ -154,29 +549,58 @@ Software
 Hand-off views
 ==============
 
-The Makefile builds the views below. None is built yet.
+``make handoff`` collects each level's GDS, netlist, SPEF and SDC, the slice's LEF and its Liberty views at the slow,
+typical and fast corners, and the top's LEF. For run 17 the databases of both levels exist, with the slice's views
+that the top was built on, but the collection has not been made.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Level
-     - Notes
+     - State
+     - Run
    * - GDS
      - top with the slices merged
-     - not yet built
+     - written, LVS clean, DRC not yet judged
+     - 17
    * - LEF abstract
-     - top, slice
-     - not yet built
+     - slice
+     - written
+     - 17
+   * - LEF abstract
+     - top
+     - not yet written
+     -
    * - Liberty timing model
-     - top, slice, at the slow, typical and fast corners
-     - not yet built
-   * - netlist with scan chains
+     - slice, slow, typical and fast
+     - written
+     - 17
+   * - Liberty timing model
+     - top
+     - not written by the flow
+     -
+   * - netlist with scan chains, SPEF
      - top, slice
-     - not yet built
-   * - SPEF
-     - top, slice, at each corner
-     - not yet built
+     - written
+     - 17
    * - SDC
-     - func, shift and mbist
-     - not yet built
+     - top and slice, func, shift and mbist
+     - the constraint files of each mode
+     - 17
+
+Estimates and open figures
+==========================
+
+The ASAP7 SRAM macros have a typical model only. Their one Liberty view serves at every corner, with a derate of
+10% in place of the cells' 5%. The following figures rest on it and are estimates:
+
+- every setup and hold slack at SS and FF on a path that starts or ends at a macro, at both levels and in flat
+  timing, and so the slice's slow and fast Liberty views
+- the macros' power, taken from their typical Liberty and the array power that the specification states (5 mW per
+  64x256, 4 mW per 256x64 and 2 mW per 64x64 macro), and therefore the unit's power and every drop figure above.
+
+Not yet measured on the layouts of run 17: the top's timing in mbist, its clock slew and skew, its DRC and its power,
+the clocks' arrival at TT and FF, and any view of the whole unit's timing for the chip. The top's drop at the
+slices (5.7%) and its fanout and slew misses are open. Flat timing across both levels passes in every mode at SS and
+FF (+31.8 ps setup, +5.0 ps hold, run 17).
