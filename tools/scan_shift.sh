@@ -2,13 +2,14 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
-out=build/DFT/scan
+out=${SCAN_SHIFT_OUT:-build/DFT/scan}
 
 usage() {
   echo "usage: tools/scan_shift.sh [--level sbu_slice|sbu_top]... [--selftest]" >&2
   echo "  SCAN_SHIFT_SLICE_DB, SCAN_SHIFT_TOP_DB: the databases (DEF) to test" >&2
   echo "  SCAN_SHIFT_SLICE_LIST, SCAN_SHIFT_TOP_LIST: the stitcher's chain lists, or none" >&2
   echo "  SCAN_SHIFT_SLICE_LEF: the slice abstract that the top reads" >&2
+  echo "  SCAN_SHIFT_OUT: the output folder" >&2
   exit 2
 }
 
@@ -191,6 +192,20 @@ if [ $selftest = 1 ]; then
       fail "selftest: the $variant netlist did not fail, see $dir/$variant.log"
     fi
   done
+
+  # The stitcher's list with two flops of chain 0 swapped must fail the trace.
+  [ -n "$slice_list" ] || fail "selftest: no stitcher's list beside $slice_db"
+  awk '$1 == 0 { swap = $3; $3 = $4; $4 = swap } { print }' "$slice_list" > "$dir/list_swapped.txt"
+  CHECK_DB=$slice_db SCAN_NETLIST=$dir/list_swapped.v SCAN_CHAINS_OUT=$dir/list_swapped.chains \
+    SCAN_FLOW_CHAINS=$dir/list_swapped.txt openroad -exit -no_init -threads 2 scripts/scan_trace.tcl > "$dir/list_swapped.log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q '^SCAN TRACE problem: chain 0 holds .* first difference at position 0' "$dir/list_swapped.log"; then
+    echo "PASS scan_shift selftest: a swapped stitcher's list fails (exit $status)"
+    grep -m1 '^SCAN TRACE problem' "$dir/list_swapped.log"
+  else
+    fail "selftest: the swapped stitcher's list did not fail as it should, see $dir/list_swapped.log"
+  fi
+  rm -f "$dir/list_swapped.v"
 
   # A database that is not there must fail too.
   if SCAN_SHIFT_SLICE_DB=$dir/missing.def "$0" --level sbu_slice > "$dir/missing.log" 2>&1; then
