@@ -235,14 +235,14 @@ define pending_check
 	fi
 endef
 
-.PHONY: ci ci-function ci-layout ci-early ci-checks ci-equiv ci-selftest
+.PHONY: ci ci-function ci-layout ci-early ci-checks signoff-checks ci-equiv ci-selftest
 ci:
 	$(MAKE) ci-selftest ci-function-sbu_top
 	$(MAKE) ci-function-sbu_slice ci-layout
 	$(MAKE) ci-early ci-checks ci-equiv
 
 # The scan-shift self-test breaks copies of the slice's own database, so it runs after the layout.
-ci-selftest: check-selftest dft-selftest-collar
+ci-selftest: check-selftest dft-selftest-collar flat-timing-selftest
 
 ci-function: $(LEVELS:%=ci-function-%)
 ci-function-%:
@@ -261,14 +261,37 @@ $(CI_OUT)/%.settings: Makefile
 	@mkdir -p $(CI_OUT)
 	echo "MAX_ROUTING_LAYER = $(lastword $(subst -, ,$($*_LAYERS)))" > $@
 
+# PROJECT CHECKS ON THE FINAL DATABASES
+# One list for CI and sign-off. Each name is the check's key in signoff/pending, and its goals run it
+# on the 6_final databases of both levels. Flat timing needs both levels' sign-off output, so only
+# make signoff runs it.
+project.check.check-floorplan-slice = check-floorplan-slice CHECK_STAGE=6_final CHECK_SLICE_SETTINGS=$(CI_OUT)/sbu_slice.settings
+project.check.check-floorplan-top = check-floorplan-top CHECK_STAGE=6_final CHECK_TOP_SETTINGS=$(CI_OUT)/sbu_top.settings
+project.check.check-vt = check-vt CHECK_STAGE=6_final
+project.check.check-collar = check-collar
+project.check.check-scan-shift = check-scan-shift
+project.check.check-xcheck = check-xcheck
+project.check.flat-timing = flat-timing FLAT_TIMING_DIR=$(SIGNOFF_OUT)/flat_timing FLAT_SLICE_OUT=$(SIGNOFF_OUT)/sbu_slice \
+  FLAT_TOP_RUN=$(SIGNOFF_OUT)/sbu_top
+PROJECT_CHECKS ?= check-floorplan-slice check-floorplan-top check-vt check-collar check-scan-shift check-xcheck
+SIGNOFF_CHECKS ?= $(PROJECT_CHECKS) flat-timing
+
+# In CI a check listed in signoff/pending prints PENDING and passes. Every check runs, and the target
+# fails at the end if any failed.
 ci-checks: $(CI_OUT)/sbu_slice.settings $(CI_OUT)/sbu_top.settings
 	$(MAKE) dft-selftest-scan
-	$(call pending_check,check-floorplan-slice,check-floorplan-slice CHECK_STAGE=6_final CHECK_SLICE_SETTINGS=$(CI_OUT)/sbu_slice.settings)
-	$(call pending_check,check-floorplan-top,check-floorplan-top CHECK_STAGE=6_final CHECK_TOP_SETTINGS=$(CI_OUT)/sbu_top.settings)
-	$(call pending_check,check-vt,check-vt CHECK_STAGE=6_final)
-	$(call pending_check,check-collar,check-collar)
-	$(call pending_check,check-scan-shift,check-scan-shift)
-	$(call pending_check,check-xcheck,check-xcheck)
+	$(MAKE) -k $(addprefix ci-check-,$(PROJECT_CHECKS))
+
+ci-check-%:
+	$(call pending_check,$*,$(project.check.$*))
+
+# Sign-off takes no pending row: each check must pass.
+signoff-checks: $(CI_OUT)/sbu_slice.settings $(CI_OUT)/sbu_top.settings
+	$(MAKE) dft-selftest-scan
+	$(MAKE) -k $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+
+signoff-check-%:
+	$(MAKE) --no-print-directory $(project.check.$*)
 
 ci-equiv:
 	$(MAKE) equiv-selftest
@@ -277,9 +300,12 @@ ci-equiv:
 
 # FLAT TIMING
 # The top with its four slice copies as netlists, from the output folders of each level's sign-off run.
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-selftest
 flat-timing:
 	$(MAKE) -f scripts/flat_timing.mk flat-timing
+
+flat-timing-selftest:
+	$(MAKE) -f scripts/flat_timing.mk flat-timing-selftest
 
 # SIGN-OFF
 # Rebuilds both levels to GDS with the slice's views, runs the sign-off of each level, the flat timing
@@ -295,9 +321,7 @@ signoff:
 	$(MAKE) sbu_top-final || failed="$$failed sbu_top-layout"; \
 	signoff run signoff/sbu_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sbu_slice || failed="$$failed sbu_slice-signoff"; \
 	signoff run signoff/sbu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sbu_top || failed="$$failed sbu_top-signoff"; \
-	$(MAKE) -f scripts/flat_timing.mk flat-timing FLAT_TIMING_DIR=$(SIGNOFF_OUT)/flat_timing FLAT_SLICE_OUT=$(SIGNOFF_OUT)/sbu_slice \
-	  FLAT_TOP_RUN=$(SIGNOFF_OUT)/sbu_top || failed="$$failed flat-timing"; \
-	$(MAKE) ci-checks || failed="$$failed ci-checks"; \
+	$(MAKE) signoff-checks || failed="$$failed project-checks"; \
 	$(MAKE) ci-equiv || failed="$$failed ci-equiv"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -29,6 +29,8 @@ set macro_masters [check_env CHECK_COLLAR_MACROS "fakeram7_64x256 fakeram_256x64
 set input_pins [check_env CHECK_COLLAR_INPUTS "ce_in we_in addr_in wd_in ren_in raddr_in wen_in waddr_in wdata_in"]
 set tied_pins [check_env CHECK_COLLAR_TIED "wmask_in"]
 set output_pins [check_env CHECK_COLLAR_OUTPUTS "rd_out rdata_out"]
+set clock_pins [check_env CHECK_COLLAR_CLOCKS "clk wclk rclk"]
+set hardened_blocks [check_env CHECK_COLLAR_BLOCKS "sbu_slice"]
 set test_patterns [check_env CHECK_COLLAR_TEST "*bist*"]
 
 proc check_rule {rule script} {
@@ -394,6 +396,69 @@ proc counted {count word} {
 
 proc base_name {pin} {
   return [regsub {\[[0-9]+\]$} $pin ""]
+}
+
+# MACROS
+# Each level must hold the macros that its floorplan places, so that a macro
+# left out of the netlist, or one of a kind the rules do not know, fails here.
+# Every signal pin of a macro must be a collar input, a mask, read data or a
+# clock. The slices' macros are judged in the slice, and the slice is the only
+# other block at the top.
+set level_macros {
+  sbu_slice {fakeram7_64x256 4 fakeregfile_64x64 1}
+  sbu_top {fakeram_256x64 8}
+}
+check_rule macros {
+  set level [$block getName]
+  set expected [check_env CHECK_COLLAR_EXPECT [expr {[dict exists $level_macros $level] ? [dict get $level_macros $level] : ""}]]
+  if {$expected eq ""} {
+    error "no macro count is known for $level (set CHECK_COLLAR_EXPECT)"
+  }
+  set counts [dict create]
+  foreach inst $macros {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  set problems {}
+  dict for {master count} $expected {
+    set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+    if {$found != $count} {
+      lappend problems "$found $master against $count"
+    }
+  }
+  dict for {master count} $counts {
+    if {![dict exists $expected $master]} {
+      lappend problems "$count $master not expected in $level"
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ni $macro_masters && [$master getName] ni $hardened_blocks} {
+      lappend problems "[$inst getName] is a block of unknown kind [$master getName]"
+    }
+  }
+
+  set unlisted {}
+  foreach master [lsort -unique [lmap inst $macros { $inst getMaster }]] {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[base_name [$mterm getName]] ni [concat $input_pins $tied_pins $output_pins $clock_pins]} {
+        lappend unlisted "[$master getName]/[$mterm getName]"
+      }
+    }
+  }
+  if {[llength $unlisted] > 0} {
+    lappend problems "[counted [llength $unlisted] pin] in no list: [check_some $unlisted]"
+  }
+
+  set text [join [lmap {master count} $counts { set _ "$count $master" }] ", "]
+  if {$text eq ""} {
+    set text none
+  }
+  if {[llength $problems] == 0} {
+    check_result 1 macros "[counted [llength $macros] macro] in $level ($text), every signal pin judged"
+  } else {
+    check_result 0 macros "[join $problems "; "] (found [counted [llength $macros] macro]: $text)"
+  }
 }
 
 # COLLAR INPUTS

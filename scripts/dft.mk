@@ -1,6 +1,7 @@
 DFT_OPENROAD ?= openroad
 DFT_RUN = $(DFT_OPENROAD) -exit -no_init -threads 2
-DFT_LOGS = build/DFT/logs
+DFT_LOGS ?= build/DFT/logs
+DFT_SCAN_OUT ?= build/DFT/scan
 DFT_CASES = tests/cases
 DFT_SLICE_LEF ?= build/sbu_slice/sbu_slice.lef
 LEVEL ?= sbu_slice sbu_top
@@ -14,9 +15,11 @@ dft_db = $(firstword $(wildcard build/$(1)/6_final.def) build/$(1)/3_place.def)
 # SCAN SHIFT THROUGH EVERY CHAIN
 
 check-scan-shift:
-	tools/scan_shift.sh $(addprefix --level ,$(LEVEL))
+	SCAN_SHIFT_OUT=$(DFT_SCAN_OUT) tools/scan_shift.sh $(addprefix --level ,$(LEVEL))
 
 # MBIST COLLAR RULES
+# The slice's 20 macros of the four copies are judged once, in the slice. The
+# top's own judgement covers its eight bias macros.
 
 check-collar: $(addprefix check-collar-,$(LEVEL))
 
@@ -34,26 +37,44 @@ check-collar-sbu_top:
 dft-selftest: dft-selftest-collar dft-selftest-scan
 	@echo "dft-selftest: passed"
 
-collar_case = CHECK_LEFS=$(DFT_CASES)/collar_ram.lef CHECK_COLLAR_MACROS=collar_ram_4x2 \
-  CHECK_NETLIST=$(DFT_CASES)/$(1).v CHECK_TOP=$(1) $(DFT_RUN) scripts/check_collar.tcl > $(DFT_LOGS)/$(1).log 2>&1
+# Each case: netlist, one extra setting and the rules that must fail, each
+# with a pattern of its message (pass for the good case). Every rule not named
+# must pass.
+collar.case.collar_good = collar_good - pass
+collar.case.collar_bad = collar_bad - \
+  "collar_inputs:=2 faults.*ce_in of u_macro: no test path.*addr_in\[0\] of u_macro: a second gate of the test path" \
+  "read_data:=1 fault in.*rd_out\[0\] of u_macro reaches AND2/A"
+collar.case.collar_missing_macro = collar_good CHECK_COLLAR_EXPECT="collar_ram_4x2 2" \
+  "macros:=1 collar_ram_4x2 against 2"
+collar.case.collar_unjudged_pin = collar_good CHECK_COLLAR_INPUTS="ce_in we_in addr_in" \
+  "macros:=2 pins in no list: collar_ram_4x2/wd_in\[0\], collar_ram_4x2/wd_in\[1\]"
+collar.case.collar_missing_netlist = missing - "load:=cannot read"
 
-dft-selftest-collar:
+COLLAR_SELFTEST_CASES = $(patsubst collar.case.%,%,$(filter collar.case.%,$(.VARIABLES)))
+
+dft-selftest-collar: $(addprefix dft-case-,$(COLLAR_SELFTEST_CASES))
+	@echo "dft-selftest-collar: $(words $(COLLAR_SELFTEST_CASES)) passed, 0 failed"
+
+dft-case-%:
 	@mkdir -p $(DFT_LOGS)
-	@$(call collar_case,collar_good) && grep -q '^check_collar: 2 passed, 0 failed' $(DFT_LOGS)/collar_good.log || \
-	  { echo "FAIL dft-selftest: collar_good did not pass, see $(DFT_LOGS)/collar_good.log"; exit 1; }
-	@echo "PASS dft-selftest: collar_good passes both rules"
-	@if $(call collar_case,collar_bad); then \
-	  echo "FAIL dft-selftest: collar_bad passed, see $(DFT_LOGS)/collar_bad.log"; exit 1; fi
-	@grep -q '^FAIL collar_inputs: 2 faults.*no test path.*a second gate of the test path' $(DFT_LOGS)/collar_bad.log && \
-	  grep -q '^FAIL read_data: 1 fault in.*AND2' $(DFT_LOGS)/collar_bad.log || \
-	  { echo "FAIL dft-selftest: collar_bad failed for other reasons, see $(DFT_LOGS)/collar_bad.log"; exit 1; }
-	@echo "PASS dft-selftest: collar_bad fails"
-	@grep '^FAIL ' $(DFT_LOGS)/collar_bad.log
-	@if CHECK_DB=$(DFT_CASES)/missing.def $(DFT_RUN) scripts/check_collar.tcl > $(DFT_LOGS)/collar_missing.log 2>&1; then \
-	  echo "FAIL dft-selftest: a missing database passed, see $(DFT_LOGS)/collar_missing.log"; exit 1; fi
-	@grep -q '^FAIL load: cannot read' $(DFT_LOGS)/collar_missing.log || \
-	  { echo "FAIL dft-selftest: a missing database failed for other reasons, see $(DFT_LOGS)/collar_missing.log"; exit 1; }
-	@echo "PASS dft-selftest: a missing database fails"
+	@set -- $(collar.case.$*); \
+	  log=$(DFT_LOGS)/$*.log; \
+	  extra=; [ "$$2" = - ] || extra=$$2; \
+	  env CHECK_LEFS=$(DFT_CASES)/collar_ram.lef CHECK_COLLAR_MACROS=collar_ram_4x2 CHECK_COLLAR_EXPECT="collar_ram_4x2 1" \
+	    CHECK_NETLIST=$(DFT_CASES)/$$1.v CHECK_TOP=$$1 $${extra:+"$$extra"} $(DFT_RUN) scripts/check_collar.tcl > $$log 2>&1; \
+	  status=$$?; shift 2; \
+	  if [ "$$1" = pass ]; then \
+	    [ $$status -eq 0 ] && ! grep -q '^FAIL ' $$log && grep -q '^check_collar: [1-9][0-9]* passed, 0 failed' $$log || \
+	      { echo "FAIL $*: wanted a pass, exit $$status, see $$log"; grep '^FAIL ' $$log; exit 1; }; \
+	    echo "PASS $*: $$(grep '^check_collar: ' $$log)"; exit 0; \
+	  fi; \
+	  [ $$status -ne 0 ] && [ $$(grep -c '^FAIL ' $$log) -eq $$# ] || \
+	    { echo "FAIL $*: wanted $$# failed rules, exit $$status, see $$log"; grep '^FAIL ' $$log; exit 1; }; \
+	  for want in "$$@"; do \
+	    grep -q "^FAIL $${want%%:=*}: $${want#*:=}" $$log || \
+	      { echo "FAIL $*: no 'FAIL $${want%%:=*}: $${want#*:=}', see $$log"; grep '^FAIL ' $$log; exit 1; }; \
+	  done; \
+	  grep '^FAIL ' $$log | cut -c1-220 | sed "s/^/PASS $*: /"
 
 dft-selftest-scan:
-	tools/scan_shift.sh --level sbu_slice --selftest
+	SCAN_SHIFT_OUT=$(DFT_SCAN_OUT) tools/scan_shift.sh --level sbu_slice --selftest

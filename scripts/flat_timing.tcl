@@ -114,7 +114,7 @@ foreach side {max min} {
 # The slice's own constraints count its port delays from the mean clock arrival at its registers.
 # Here each copy's mean is measured, and the delay outside the slice is read off each boundary pin:
 # the latest arrival at an input, and for an output the period less the setup uncertainty and the
-# latest required time there. Groups are named by port prefix, and the rest are control.
+# latest required time there. Each port keeps its worst bit over the four copies.
 # A boundary pin that is tied or left open inside has no timing, and gives nothing.
 proc clock_times {command pin} {
   if {[catch {with_output_to_variable text { $command -digits 4 $pin }}]} { return {} }
@@ -124,11 +124,6 @@ proc clock_times {command pin} {
     lappend times $rise_early $rise_late $fall_early $fall_late
   }
   return [lmap time $times { if {$time eq "nan"} continue; set time }]
-}
-proc group_of {port} {
-  if {$port in {disp_valid snp_valid cpl_valid}} { return $port }
-  foreach prefix {disp snp h2d egr cpl bist scan} { if {[string match ${prefix}_* $port]} { return $prefix } }
-  return control
 }
 
 if {[info exists ::env(FLAT_BUDGETS)] && $::env(FLAT_BUDGETS)} {
@@ -162,18 +157,19 @@ if {[info exists ::env(FLAT_BUDGETS)] && $::env(FLAT_BUDGETS)} {
         if {![llength $times]} continue
         set outside [expr {$period + $mean - $uncertainty - [tcl::mathfunc::min {*}$times]}]
       }
-      set key [list [group_of $port] $direction]
+      set key [list $port $direction]
       if {![dict exists $worst $key] || $outside > [lindex [dict get $worst $key] 0]} {
         dict set worst $key [list $outside [get_full_name $pin]]
       }
     }
   }
+  if {![dict size $worst]} { fail "no boundary pin of the slices has a timed path" }
   set file [open $report a]
-  puts $file "\nSLICE PORT BUDGETS: worst delay outside each group, from the slice's mean clock arrival\n"
-  puts $file [format "%-8s %-4s %10s %9s  %s" group dir "outside ps" "of period" "worst pin"]
+  puts $file "\nSLICE PORT BUDGETS: worst delay outside each port, from the slice's mean clock arrival\n"
+  puts $file [format "%-16s %-4s %10s %9s  %s" port dir "outside ps" "of period" "worst pin"]
   foreach key [lsort [dict keys $worst]] {
     lassign [dict get $worst $key] outside pin
-    puts $file [format "%-8s %-4s %10.1f %9.4f  %s" {*}$key $outside [expr {$outside / $period}] $pin]
+    puts $file [format "%-16s %-4s %10.1f %9.4f  %s" {*}$key $outside [expr {$outside / $period}] $pin]
     puts "BUDGET $mode $corner [join $key] [format %.1f $outside] [format %.4f [expr {$outside / $period}]] $period $pin"
   }
   close $file

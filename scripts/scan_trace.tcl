@@ -194,17 +194,26 @@ foreach inst [$block getInsts] {
 }
 
 # THE FLOW'S OWN RECORD
-# Where the stitcher's list of chains is given, each traced chain must hold
-# the same flops in the same order.
+# The stitcher's list holds one chain a line: its index, clock port and flops
+# in shift order. Every traced chain that holds flops of the level must be in
+# it, with the same flops in the same order. A chain that runs through a
+# slice alone has no line in the top's list.
 set compared 0
 if {$flow_chains ne ""} {
   if {![file readable $flow_chains]} {
     error "cannot read the stitched chains in $flow_chains"
   }
+  set listed {}
   set handle [open $flow_chains]
   while {[gets $handle line] >= 0} {
-    if {![regexp {^chain\s+([0-9]+)\s+\S+\s+([0-9]+)\s+(.*)$} $line -> index count names]} continue
-    set names [regexp -all -inline {\S+} $names]
+    if {[string trim $line] eq ""} continue
+    if {[catch {llength $line} words] || $words < 3 || ![string is integer -strict [lindex $line 0]]} {
+      lappend problems "cannot read the stitcher's list at '[string range $line 0 60]'"
+      continue
+    }
+    set index [lindex $line 0]
+    set names [lrange $line 2 end]
+    dict set listed $index 1
     if {![dict exists $members $index]} {
       lappend problems "chain $index of the stitcher's list was not traced"
       continue
@@ -215,11 +224,20 @@ if {$flow_chains ne ""} {
       while {[lindex $traced $position] eq [lindex $names $position]} {
         incr position
       }
-      lappend problems "chain $index holds [llength $traced] flops against $count in the stitcher's list, first difference at position $position"
+      lappend problems "chain $index holds [llength $traced] flops against [llength $names] in the stitcher's list,\
+                        first difference at position $position"
     }
     incr compared
   }
   close $handle
+  dict for {index order} $members {
+    if {[llength [lsearch -all -not $order */chain*]] > 0 && ![dict exists $listed $index]} {
+      lappend problems "chain $index is not in the stitcher's list"
+    }
+  }
+  if {$compared == 0} {
+    lappend problems "no chain of the stitcher's list $flow_chains was compared"
+  }
 }
 
 # RESULTS
