@@ -12,9 +12,11 @@
 set lef_file [lindex $argv 0]
 
 # TOP M7 STRAPS OVER A SLICE
+# Left edges from the slice's origin. The grid's offset of 2.0 um sets the centre line of its first
+# strap, which is VSS; VDD follows at the width plus the spacing of 0.192 um.
 set strap_pitch 10.8
 set strap_width 0.544
-set strap_offset [dict create VDD 2.0 VSS [expr {2.0 + 0.544 + 0.192}]]
+set strap_offset [dict create VSS [expr {2.0 - 0.544 / 2}] VDD [expr {2.0 + 0.544 / 2 + 0.192}]]
 set pin_layer M6
 
 set in [open $lef_file]
