@@ -1,5 +1,7 @@
 include = "signoff/sbu_slice.limits.toml"
 design = "designs/sbu_slice.json"
+# The RTL reader took over 15 minutes while layouts ran beside it (run 18), so every time-out doubles.
+patience = 2
 
 [files]
 synth = "build/sbu_slice/1_synth.v"
