@@ -174,27 +174,7 @@ $(SLICE_LIB_slow) $(SLICE_LIB_typical) $(SLICE_LIB_fast): $(SLICE_VIEWS)
 .PHONY: sbu_slice-abstract
 sbu_slice-abstract: $(SLICE_VIEWS)
 
-# HAND-OFF VIEWS
-# The slice's views for the top, and the unit's for chip integration: GDS, LEF, Liberty for each corner
-# (the slice only), the routed netlist, its parasitics and the constraints of every mode.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: sbu_top-final sbu_slice-abstract $(BUILD)/sbu_top/sbu_top.lef
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sbu_slice $(HANDOFF)/sbu_top
-	cp $(BUILD)/sbu_slice/6_final.gds $(BUILD)/sbu_slice/6_final.v $(BUILD)/sbu_slice/6_final.spef \
-	  $(SLICE_VIEWS) $(SLICE_LIB_slow) $(SLICE_LIB_typical) $(SLICE_LIB_fast) $(HANDOFF)/sbu_slice/
-	cp $(BUILD)/sbu_top/6_final.gds $(BUILD)/sbu_top/6_final.v $(BUILD)/sbu_top/6_final.spef \
-	  $(BUILD)/sbu_top/sbu_top.lef $(HANDOFF)/sbu_top/
-	cp constraints/sbu_slice*.sdc $(HANDOFF)/sbu_slice/
-	cp constraints/sbu_top*.sdc $(HANDOFF)/sbu_top/
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
-
-$(BUILD)/sbu_top/sbu_top.lef: $(BUILD)/sbu_top/6_final.odb flow/abstract.tcl
-	$(call layout_env,sbu_top) ABSTRACT_SOURCE=6_final ABSTRACT_VIEW=lef \
-	  $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/sbu_top/logs/abstract_lef.log 2>&1 || \
-	  { tail -20 $(BUILD)/sbu_top/logs/abstract_lef.log; exit 1; }
+include scripts/handoff.mk
 
 # The top's floorplan needs the slice's views.
 $(BUILD)/sbu_top/stamps/floorplan: $(SLICE_VIEWS)
