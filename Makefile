@@ -35,7 +35,9 @@ sbu_top_BLACKBOXES := sbu_slice
 sbu_top_SCAN := core_clk 176 227 apb_clk 228 228
 sbu_top_DENSITY := 0.60
 sbu_top_LAYERS := M2-M7
-sbu_top_HOLD_MARGIN := 0
+# At a margin of 0 hold repair also pads every end that meets hold narrowly: at the top that put
+# 7,947 buffers on input-pin paths after global routing and left setup at -19.7 ps (run 18).
+sbu_top_HOLD_MARGIN := 5
 sbu_top_BLOCK_LEFS := $(SLICE_VIEWS)
 sbu_top_BLOCK_LIBS_SS := $(SLICE_LIB_slow)
 sbu_top_BLOCK_LIBS_FF := $(SLICE_LIB_fast)
