@@ -5,7 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
-THREADS ?= 4
+# Layout results repeat exactly only at one thread count, so every build uses the same one.
+THREADS ?= 8
 LEVELS := sbu_slice sbu_top
 
 # The furthest stage that the flow reaches at every level.
@@ -198,9 +199,9 @@ FORCE:
 -include tools/equiv.mk
 
 # CONTINUOUS INTEGRATION
-# The README's test command. The top's function checks run first and alone, since the mutant check's
-# proofs there need most of the machine's memory; the slice's then run beside the layout, and the checks
-# on the layout follow it. A project check that fails passes only where signoff/pending lists its key
+# The README's test command. Each level's function checks run beside the other level's layout: the top's
+# mutant proofs need most of the machine's memory, and the slice's layout needs little. The checks on
+# the layout follow. A project check that fails passes only where signoff/pending lists its key
 # (a key without a colon), and it then prints PENDING with the listed reason.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 4
@@ -217,10 +218,11 @@ define pending_check
 	fi
 endef
 
-.PHONY: ci ci-function ci-layout ci-early ci-checks signoff-checks ci-equiv ci-selftest
+.PHONY: ci ci-function ci-layout ci-layout-sbu_slice ci-layout-sbu_top ci-early ci-checks signoff-checks ci-equiv ci-selftest
 ci:
-	$(MAKE) ci-selftest ci-function-sbu_top
-	$(MAKE) ci-function-sbu_slice ci-layout
+	$(MAKE) ci-selftest
+	$(MAKE) ci-function-sbu_top ci-layout-sbu_slice
+	$(MAKE) ci-function-sbu_slice ci-layout-sbu_top
 	$(MAKE) ci-early ci-checks ci-equiv
 
 # The scan-shift self-test breaks copies of the slice's own database, so it runs after the layout.
@@ -231,8 +233,10 @@ ci-function-%:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*-function
 
-ci-layout:
+ci-layout: ci-layout-sbu_top
+ci-layout-sbu_slice:
 	$(MAKE) sbu_slice-final sbu_slice-abstract
+ci-layout-sbu_top: ci-layout-sbu_slice
 	$(MAKE) sbu_top-final
 
 ci-early: $(LEVELS:%=ci-early-%)
