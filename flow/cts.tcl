@@ -136,7 +136,14 @@ estimate_parasitics -placement
 repair_clock_nets
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+# At a level with hardened blocks hold repair also pads ends that already meet the margin, most of
+# them on input-pin paths whose registers the tree clocks early at SS and late at FF; the padding
+# cost those paths their setup (run 18). There only missed ends are repaired.
+set hold_options {}
+if {$::env(FLOW_BLOCK_LIBS_SS) ne ""} {
+  lappend hold_options -hold_missed_only
+}
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) {*}$hold_options
 detailed_placement
 check_placement
 save_stage 4_cts
