@@ -160,6 +160,23 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# TOP ECO
+# The top's last setup and hold misses after detailed routing are repaired on the routed database.
+# The stage starts from a copy of the router's database, taken whenever routing has run again, and
+# writes 5_route.odb in its place, so it runs once for each routing and the gate and the finish read
+# its result.
+$(BUILD)/sbu_top/stamps/eco: $(BUILD)/sbu_top/stamps/route flow/eco.tcl $(sbu_top_LAYOUT_INPUTS) FORCE
+	$(call stamp,$@,$(call layout_env,sbu_top))
+$(BUILD)/sbu_top/5_eco.ok: $(BUILD)/sbu_top/stamps/eco | $(BUILD)/sbu_top/5_route.odb
+	@rm -f $@
+	@if [ ! -e $(BUILD)/sbu_top/5_route_pre_eco.odb ] || \
+	    [ $(BUILD)/sbu_top/stamps/route -nt $(BUILD)/sbu_top/5_route_pre_eco.odb ]; then \
+	  cp $(BUILD)/sbu_top/5_route.odb $(BUILD)/sbu_top/5_route_pre_eco.odb; \
+	fi
+	$(call layout_step,sbu_top,flow/eco.tcl,5_eco)
+	touch $@
+$(BUILD)/sbu_top/stamps/gate: $(BUILD)/sbu_top/5_eco.ok
+
 # SLICE VIEWS FOR THE TOP
 # The abstract and each corner's timing view are written in sessions of their own.
 $(BUILD)/sbu_slice/stamps/abstract: $(BUILD)/sbu_slice/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/common.tcl \
