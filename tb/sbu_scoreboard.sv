@@ -19,9 +19,11 @@ package sbu_scoreboard_pkg;
     logic [3:0]            opcode;
     logic [TAG_BITS-1:0]   tag;
     bit                    epoch;
+    bit                    retired;           // freed and answered by a repeated completion of another write
 
     function new();
       issued = -1;
+      retired = 1'b0;
       completed = -1;
       responded = -1;
     endfunction
@@ -35,7 +37,7 @@ package sbu_scoreboard_pkg;
     longint               answered;          // MISS or CONFLICT
     longint               done;              // MISS, or DONE after a conflict
     logic [1:0]           code;
-    sbu_write_record      ahead [$];         // issued and not completed when the snoop came
+    sbu_write_record      ahead [$];         // in the pending table and not completed when the snoop came
 
     function new();
       answered = -1;
@@ -76,6 +78,9 @@ package sbu_scoreboard_pkg;
     sbu_snoop_record      snoops [int];
     sbu_snoop_record      last_snoop [int];
     int                   stray_expected [logic [TAG_BITS-1:0]];
+    longint               issued_sequence [SLICES];    // youngest write of each slice with its flit out
+    int                   repeat_victim [logic [TAG_BITS-1:0]];   // victim's CQID, by the tag of a completion sent twice
+    longint               repeat_taken [logic [TAG_BITS-1:0]];
     longint               epoch_answered [2];          // last H2D response of each epoch
     sbu_write_record      deferred [$];                // answered while a flip was open
 
@@ -113,6 +118,9 @@ package sbu_scoreboard_pkg;
       sweep_active = 1'b0;
       epoch_answered[0] = -1;
       epoch_answered[1] = -1;
+      foreach (issued_sequence[slice]) begin
+        issued_sequence[slice] = -1;
+      end
       clear_statistics();
     endfunction
 
@@ -150,11 +158,16 @@ package sbu_scoreboard_pkg;
       writes.delete();
       snoops.delete();
       stray_expected.delete();
+      repeat_victim.delete();
+      repeat_taken.delete();
       deferred.delete();
       epoch_answered[0] = -1;
       epoch_answered[1] = -1;
       foreach (lines[line]) begin
         lines[line].writes.delete();
+      end
+      foreach (issued_sequence[slice]) begin
+        issued_sequence[slice] = -1;
       end
       sweep_active = 1'b0;
       model.reset();
@@ -387,10 +400,11 @@ package sbu_scoreboard_pkg;
         fail($sformatf("flit data of cqid %0d line %h differs from the written line", cqid, record.line));
       end
 
-      // same-line order: every older write has issued and completed
+      // same-line order: every older write has issued and completed (a
+      // retired write has already left the line's list)
       state = line_state(record.line);
       foreach (state.writes[k]) begin
-        if (state.writes[k] == record) begin
+        if (state.writes[k] == record || record.retired) begin
           break;
         end
         if (state.writes[k].issued < 0) begin
@@ -410,6 +424,9 @@ package sbu_scoreboard_pkg;
       record.issued = now;
       record.opcode = opcode;
       record.tag = tag;
+      if (record.sequence_number > issued_sequence[slice_of(record.line)]) begin
+        issued_sequence[slice_of(record.line)] = record.sequence_number;
+      end
       if (opcode == MESH_PUSH) begin
         push_count++;
       end else begin
@@ -483,6 +500,15 @@ package sbu_scoreboard_pkg;
     endfunction
 
     // MESH COMPLETIONS
+    // The bench sends the completion with this tag a second time. If the
+    // victim has taken the entry and issued by then, the second completion
+    // frees the victim's entry and answers the first write's CQID, and the
+    // victim's own completion is stray; otherwise the second one is stray.
+    function void expect_repeat(logic [TAG_BITS-1:0] tag, int victim);
+      repeat_victim[tag] = victim;
+      repeat_taken[tag] = -1;
+    endfunction
+
     function void expect_stray(logic [TAG_BITS-1:0] tag);
       if (stray_expected.exists(tag)) begin
         stray_expected[tag]++;
@@ -514,17 +540,64 @@ package sbu_scoreboard_pkg;
         return;
       end
       cqid = int'(tag[TAG_CQID_LO +: 12]);
+      if (repeat_victim.exists(tag) &&
+          !(writes.exists(cqid) && writes[cqid].tag == tag && writes[cqid].completed < 0)) begin
+        repeat_taken[tag] = now;
+        return;
+      end
       if (!writes.exists(cqid)) begin
         fail($sformatf("mesh completed tag %h, whose cqid %0d has no outstanding write", tag, cqid));
         return;
       end
       record = writes[cqid];
+      if (record.retired && record.tag == tag) begin
+        writes.delete(cqid);
+        return;
+      end
       if (record.issued < 0 || record.completed >= 0 || record.tag != tag) begin
         fail($sformatf("mesh completed tag %h, which is not an issued write (cqid %0d issued %0d completed %0d tag %h)",
                        tag, cqid, record.issued, record.completed, record.tag));
         return;
       end
       record.completed = now;
+      foreach (repeat_victim[repeated]) begin
+        if (repeat_victim[repeated] == cqid) begin
+          repeat_victim.delete(repeated);
+          repeat_taken.delete(repeated);
+        end
+      end
+    endfunction
+
+    // An H2D response for a CQID that is no longer outstanding answers a
+    // repeated completion that freed its victim's entry.
+    function bit retire_victim(int cqid, bit epoch);
+      sbu_write_record victim;
+      sbu_line_state state;
+      foreach (repeat_taken[tag]) begin
+        if (int'(tag[TAG_CQID_LO +: 12]) == cqid && repeat_taken[tag] >= 0) begin
+          if (!writes.exists(repeat_victim[tag]) || writes[repeat_victim[tag]].completed >= 0) begin
+            fail($sformatf("a repeated completion of tag %h was answered, but write cqid %0d did not hold its entry",
+                           tag, repeat_victim[tag]));
+            return 1'b1;
+          end
+          victim = writes[repeat_victim[tag]];
+          victim.completed = repeat_taken[tag];
+          victim.responded = now;
+          victim.epoch = epoch;
+          victim.retired = 1'b1;
+          state = line_state(victim.line);
+          foreach (state.writes[k]) begin
+            if (state.writes[k] == victim) begin
+              state.writes.delete(k);
+              break;
+            end
+          end
+          repeat_victim.delete(tag);
+          repeat_taken.delete(tag);
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // H2D RESPONSES
@@ -540,6 +613,9 @@ package sbu_scoreboard_pkg;
       response_count++;
       if (payload[H2D_BITS-1:15] !== '0) begin
         fail($sformatf("H2D response %h has reserved bits set", payload));
+      end
+      if (!writes.exists(cqid) && retire_victim(cqid, epoch)) begin
+        return;
       end
       if (!writes.exists(cqid)) begin
         fail($sformatf("H2D response for cqid %0d, which has no outstanding request", cqid));
@@ -618,9 +694,16 @@ package sbu_scoreboard_pkg;
       record.line = payload[SNP_ADDR_LO +: ADDR_BITS];
       record.opcode = payload[SNP_OPCODE_LO +: 4];
       record.accepted = now;
+
+      // Writes ahead of the snoop: those with their flit out, and those that
+      // a younger write of their slice has passed to its flit. A slice takes
+      // its writes into stage 1 in dispatch order, so such a write already
+      // holds an entry, blocked or ready, and the snoop reaches stage 3 after it.
       state = line_state(record.line);
       foreach (state.writes[k]) begin
-        if (state.writes[k].issued >= 0 && state.writes[k].completed < 0) begin
+        if (state.writes[k].completed < 0 &&
+            (state.writes[k].issued >= 0 ||
+             issued_sequence[slice_of(record.line)] > state.writes[k].sequence_number)) begin
           record.ahead.push_back(state.writes[k]);
         end
       end
@@ -657,7 +740,7 @@ package sbu_scoreboard_pkg;
           end
           foreach (record.ahead[k]) begin
             if (record.ahead[k].completed < 0) begin
-              fail($sformatf("snoop id %0d line %h answered MISS while write cqid %0d was issued and not complete",
+              fail($sformatf("snoop id %0d line %h answered MISS while write cqid %0d ahead of it was not complete",
                              id, record.line, record.ahead[k].cqid));
             end
           end

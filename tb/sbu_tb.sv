@@ -186,6 +186,7 @@ module sbu_tb;
   longint since_core_rise = 0;
   longint d2h_ready_rise = -1;
   longint d2h_ready_fall = -1;
+  longint mbist_cycles = 0;
   logic   previous_h2d_stalled = 1'b0;
   logic   previous_snp_stalled = 1'b0;
   logic [H2D_BITS-1:0]  previous_h2d;
@@ -346,10 +347,15 @@ module sbu_tb;
   end
 
   // WATCHDOG
+  // The fault sweep takes 85 of its slots.
   initial begin
     longint limit_us;
+    real slot_ns;
     if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
       limit_us = 200;
+      if ($test$plusargs("test=mbist_sweep") && $value$plusargs("sram_fault_sweep=%f", slot_ns)) begin
+        limit_us = longint'(slot_ns * 86.0 / 1000.0) + 50;
+      end
     end
     #(real'(limit_us) * 1000.0);
     $display("ERROR: watchdog expired at cycle %0d", cycle);
@@ -669,8 +675,7 @@ module sbu_tb;
   // After a host-to-device flip the memory holds the last data of every line
   // of the region, from the device or from a core's store, and no L2 holds
   // any of them.
-  task automatic check_region_clean(logic [15:0] region, output int stored_checked);
-    int lines_checked;
+  task automatic check_region_clean(logic [15:0] region, output int stored_checked, output int lines_checked);
     lines_checked = 0;
     stored_checked = 0;
     foreach (scoreboard.lines[line]) begin
@@ -768,6 +773,47 @@ module sbu_tb;
     drain();
   endtask
 
+  // A write does not enter stage 1 while an operation to its set is in
+  // stages 2 to 4, and a snoop goes first when both could enter. A snoop and
+  // a write to another line of the same set of slice 0 are sent at a sweep of
+  // offsets. Where the snoop takes stage 1 in the cycle the write would have
+  // taken, the write enters four cycles later, so its latency grows by exactly
+  // 4 there and by no more anywhere.
+  task automatic latency_same_set_snoop(int alone);
+    int cqid;
+    int longest;
+    int latency;
+    int worst_offset;
+    longest = -1;
+    worst_offset = 0;
+    for (int offset = -8; offset <= 6; offset++) begin
+      tick(20);
+      if (offset < 0) begin
+        void'(send_snoop(model.region_line_at(16'h0020, 2'd0, 6'd12, 4'd15)));
+        tick(-offset);
+      end
+      cqid = send_write(model.region_line_at(16'h0020, 2'd0, 6'd12, 4'(offset + 8)), 1'b1);
+      if (offset >= 0) begin
+        tick(offset);
+        void'(send_snoop(model.region_line_at(16'h0020, 2'd0, 6'd12, 4'd15)));
+      end
+      wait_write(cqid, 3);
+      drain();
+      if (scoreboard.write_at(cqid, 1) >= 0) begin
+        latency = int'(scoreboard.write_at(cqid, 1) - scoreboard.write_at(cqid, 0));
+        if (latency > longest) begin
+          longest = latency;
+          worst_offset = offset;
+        end
+      end
+    end
+    $display("write latency behind a snoop to its set: %0d cycles at most, with the snoop sent %0d cycles before the write",
+             longest, -worst_offset);
+    if (longest != alone + 4) begin
+      fail($sformatf("a snoop to its set delayed a write by %0d cycles at most, expected 4", longest - alone));
+    end
+  endtask
+
   task automatic test_latency();
     int cqid;
     int id;
@@ -798,6 +844,8 @@ module sbu_tb;
     end
     drain();
 
+    latency_same_set_snoop(int'(latency));
+
     // a few more write and snoop pairs at random gaps
     for (int k = 0; k < 8; k++) begin
       void'(send_write(window_line(), random.chance(50)));
@@ -824,7 +872,8 @@ module sbu_tb;
     end
   endtask
 
-  task automatic mbist_run(int expected_fail_bit, bit traffic);
+  // expected_fail is the MBIST_FAIL value the run must leave, 0 for a pass.
+  task automatic mbist_run(logic [31:0] expected_fail, bit traffic, bit report = 1'b1);
     logic [31:0] value;
     longint started;
     longint written;
@@ -877,7 +926,10 @@ module sbu_tb;
       fail("D2H ready did not drop while MBIST ran");
     end
     log_accepts = 1'b0;
-    report_figure("mbist_cycles", d2h_ready_rise - started);
+    mbist_cycles = d2h_ready_rise - started;
+    if (report) begin
+      report_figure("mbist_cycles", mbist_cycles);
+    end
 
     // Once the start has had time to cross and quiesce, no input is taken
     // until the run and its walk end.
@@ -893,16 +945,12 @@ module sbu_tb;
     if (!value[MBIST_DONE] || value[MBIST_REFUSED] || value[MBIST_START]) begin
       fail($sformatf("MBIST_CTRL reads %h after the run", value));
     end
-    if (value[MBIST_PASS] != (expected_fail_bit < 0)) begin
+    if (value[MBIST_PASS] != (expected_fail == 32'h0)) begin
       fail($sformatf("MBIST pass bit is %0d", value[MBIST_PASS]));
     end
     reg_read(REG_MBIST_FAIL, value);
-    if (expected_fail_bit < 0) begin
-      if (value != 32'h0) begin
-        fail($sformatf("MBIST_FAIL reads %h with no fault planted", value));
-      end
-    end else if (value != (32'h1 << expected_fail_bit)) begin
-      fail($sformatf("MBIST_FAIL reads %h, expected bit %0d alone", value, expected_fail_bit));
+    if (value != expected_fail) begin
+      fail($sformatf("MBIST_FAIL reads %h, expected %h", value, expected_fail));
     end
     drain();
   endtask
@@ -913,7 +961,11 @@ module sbu_tb;
   // slowly, and the write's place is measured from the first cycle in which
   // D2H ready is low. A write taken before that cycle is in the unit when the
   // idle check comes, so the start is refused, and one taken after it waits
-  // for the run. Either way its line reaches the L2 intact.
+  // for the run. A second write to the same line follows the first. When
+  // both are taken, the second waits blocked behind the first, whose
+  // completion the hold keeps out, so a run started in error would overwrite
+  // its line in the write buffer and its entry before it issues. Either way
+  // the last line reaches the L2 intact.
   task automatic mbist_start_sweep();
     logic [31:0] value;
     logic [ADDR_BITS-1:0] line;
@@ -922,6 +974,7 @@ module sbu_tb;
     longint answered;
     int to_close;
     int cqid;
+    int second;
     int place;
     int ran;
     int refused;
@@ -952,6 +1005,7 @@ module sbu_tb;
           // an item queued at the falling edge of cycle n is taken at n + 2
           tick(offset - 2);
           cqid = send_write(line, 1'b1);
+          second = send_write(line, 1'b1);
           void'(send_snoop(window_line()));
         end
       join
@@ -977,8 +1031,8 @@ module sbu_tb;
                          -place));
         end
       end
-      if (u_mesh.host_read(line) !== written_data(cqid)) begin
-        fail($sformatf("the write taken %0d cycles from the closing of the inputs for MBIST is not in the L2 intact",
+      if (u_mesh.host_read(line) !== written_data(second)) begin
+        fail($sformatf("the line written %0d cycles from the closing of the inputs for MBIST is not in the L2 intact",
                        place));
       end
     end
@@ -991,9 +1045,21 @@ module sbu_tb;
     $display("MBIST start with a write offered around it: %0d refused, %0d ran", refused, ran);
   endtask
 
+  // +part=NAME runs one part alone, for debugging
   task automatic test_mbist();
-    int cqid;
+    string part;
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
     set_window(12'h3C1, 1'b1);
+    if (part == "all" || part == "runs") mbist_runs();
+    if (part == "all" || part == "start_sweep") mbist_start_sweep();
+    mixed_traffic(600);
+    drain();
+  endtask
+
+  task automatic mbist_runs();
+    int cqid;
 
     // traffic before, and a device-bias region for the walk to clear
     make_hot_lines(16);
@@ -1001,7 +1067,7 @@ module sbu_tb;
     drain();
     flip(16'h7707, 1'b1);
     drain();
-    mbist_run(-1, 1'b1);
+    mbist_run(32'h0, 1'b1);
 
     // the walk left host bias everywhere and the window as it was
     reg_expect(REG_WINDOW, {1'b1, 19'd0, 12'h3C1});
@@ -1012,25 +1078,92 @@ module sbu_tb;
     if (scoreboard.write_opcode(cqid) != MESH_PUSH) begin
       fail("a stashed write to the flipped region was not a push after MBIST and the walk");
     end
-    mbist_start_sweep();
-    mixed_traffic(600);
-    drain();
   endtask
 
+  // +sram_fault=PATH[:KIND][,PATH[:KIND]...] as the macro models read it,
+  // with one fault in each macro named.
   task automatic test_mbist_fault();
+    string list;
+    string item;
     string path;
+    logic [31:0] expected;
+    int start;
     int fail_bit;
-    if (!$value$plusargs("sram_fault=%s", path)) begin
-      fail("test=mbist_fault needs +sram_fault=PATH");
+    if (!$value$plusargs("sram_fault=%s", list)) begin
+      fail("test=mbist_fault needs +sram_fault=PATH[:KIND],...");
       return;
     end
-    fail_bit = model.fail_bit(path);
-    if (fail_bit < 0) begin
-      fail($sformatf("+sram_fault=%s names no macro of the fail-bit map", path));
+    expected = '0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        item = list.substr(start, i - 1);
+        path = item;
+        for (int k = 0; k < item.len(); k++) begin
+          if (item[k] == ":") begin
+            path = item.substr(0, k - 1);
+            if (!(item.substr(k + 1, item.len() - 1) inside {"stuck", "coupling", "decoder"})) begin
+              fail($sformatf("+sram_fault item %s names no fault kind", item));
+            end
+          end
+        end
+        fail_bit = model.fail_bit(path);
+        if (fail_bit < 0) begin
+          fail($sformatf("+sram_fault item %s names no macro of the fail-bit map", item));
+          return;
+        end
+        if (expected[fail_bit]) begin
+          fail($sformatf("+sram_fault names macro %s twice", path));
+        end
+        expected[fail_bit] = 1'b1;
+        $display("fault planted by %s, expecting MBIST_FAIL bit %0d", item, fail_bit);
+        start = i + 1;
+      end
+    end
+    mbist_run(expected, 1'b0);
+  endtask
+
+  // One MBIST run for each fault kind in each of the 28 macros, each run in
+  // its own time slot of +sram_fault_sweep=NS nanoseconds, in which the macro
+  // models plant that fault alone (slot k >= 1: kind (k - 1) % 3 in the macro
+  // of fail bit (k - 1) / 3). Each run must flag that macro alone.
+  task automatic test_mbist_sweep();
+    string kinds [3];
+    real slot_ns;
+    longint longest;
+    int flagged;
+    int errors_before;
+    kinds = '{"stuck", "coupling", "decoder"};
+    if (!$value$plusargs("sram_fault_sweep=%f", slot_ns)) begin
+      fail("test=mbist_sweep needs +sram_fault_sweep=NS");
       return;
     end
-    $display("fault planted in %s, expecting MBIST_FAIL bit %0d", path, fail_bit);
-    mbist_run(fail_bit, 1'b0);
+    longest = 0;
+    flagged = 0;
+    for (int slot = 1; slot <= 3 * MBIST_MACROS; slot++) begin
+      if ($realtime > real'(slot) * slot_ns) begin
+        fail($sformatf("slot %0d of %0.0f ns began before the run ahead of it ended", slot, slot_ns));
+        return;
+      end
+      #(real'(slot) * slot_ns - $realtime + 20.0);
+      tick();
+      errors_before = scoreboard.errors;
+      mbist_run(32'h1 << ((slot - 1) / 3), 1'b0, 1'b0);
+      if (mbist_cycles > longest) begin
+        longest = mbist_cycles;
+      end
+      if (scoreboard.errors == errors_before) begin
+        flagged++;
+      end
+      $display("MBIST_FAIL bit %0d, %s fault: %0s, %0d cycles, checked %0.0f ns into its slot", (slot - 1) / 3,
+               kinds[(slot - 1) % 3], (scoreboard.errors == errors_before) ? "flagged alone" : "failed", mbist_cycles,
+               $realtime - real'(slot) * slot_ns);
+    end
+    if ($realtime > real'(3 * MBIST_MACROS + 1) * slot_ns) begin
+      fail($sformatf("the last run ended after its slot of %0.0f ns", slot_ns));
+    end
+    report_figure("mbist_cycles", longest);
+    $display("MBIST fault sweep: %0d of %0d runs flagged their macro alone", flagged, 3 * MBIST_MACROS);
   endtask
 
   // ORDERING
@@ -1140,13 +1273,17 @@ module sbu_tb;
     // Writes W0..W2 to one line with W0's completion held, so W1 and W2 wait
     // blocked. A snoop then conflicts and must see DONE only when W2 (the
     // youngest ahead of it) completes, and not wait for W3, which came after.
-    // A host access finished on CONFLICT would read W0's data here.
+    // A host access finished on CONFLICT would read W0's data here. A later
+    // write to the same slice has issued before the snoop, so the scoreboard
+    // too knows that W1 and W2 hold entries ahead of it.
     line = window_line();
     for (int k = 0; k < 3; k++) begin
       chain[k] = send_write(line, 1'b1);
     end
     u_mesh.hold(chain[0]);
+    chain[3] = send_write(model.region_line_at(line[27:12], slice_of(line), set_of(line) ^ 6'd1, 4'd5), 1'b1);
     wait_write(chain[0], 1);
+    wait_write(chain[3], 1);
     tick(60);
     id = send_snoop(line);
     wait_snoop(id, 1, 1000);
@@ -1654,6 +1791,85 @@ module sbu_tb;
     u_mesh.delay_high = 40;
   endtask
 
+  // Two completions for one entry, where another write to the same set takes
+  // the entry and issues between them. The first completion frees write A
+  // (first) in way 0 of an empty set of slice 0 and wakes write B, blocked
+  // behind A in way 1. Write C (taker) enters stage 1 in the next cycle, so
+  // it takes way 0 while B waits for its issue-read behind C's same-set
+  // stall. The repeated completion of A then frees C and answers A's CQID,
+  // and must not wake B a second time. Offsets count cycles from the release
+  // of A's first completion. C's own completion is held until the repeated
+  // one has been answered or counted, so each round gives exactly one stray
+  // completion: the repeated one, or C's own when the repeated one freed C.
+  task automatic repeated_completion_round(logic [5:0] set, int taker_at, int repeat_at, inout int retired);
+    logic [ADDR_BITS-1:0] line;
+    logic [ADDR_BITS-1:0] other;
+    logic [TAG_BITS-1:0] tag;
+    int first;
+    int taker;
+    line = model.region_line_at(16'h0C1C, 2'd0, set, 4'(taker_at + 4));
+    other = model.region_line_at(16'h0C1C, 2'd0, set, 4'(repeat_at + 4));
+    first = send_write(line, 1'b1);
+    u_mesh.hold(first);
+    wait_write(first, 1);
+    void'(send_write(line, 1'b0));
+    tick(20);
+    if (!scoreboard.has_write(first, "a repeated completion")) begin
+      return;
+    end
+    tag = scoreboard.last_write[first].tag;
+    for (int t = -1; t <= 10; t++) begin
+      if (t == 0) begin
+        u_mesh.release_hold(first);
+      end
+      if (t == taker_at) begin
+        taker = send_write(other, 1'b1);
+        u_mesh.hold(taker);
+        scoreboard.expect_repeat(tag, taker);
+      end
+      if (t == repeat_at) begin
+        u_mesh.inject(tag);
+      end
+      tick();
+    end
+    tick(40);
+    if (scoreboard.write_at(taker, 3) >= 0) begin
+      u_link.forget(taker);
+      retired++;
+    end
+    u_mesh.release_hold(taker);
+    drain();
+  endtask
+
+  // The offsets are swept in one set, and the offsets at which C frees its
+  // way in time are then used in way 1 of every set.
+  task automatic ordering_repeated_completion();
+    logic [31:0] strays_before;
+    int rounds;
+    int retired;
+    reg_read(REG_STRAY_CPL, strays_before);
+    rounds = 0;
+    retired = 0;
+    u_mesh.delay_low = 2;
+    u_mesh.delay_high = 2;
+    for (int taker_at = -1; taker_at <= 3; taker_at++) begin
+      for (int repeat_at = taker_at + 2; repeat_at <= taker_at + 7; repeat_at++) begin
+        repeated_completion_round(6'd41, taker_at, repeat_at, retired);
+        rounds++;
+      end
+    end
+    for (int set = 0; set < SETS; set++) begin
+      for (int repeat_at = 5; repeat_at <= 6; repeat_at++) begin
+        repeated_completion_round(6'(set), 1, repeat_at, retired);
+        rounds++;
+      end
+    end
+    reg_expect(REG_STRAY_CPL, strays_before + 32'(rounds));
+    $display("repeated completions: %0d rounds, %0d freed the write that had taken the entry", rounds, retired);
+    u_mesh.delay_low = 4;
+    u_mesh.delay_high = 40;
+  endtask
+
   // +part=NAME runs one part alone, for debugging
   task automatic test_ordering();
     string part;
@@ -1669,6 +1885,7 @@ module sbu_tb;
     if (part == "all" || part == "stage3") ordering_completion_meets_stage3();
     if (part == "all" || part == "high_way") ordering_completion_meets_high_way();
     if (part == "all" || part == "wake_sets") ordering_wake_sets();
+    if (part == "all" || part == "repeated") ordering_repeated_completion();
     if (part == "all" || part == "predecessor_way") ordering_predecessor_way();
     if (part == "all" || part == "full_set") ordering_full_set();
     if (part == "all" || part == "full_buffer") ordering_full_buffer();
@@ -1710,21 +1927,27 @@ module sbu_tb;
   endtask
 
   // More than 1,024 writes of one epoch are outstanding with their
-  // completions held, five in every set of every slice. The flip to the
-  // device must wait for all of them, and its sweep then shares the egress
-  // with other writes while the mesh stop stalls now and then.
+  // completions held, five in every set of every slice, and the last of the
+  // five is to the region that is flipped. The flip to the device must wait for
+  // all of them, and its sweep then shares the egress with other writes while
+  // the mesh stop stalls now and then. Cores modify some of the region's
+  // pushed lines while the completions are held, so the sweep must write
+  // those back.
   task automatic flip_many_outstanding(logic [15:0] region);
     logic [31:0] value;
     longint flits_before;
     int count;
     int stored;
+    int modified;
+    int written;
     count = 0;
     u_mesh.hold_all = 1'b1;
     flits_before = scoreboard.flit_count;
     for (int k = 0; k < 5; k++) begin
       for (int set = 0; set < SETS; set++) begin
         for (int slice = 0; slice < SLICES; slice++) begin
-          void'(send_write(model.region_line_at(region ^ 16'h0100, 2'(slice), 6'(set), 4'(k)), random.chance(50)));
+          void'(send_write(model.region_line_at((k == 4) ? region : region ^ 16'h0100, 2'(slice), 6'(set), 4'(k)),
+                           random.chance(50)));
           count++;
         end
       end
@@ -1738,6 +1961,12 @@ module sbu_tb;
                          count));
           break;
         end
+      end
+    end
+    modified = 0;
+    for (int set = 0; set < SETS; set += 3) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        modified += int'(u_mesh.core_store(model.region_line_at(region, 2'(slice), 6'(set), 4'd4), random.line_data()));
       end
     end
     flip_start(region, 1'b1);
@@ -1760,20 +1989,35 @@ module sbu_tb;
     join
     u_mesh.stall_percent = 0;
     drain();
-    check_region_clean(region, stored);
+    check_region_clean(region, stored, written);
+    if (written < SETS * SLICES || stored == 0) begin
+      fail($sformatf("the clean check of region %h covered %0d written lines and %0d of the %0d modified by a core",
+                     region, written, stored, modified));
+    end
     reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F0F);
   endtask
 
+  // +part=NAME runs one part alone, for debugging
   task automatic test_flip();
+    string part;
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
+    set_window(12'h2C3, 1'b1);
+    if (part == "all" || part == "regions") flip_regions();
+    if (part == "all" || part == "many") flip_many_outstanding(16'h5A17);
+  endtask
+
+  task automatic flip_regions();
     logic [31:0] value;
     logic [15:0] first;
     logic [15:0] second;
     logic [ADDR_BITS-1:0] modified [$];
     int cqid;
     int stored;
+    int written;
     first = 16'h1234;
     second = 16'h0456;
-    set_window(12'h2C3, 1'b1);
 
     // pushes leave dirty lines in the L2s
     for (int k = 0; k < 64; k++) begin
@@ -1827,7 +2071,7 @@ module sbu_tb;
     join
     flip_finish();
     drain();
-    check_region_clean(first, stored);
+    check_region_clean(first, stored, written);
     if (stored == 0) begin
       fail("no line modified by a core was left for the sweep to write back");
     end
@@ -1873,7 +2117,7 @@ module sbu_tb;
     end
     flip_finish();
     drain();
-    check_region_clean(second, stored);
+    check_region_clean(second, stored, written);
 
     // device to host in the same way
     stage_blocked_writes(second);
@@ -1889,8 +2133,6 @@ module sbu_tb;
     if (scoreboard.write_opcode(cqid) != MESH_PUSH) begin
       fail("stashed write after the flip back to host bias was not a push");
     end
-
-    flip_many_outstanding(16'h5A17);
   endtask
 
   // ECC
@@ -2323,6 +2565,45 @@ module sbu_tb;
     drain();
   endtask
 
+  // A snoop is in the unit from its acceptance to its response, so STATUS
+  // must not read idle meanwhile. Snoops to one set of slice 0 are sent six
+  // at a time whenever fewer than six are outstanding. The slice takes one
+  // every four cycles (the same-set stall), so its snoop queue never empties,
+  // while the top's dispatch and response paths are empty most of the time.
+  // Snoops that each cross into the slice alone would not do: the slice's
+  // idle output reaches STATUS through one more register than the top's own
+  // terms, so STATUS can read idle for a cycle or two as a snoop crosses.
+  task automatic apb_idle_under_snoops();
+    logic [31:0] value;
+    bit streaming;
+    int idle_reads;
+    idle_reads = 0;
+    streaming = 1'b1;
+    fork
+      while (streaming) begin
+        if (u_coherence.busy() < 6) begin
+          for (int k = 0; k < 6; k++) begin
+            void'(send_snoop(model.region_line_at(16'h0A0A, 2'd0, 6'd17, 4'(random.below(16)))));
+          end
+        end
+        tick();
+      end
+      begin
+        tick(60);
+        for (int k = 0; k < 24; k++) begin
+          reg_read(REG_STATUS, value);
+          idle_reads += int'(value[STATUS_IDLE]);
+        end
+        streaming = 1'b0;
+      end
+    join
+    drain();
+    if (idle_reads != 0) begin
+      fail($sformatf("STATUS read idle %0d times of 24 with snoops waiting in slice 0", idle_reads));
+    end
+    reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F0F);
+  endtask
+
   // APB
   task automatic test_apb();
     logic [11:0] mapped [12];
@@ -2404,6 +2685,8 @@ module sbu_tb;
     wait_d2h_ready(1000);
     reg_expect(REG_WINDOW, 32'h0);
     after_core_reset_checks();
+
+    apb_idle_under_snoops();
 
     // traffic with the registers in use
     set_window(12'h0AA, 1'b1);
@@ -2492,6 +2775,7 @@ module sbu_tb;
       "latency": test_latency();
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
+      "mbist_sweep": test_mbist_sweep();
       "ordering": test_ordering();
       "flip": test_flip();
       "ecc": test_ecc();

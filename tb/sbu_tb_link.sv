@@ -88,6 +88,15 @@ module sbu_tb_link
     return cqid_count;
   endfunction
 
+  // A CQID whose response will never come, as after a repeated completion
+  // freed its write's entry and answered another CQID.
+  function automatic void forget(int cqid);
+    if (cqid_busy[cqid]) begin
+      cqid_busy[cqid] = 1'b0;
+      cqid_count--;
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;

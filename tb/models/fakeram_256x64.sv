@@ -1,16 +1,38 @@
-// Behavioural model of the 256x64 single-port SRAM, with an optional planted fault.
+// Behavioural model of the 256x64 single-port SRAM, with optional planted faults.
 module fakeram_256x64 (
   input  logic         clk,
   input  logic         ce_in,
   input  logic         we_in,
   input  logic [7:0]   addr_in,
-  input  logic [63:0] wd_in,
-  output logic [63:0] rd_out
+  input  logic [63:0]  wd_in,
+  output logic [63:0]  rd_out
 );
 
-  logic [63:0] mem [256];
-  logic         faulty;
-  string        fault_path;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // FAULTS
+  // A plusarg +sram_fault=PATH[:KIND][,PATH[:KIND]...] plants a fault in each
+  // macro whose instance path ends in PATH, name by name. KIND is one of
+  //   stuck     word 5 bit 3 reads as 1 (the default)
+  //   coupling  a write that takes word 5 bit 3 from 0 to 1 clears word 6 bit 3
+  //   decoder   address 9 selects word 10, so word 9 is never reached
+  // With +sram_fault_sweep=NS the faults are planted one at a time instead:
+  // in time slot k >= 1 of NS nanoseconds, kind (k - 1) % 3 in the macro of
+  // MBIST_FAIL bit (k - 1) / 3, the kinds in the order above.
+  localparam int FAULT_NONE = -1;
+  localparam int FAULT_STUCK = 0;
+  localparam int FAULT_COUPLING = 1;
+  localparam int FAULT_DECODER = 2;
+  localparam int FAULT_WORD = 5;                 // stuck cell, and the coupling aggressor
+  localparam int FAULT_BIT = 3;
+  localparam int DECODER_FROM = 9;
+  localparam int DECODER_TO = 10;
+
+  logic [63:0]  mem [256];
+  int           planted;
+  int           fail_bit;                        // this macro's MBIST_FAIL bit, for the sweep
+  real          sweep_ns;
   string        self_path;
 
   // A netlist names a flattened instance with an escaped identifier, so drop
@@ -57,28 +79,97 @@ module fakeram_256x64 (
     return position == self.len();
   endfunction
 
-  // A plusarg +sram_fault=PATH plants a stuck-at-one cell (word 5, bit 3) in
-  // the macro whose instance path ends in PATH, name by name.
+  function automatic int kind_of(input string name);
+    case (name)
+      "", "stuck": return FAULT_STUCK;
+      "coupling": return FAULT_COUPLING;
+      "decoder": return FAULT_DECODER;
+      default: begin
+        $error("%m: unknown SRAM fault kind '%s'", name);
+        return FAULT_NONE;
+      end
+    endcase
+  endfunction
+
+  // The fault planted for this macro by one item PATH[:KIND] of the list.
+  function automatic int planted_by(input string item);
+    int colon;
+    colon = -1;
+    for (int i = 0; i < item.len(); i++) begin
+      if (item[i] == ":") begin
+        colon = i;
+      end
+    end
+    if (colon < 0) begin
+      return path_matches(self_path, plain_path(item)) ? FAULT_STUCK : FAULT_NONE;
+    end
+    if (!path_matches(self_path, plain_path(item.substr(0, colon - 1)))) begin
+      return FAULT_NONE;
+    end
+    return kind_of(item.substr(colon + 1, item.len() - 1));
+  endfunction
+
+  // Kept at module scope: a block with declarations of its own would give %m a name of its own.
+  string fault_list;
+  int    item_start;
+
   initial begin
-    faulty = 1'b0;
+    planted = FAULT_NONE;
+    fail_bit = -1;
+    sweep_ns = 0.0;
     self_path = plain_path($sformatf("%m"));
-    if ($value$plusargs("sram_fault=%s", fault_path)) begin
-      fault_path = plain_path(fault_path);
-      if (path_matches(self_path, fault_path)) begin
-        faulty = 1'b1;
+    if ($value$plusargs("sram_fault=%s", fault_list)) begin
+      item_start = 0;
+      for (int i = 0; i <= fault_list.len(); i++) begin
+        if (i == fault_list.len() || fault_list[i] == ",") begin
+          if (i > item_start && planted_by(fault_list.substr(item_start, i - 1)) != FAULT_NONE) begin
+            planted = planted_by(fault_list.substr(item_start, i - 1));
+          end
+          item_start = i + 1;
+        end
+      end
+    end
+    if ($value$plusargs("sram_fault_sweep=%f", sweep_ns)) begin
+      for (int macro = 0; macro < 8; macro++) begin
+        if (path_matches(self_path, plain_path($sformatf("u_bias_table.g_macro[%0d].u_ram.u_macro", macro)))) begin
+          fail_bit = macro;
+        end
       end
     end
   end
 
+  function automatic int fault_now();
+    int slot;
+    if (sweep_ns <= 0.0) begin
+      return planted;
+    end
+    slot = int'($floor($realtime / sweep_ns));
+    if (fail_bit < 0 || slot < 1 || (slot - 1) / 3 != fail_bit) begin
+      return FAULT_NONE;
+    end
+    return (slot - 1) % 3;
+  endfunction
+
+  // MEMORY
   // A write leaves rd_out as it was; a read updates it.
   always_ff @(posedge clk) begin
+    int          fault;
+    logic [7:0]  address;
+    fault = fault_now();
+    address = addr_in;
+    if (fault == FAULT_DECODER && addr_in == 8'(DECODER_FROM)) begin
+      address = 8'(DECODER_TO);
+    end
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        mem[address] <= wd_in;
+        if (fault == FAULT_COUPLING && address == 8'(FAULT_WORD) && !mem[FAULT_WORD][FAULT_BIT] && wd_in[FAULT_BIT]) begin
+          mem[FAULT_WORD + 1][FAULT_BIT] <= 1'b0;
+        end
       end else begin
-        rd_out <= mem[addr_in];
-        if (faulty && addr_in == 8'd5) begin
-          rd_out[3] <= 1'b1;
+        rd_out <= mem[address];
+        if (fault == FAULT_STUCK && address == 8'(FAULT_WORD)) begin
+          rd_out[FAULT_BIT] <= 1'b1;
         end
       end
     end

@@ -1,4 +1,4 @@
-// Behavioural model of the 64x64 register file (one read, one write port), with an optional planted fault.
+// Behavioural model of the 64x64 register file (one read, one write port), with optional planted faults.
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -11,10 +11,32 @@ module fakeregfile_64x64 (
   input  logic [63:0] wmask_in
 );
 
-  logic [63:0] mem [64];
-  logic        faulty;
-  string       fault_path;
-  string       self_path;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // FAULTS
+  // A plusarg +sram_fault=PATH[:KIND][,PATH[:KIND]...] plants a fault in each
+  // macro whose instance path ends in PATH, name by name. KIND is one of
+  //   stuck     word 5 bit 3 reads as 1 (the default)
+  //   coupling  a write that takes word 5 bit 3 from 0 to 1 clears word 6 bit 3
+  //   decoder   address 9 selects word 10 on both ports, so word 9 is never reached
+  // With +sram_fault_sweep=NS the faults are planted one at a time instead:
+  // in time slot k >= 1 of NS nanoseconds, kind (k - 1) % 3 in the macro of
+  // MBIST_FAIL bit (k - 1) / 3, the kinds in the order above.
+  localparam int FAULT_NONE = -1;
+  localparam int FAULT_STUCK = 0;
+  localparam int FAULT_COUPLING = 1;
+  localparam int FAULT_DECODER = 2;
+  localparam int FAULT_WORD = 5;                 // stuck cell, and the coupling aggressor
+  localparam int FAULT_BIT = 3;
+  localparam int DECODER_FROM = 9;
+  localparam int DECODER_TO = 10;
+
+  logic [63:0]  mem [64];
+  int           planted;
+  int           fail_bit;                        // this macro's MBIST_FAIL bit, for the sweep
+  real          sweep_ns;
+  string        self_path;
 
   // A netlist names a flattened instance with an escaped identifier, so drop
   // the backslashes and spaces, and read brackets as underscores.
@@ -60,32 +82,109 @@ module fakeregfile_64x64 (
     return position == self.len();
   endfunction
 
-  // A plusarg +sram_fault=PATH plants a stuck-at-one cell (word 5, bit 3) in
-  // the macro whose instance path ends in PATH, name by name.
+  function automatic int kind_of(input string name);
+    case (name)
+      "", "stuck": return FAULT_STUCK;
+      "coupling": return FAULT_COUPLING;
+      "decoder": return FAULT_DECODER;
+      default: begin
+        $error("%m: unknown SRAM fault kind '%s'", name);
+        return FAULT_NONE;
+      end
+    endcase
+  endfunction
+
+  // The fault planted for this macro by one item PATH[:KIND] of the list.
+  function automatic int planted_by(input string item);
+    int colon;
+    colon = -1;
+    for (int i = 0; i < item.len(); i++) begin
+      if (item[i] == ":") begin
+        colon = i;
+      end
+    end
+    if (colon < 0) begin
+      return path_matches(self_path, plain_path(item)) ? FAULT_STUCK : FAULT_NONE;
+    end
+    if (!path_matches(self_path, plain_path(item.substr(0, colon - 1)))) begin
+      return FAULT_NONE;
+    end
+    return kind_of(item.substr(colon + 1, item.len() - 1));
+  endfunction
+
+  // Kept at module scope: a block with declarations of its own would give %m a name of its own.
+  string fault_list;
+  int    item_start;
+
   initial begin
-    faulty = 1'b0;
+    planted = FAULT_NONE;
+    fail_bit = -1;
+    sweep_ns = 0.0;
     self_path = plain_path($sformatf("%m"));
-    if ($value$plusargs("sram_fault=%s", fault_path)) begin
-      fault_path = plain_path(fault_path);
-      if (path_matches(self_path, fault_path)) begin
-        faulty = 1'b1;
+    if ($value$plusargs("sram_fault=%s", fault_list)) begin
+      item_start = 0;
+      for (int i = 0; i <= fault_list.len(); i++) begin
+        if (i == fault_list.len() || fault_list[i] == ",") begin
+          if (i > item_start && planted_by(fault_list.substr(item_start, i - 1)) != FAULT_NONE) begin
+            planted = planted_by(fault_list.substr(item_start, i - 1));
+          end
+          item_start = i + 1;
+        end
+      end
+    end
+    if ($value$plusargs("sram_fault_sweep=%f", sweep_ns)) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        if (path_matches(self_path, $sformatf("u_slice_%0d.u_buffer.u_check.u_macro", slice))) begin
+          fail_bit = 8 + 5 * slice + 4;
+        end
       end
     end
   end
 
+  function automatic int fault_now();
+    int slot;
+    if (sweep_ns <= 0.0) begin
+      return planted;
+    end
+    slot = int'($floor($realtime / sweep_ns));
+    if (fail_bit < 0 || slot < 1 || (slot - 1) / 3 != fail_bit) begin
+      return FAULT_NONE;
+    end
+    return (slot - 1) % 3;
+  endfunction
+
   // WRITE PORT
   always_ff @(posedge wclk) begin
+    int         fault;
+    logic [5:0] address;
+    logic [63:0] written;
+    fault = fault_now();
+    address = waddr_in;
+    if (fault == FAULT_DECODER && waddr_in == 6'(DECODER_FROM)) begin
+      address = 6'(DECODER_TO);
+    end
     if (wen_in) begin
-      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      written = (wdata_in & wmask_in) | (mem[address] & ~wmask_in);
+      mem[address] <= written;
+      if (fault == FAULT_COUPLING && address == 6'(FAULT_WORD) && !mem[FAULT_WORD][FAULT_BIT] && written[FAULT_BIT]) begin
+        mem[FAULT_WORD + 1][FAULT_BIT] <= 1'b0;
+      end
     end
   end
 
   // READ PORT: a read of the word written in the same cycle returns the old word
   always_ff @(posedge rclk) begin
+    int         fault;
+    logic [5:0] address;
+    fault = fault_now();
+    address = raddr_in;
+    if (fault == FAULT_DECODER && raddr_in == 6'(DECODER_FROM)) begin
+      address = 6'(DECODER_TO);
+    end
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
-      if (faulty && raddr_in == 6'd5) begin
-        rdata_out[3] <= 1'b1;
+      rdata_out <= mem[address];
+      if (fault == FAULT_STUCK && address == 6'(FAULT_WORD)) begin
+        rdata_out[FAULT_BIT] <= 1'b1;
       end
     end
   end
