@@ -243,7 +243,7 @@ ci:
 	$(MAKE) ci-early ci-checks ci-equiv
 
 # The scan-shift self-test breaks copies of the slice's own database, so it runs after the layout.
-ci-selftest: check-selftest dft-selftest-collar flat-timing-selftest
+ci-selftest: check-selftest dft-selftest-collar flat-timing-selftest mbist-sweep-selftest
 
 ci-function: $(LEVELS:%=ci-function-%)
 ci-function-%:
@@ -276,8 +276,10 @@ project.check.check-scan-shift = check-scan-shift
 project.check.check-xcheck = check-xcheck
 project.check.flat-timing = flat-timing FLAT_TIMING_DIR=$(SIGNOFF_OUT)/flat_timing FLAT_SLICE_OUT=$(SIGNOFF_OUT)/sbu_slice \
   FLAT_TOP_RUN=$(SIGNOFF_OUT)/sbu_top
-PROJECT_CHECKS ?= check-floorplan-slice check-floorplan-top check-vt check-collar check-scan-shift check-xcheck
-SIGNOFF_CHECKS ?= $(PROJECT_CHECKS) flat-timing
+project.check.mbist-sweep = mbist-sweep
+project.check.mbist-sweep-netlist = mbist-sweep-netlist
+PROJECT_CHECKS ?= check-floorplan-slice check-floorplan-top check-vt check-collar check-scan-shift check-xcheck mbist-sweep
+SIGNOFF_CHECKS ?= $(PROJECT_CHECKS) mbist-sweep-netlist flat-timing
 
 # In CI a check listed in signoff/pending prints PENDING and passes. Every check runs, and the target
 # fails at the end if any failed.
@@ -300,6 +302,25 @@ ci-equiv:
 	$(MAKE) equiv-selftest
 	$(call pending_check,equiv-sbu_slice,equiv-sbu_slice)
 	$(call pending_check,equiv-sbu_top,equiv-sbu_top)
+
+# MBIST ACCEPTANCE
+# March C- through the controller on every macro, with a stuck cell, a coupling fault and a decoder
+# fault planted in each macro in turn: 84 runs, each flagged by its macro's fail bit alone.
+.PHONY: mbist-sweep mbist-sweep-netlist mbist-sweep-selftest
+mbist-sweep:
+	BENCH_NAME=mbist_sweep tools/bench.sh +test=mbist_sweep +sram_fault_sweep=4000
+
+# The sweep must fail on a copy of the RTL whose register-file compare is cut.
+mbist-sweep-selftest:
+	rm -rf build/checks/bench/rtl_bad && mkdir -p build/checks/bench && cp -r rtl build/checks/bench/rtl_bad
+	patch -s -d build/checks/bench/rtl_bad -p1 < tests/cases/mbist_no_check_compare.patch
+	@if BENCH_NAME=mbist_sweep_bad BENCH_RTL=build/checks/bench/rtl_bad tools/bench.sh +test=mbist_sweep \
+	    +sram_fault_sweep=4000 > build/checks/bench/selftest.out 2>&1; then \
+	  echo "FAIL mbist-sweep-selftest: the sweep passed without the register file's compare"; exit 1; fi
+	@grep -q '^FAIL bench' build/checks/bench/selftest.out && echo "PASS mbist-sweep-selftest: the sweep fails without the register file's compare"
+
+mbist-sweep-netlist:
+	BENCH_NAME=mbist_sweep_netlist tools/bench.sh --netlist +test=mbist_sweep +sram_fault_sweep=4000
 
 # FLAT TIMING
 # The top with its four slice copies as netlists, from the output folders of each level's sign-off run.
