@@ -508,7 +508,9 @@ Unlisted bits read as 0.
      - MBIST busy, from the accepted start command to done or refusal
    * -
      - [3]
-     - unit idle (no valid entry, no snoop waiting for RSP_DONE, every queue and write buffer empty, no flip)
+     - unit idle (no valid entry, no snoop waiting for RSP_DONE, every queue and write buffer empty, no flip);
+       built from registered status of the slices and the top, so it can read 1 for up to two cycles while a
+       snoop or a completion passes from the top into a slice
    * -
      - [4]
      - current epoch
@@ -864,8 +866,9 @@ A write of MBIST_CTRL with bit 0 = 1 is an MBIST command. It is refused at once 
 runs. Otherwise it is accepted. The D2H, snoop and completion inputs go not ready, and after a quiesce period the
 unit checks that it is idle. If it is not, the command is refused and the inputs are ready again. If it is, March C-
 runs on all 28 macros, the fail bits report each macro, the walk returns every region to host bias, done is set and
-the inputs are ready again. The whole run takes under 50,000 cycles. A planted stuck-at fault in any one macro sets
-that macro's fail bit and clears pass. MBIST_FAIL is cleared when the idle check passes, and a refused command leaves
+the inputs are ready again. The whole run takes under 50,000 cycles. A stuck cell, a coupling fault between
+neighbouring words or an address-decoder fault planted in any one macro sets that macro's fail bit alone and clears
+pass. MBIST_FAIL is cleared when the idle check passes, and a refused command leaves
 it unchanged.
 
 Resets at the ports
@@ -915,7 +918,9 @@ its first response leaves. A write W is accepted with its request, and its compl
        last entry, the snoop gets RSP_MISS. Otherwise it gets RSP_CONFLICT and an RSP_DONE after the completion.
    * - Two completions for one entry
      - The first frees the entry. The second is stray and counted in STRAY_CPL, unless a new write has taken the
-       entry and issued in between.
+       entry and issued in between. It then completes the new write: the entry is freed and the H2D response
+       carries the CQID of the completion's tag, so the new write's own CQID gets no response and its own
+       completion is stray.
    * - A write and a flip of its region
      - A write whose lookup comes before the FLIPPING write samples the old epoch and is waited for. One whose lookup
        comes after samples the new epoch and is a WRINV. The H2D epoch bit tells which.

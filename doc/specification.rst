@@ -683,7 +683,10 @@ The cycle count from the start command to done is:
      - about 3,530
 
 That is about one fourteenth of the 50,000-cycle limit. The MBIST run of the testbench prints ``FIGURE mbist_cycles``,
-and the controller's unit bench measures the count from its start input to done (Figures from runs).
+and the controller's unit bench measures the count from its start input to done (Figures from runs). A separate run
+(``+test=mbist_sweep``, ``make mbist-sweep``) plants a stuck cell, a coupling fault and a decoder fault in each of the 28
+macros in turn, 84 MBIST runs, and checks that MBIST_FAIL flags that macro alone. The macro models plant the faults, so
+the same run works on the final netlists (``make mbist-sweep-netlist``).
 MBIST leaves every region in host bias, because the walk follows it.
 
 Scan
