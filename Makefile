@@ -165,7 +165,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # The stage starts from a copy of the router's database, taken whenever routing has run again, and
 # writes 5_route.odb in its place, so it runs once for each routing and the gate and the finish read
 # its result.
-$(BUILD)/sbu_top/stamps/eco: $(BUILD)/sbu_top/stamps/route flow/eco.tcl $(sbu_top_LAYOUT_INPUTS) FORCE
+$(BUILD)/sbu_top/stamps/eco: $(BUILD)/sbu_top/stamps/route flow/eco.tcl flow/slew.tcl $(sbu_top_LAYOUT_INPUTS) FORCE
 	$(call stamp,$@,$(call layout_env,sbu_top))
 $(BUILD)/sbu_top/5_eco.ok: $(BUILD)/sbu_top/stamps/eco | $(BUILD)/sbu_top/5_route.odb
 	@rm -f $@

@@ -4,6 +4,7 @@ set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source flow/slew.tcl
 
 # The last misses after detailed routing are repaired on the routed database: timing is read on the
 # extracted wires, as the routing gate reads it, and only the nets whose cells were added, sized,
@@ -32,11 +33,17 @@ puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_before $hold_befor
 
 # REPAIR
 # Setup first, by sizing only, since the failing input paths carry hold buffers; then the missed
-# hold ends, each to a margin of 2 ps.
+# hold ends, each to a margin of 2 ps; then drivers whose loads come within 30 ps of the slew limit
+# on the extracted wires.
 set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
 global_route -start_incremental
 repair_timing -setup -setup_margin 2 -skip_buffering -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 2 -hold_missed_only
+for {set round 1} {$round <= 3} {incr round} {
+  set sized [size_slew_drivers 30]
+  puts "ECO: slew drivers sized in round $round: $sized"
+  if {$sized == 0} break
+}
 detailed_placement
 check_placement
 
