@@ -8,8 +8,9 @@ block, ``sbu_top``, which contains four copies of the hardened slice ``sbu_slice
 needs from the chip and from its neighbours. The ports, payloads and registers are specified in the Vestibule-SBU
 interface, and the sizes and their derivations in the Vestibule-SBU specification.
 
-Measured figures are from run 17, the latest layouts of both levels. Every table of measured figures has a column
-that names the run, so that the figures can be replaced by those of a later run row by row.
+Measured figures are from run 18, the latest layouts of both levels. A row that names run 17 or an earlier run has
+no run 18 figure yet. Every table of measured figures has a column that names the run, so that the figures can be
+replaced by those of a later run row by row.
 
 Outline and pins
 ================
@@ -26,19 +27,19 @@ Outline and pins
      - 447.552 x 436.32, core inset 1.08 on every side
      - by the chip
      - M1 to M7 for signals, M8 and M9 for power only
-     - 17
+     - 18
    * - ``sbu_slice``
      - 305.856 x 95.04, core inset 1.08 on every side
      - four times inside the top, R0, at x = 70.848 and y = 17.28 + 103.68 s for slice s
      - M1 to M6, and the top routes over it on M7
-     - 17
+     - 18
 
 Pin sides by interface
 ----------------------
 
 The floorplan fixes the edge of each interface. The west pins stay between y = 2 and 384.32 um, below the
 keep-out, and the north pins between x = 52 and 445.55 um, east of it. Within those ranges the pins are placed
-anew in every layout run, so the spans below are those of run 17 and may move.
+anew in every layout run, so the spans below are those of run 18 and may move.
 
 .. list-table::
    :header-rows: 1
@@ -47,32 +48,32 @@ anew in every layout run, so the spans below are those of run 17 and may move.
      - Edge
      - Ports
      - Layers
-     - Span in run 17 (um)
+     - Span in run 18 (um)
    * - link layer
      - west
      - ``d2h_req_*``, ``d2h_data_*``, ``h2d_rsp_*``
      - M4, M6
-     - y 2.0 to 384.1 (data beat y 203.7 to 266.9, H2D response y 146.3 to 153.1)
+     - y 2.0 to 384.1 (data beat y 201.2 to 263.4, H2D response y 154.8 to 166.5)
    * - coherence engine
      - north
      - ``snp_req_*``, ``snp_rsp_*``
      - M5, M7
-     - x 56.7 to 69.7
+     - x 60.3 to 68.7
    * - mesh stop
      - east
      - ``mesh_tx_*``, ``mesh_cpl_*``
      - M4, M6
-     - y 119.6 to 277.5
+     - y 120.3 to 283.5
    * - APB
      - south
      - ``apb_*``
      - M5, M7
-     - x 2.0 to 176.8
+     - x 2.0 to 231.8
    * - clocks and resets
      - south
      - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
      - M5, M7
-     - x 125.7 to 180.4
+     - x 130.0 to 218.4
    * - test
      - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -97,8 +98,12 @@ The slice's pins, which only the top's own wiring meets, are on three edges. Its
      - clock, reset, slice ID, ECC inject, status pulses, MBIST command and fail bits, scan
      - M5
    * - supply
-     - VDD and VSS as M6 straps across the whole width, 10.8 um pitch
+     - VDD and VSS as 515 landing pads on the slice's M6 straps, under the top's M7 straps (Power)
      - M6
+
+The top's credit return registers (``u_completion_router.cpl_credit_q[s]``) are placed in a region beside each
+slice's ``cpl_credit`` pin on the slice's east edge, 2.16 to 10.8 um east of the edge and 6.48 um high, centred on
+the pin.
 
 Keep-out
 --------
@@ -109,7 +114,7 @@ the unit. The top has no rows there and obstructs M1 to M7 over the whole square
 edges of the keep-out.
 
 Only M8 and above may cross it. The unit's own M8 and M9 supply straps run over it, and chip wiring on M8 and above
-may do the same. In the routed top of run 17 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
+may do the same. In the routed top of run 18 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
 and only the unit's M8 and M9 supply straps cross it.
 
 Clocks
@@ -155,8 +160,9 @@ A neighbour's register is assumed to be clocked at that time.
      - 527.4 to 533.0 ps
      - 17
 
-The top's figures were taken with OpenSTA from the top's final netlist and its extracted parasitics at SS, the
-slice's slow timing view and the functional constraints. The arrivals at TT and FF are not yet measured.
+The top's figures were taken with OpenSTA from the top's final netlist of run 17 and its extracted parasitics at SS,
+the slice's slow timing view and the functional constraints. The arrivals at TT and FF, and every arrival on the
+layouts of run 18, are not yet measured.
 
 Port timing
 ===========
@@ -353,7 +359,8 @@ Power
 =====
 
 The unit has one supply, VDD and VSS at 0.63 V at SS. Its supply pins are vertical M9 straps, 1.6 um wide, across the
-whole height of the block (y = 1.07 to 435.25 um), nine for each rail at a pitch of 50 um:
+whole height of the block (y = 1.07 to 435.25 um for VDD and 1.07 to 435.88 um for VSS), nine for each rail at a
+pitch of 50 um:
 
 .. list-table::
    :header-rows: 1
@@ -370,6 +377,30 @@ and M5 and M6 straps in the strips. The M9 straps follow the 50 um pitch of the 
 expected to feed both rails there, so the unit must be placed with its straps under the bump columns. The keep-out
 has the M8 and M9 grid over it and none below M8.
 
+Each slice has nine full-width M6 straps per rail at a pitch of 10.8 um, and one short strap per rail at x = 255.1
+to 271.6 um. Its abstract gives as supply pins only the stretches of these straps that lie under the top's M7
+straps, 0.544 um wide and as high as the strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad left edges, x from the slice's origin (um)
+     - Pads
+     - Run
+   * - VSS
+     - 1.728 + 10.8 k, k = 0 to 28, on each full strap
+     - 262
+     - 18
+   * - VDD
+     - 2.464 + 10.8 k, k = 0 to 27, on each full strap
+     - 253
+     - 18
+
+Each short strap has one pad on the same pitch (k = 24). The rest of every strap lies inside the abstract's M6
+obstruction. A drop analysis of the top therefore joins each slice's current at the 515 pads, where the top's via
+arrays land, and not along the straps.
+
 The specification allows the unit 3% of the supply on each rail, measured from the bumps, which is 18.9 mV at 0.63 V.
 Because the drops of the levels add, the slice takes 1% (6.3 mV) inside itself and the top 2% (12.6 mV). The
 sign-off holds every M9 strap at the supply over its whole length, so the drop along M9 between bumps is not
@@ -385,32 +416,47 @@ corner's 0.7 V, against 1% (7 mV) for the slice and 2% (14 mV) for the top.
      - Run
    * - slice drop, VDD / VSS
      - 6.3 mV
-     - 4.7 mV / 4.0 mV (0.68% / 0.57% of 0.7 V)
-     - 17
+     - 4.7 mV / 4.8 mV (0.68% / 0.68% of 0.7 V)
+     - 18
+   * - top drop at the slices' supply pads, VDD
+     - 12.6 mV
+     - not yet measured by the sign-off on run 18, estimated at 1.8 to 2.6 mV at the floorplan stage
+     - 18
+   * - top drop at the slices' supply pads, VSS
+     - 12.6 mV
+     - not yet measured by the sign-off on run 18, estimated at 2.0 to 2.6 mV at the floorplan stage
+     - 18
+   * - top drop at the bias macros
+     - 12.6 mV
+     - not yet measured by the sign-off on run 18, estimated at up to 8.1 mV at the floorplan stage
+     - 18
    * - top drop away from the slices, VDD
      - 12.6 mV
      - 10.5 mV (1.50% of 0.7 V), in the west strip beside the bias macros
      - 17
-   * - top drop at the slices' supply nodes, VDD
-     - 12.6 mV
-     - 33.5 to 40.1 mV (5.7% of 0.7 V), open
-     - 17
-   * - top drop at the slices' supply nodes, VSS
-     - 12.6 mV
-     - up to 37.8 mV (5.4% of 0.7 V), open
-     - 17
    * - slice power in the sustained workload
      -
-     - 63.7 mW
-     - 17
+     - 63.8 mW
+     - 18
    * - unit power in the sustained workload, the four slices included
      -
      - 357.8 mW
      - 15
 
-The top's drop at the slices misses its share. The sign-off draws each slice's whole current at one node, and our
-own model of the same grid at the floorplan stage gave about 6.6 mV there. The difference is not yet explained. The
-unit's power has not yet been measured on the layouts of run 17.
+The slice's figures are from its sign-off run on run 18, whose ir and power checks passed. That run had not yet
+written its report, so the figures were read from its drop analysis. The slice's sign-off holds each of its ten M6
+strap shapes per rail at the supply over its whole length, while the top's analysis joins the slice's current at the
+pads, so the drop along a slice strap between two pads is in neither figure.
+
+In run 17 the top dropped 33.5 to 40.1 mV (VDD) and up to 37.8 mV (VSS) at the slices, which missed its share. The
+sign-off's drop analysis joins a hardened block's whole current to each of the block's supply pin shapes at the
+point nearest the block's centre. With full-width straps as the slice's pins, that current ran along up to 10 um of
+0.288 um M6 strap to the nearest M7 via. The pads of run 18 put the joint where the top's vias land. The estimates
+above come from the sign-off's own drop analysis on the top at the floorplan stage, with the grid and the slice's
+pads of run 18 and with only the slices and the bias macros drawing current. The top's whole sign-off run on run 18
+has not finished, so its drop is not yet measured by the sign-off, and the figure away from the slices is still the
+one of run 17. The top's grid is the same in both runs. The unit's power has not yet been measured on the layouts of
+run 17 or run 18.
 
 Scan and test
 =============
@@ -439,22 +485,24 @@ domain and one level, and the slices' chains are closed within each slice.
      - ``core_clk``
      - 363 to 364
      - 18 per slice
-     - 17
+     - 18
    * - 176 to 227
      - 52 of the top
      - ``core_clk``
      - 365 to 366
      - 23
-     - 17
+     - 18
    * - 228
      - 1, the APB side of the bridge
      - ``apb_clk``
      - 74
      - none
-     - 17
+     - 18
 
-The chains were traced on the final netlists of run 17, and a shift simulation through every chain passed at both
-levels. Every chain is within the 400 flops allowed. A full load takes 366 shift cycles, 3.66 us at 100 MHz.
+The chains of run 18 were traced on its final netlists from each ``scan_in`` pin over SI and QN to the
+``scan_out`` pin of the same index, and every chain holds the same flops in the same order as the flow's own chain
+lists. The shift simulation through every chain passed at both levels on the final netlists of run 17. Every chain is
+within the 400 flops allowed. A full load takes 366 shift cycles, 3.66 us at 100 MHz.
 
 MBIST
 =====
@@ -531,8 +579,13 @@ command leaves them as they were.
      - Run
    * - ``core_clk`` cycles from the accepted start command to done
      - under 50,000
-     - 3,551 (at most 3,556 over the testbench's runs), about 3.0 us
-     - 17
+     - at most 3,557 over the 84 runs of the fault sweep, on the final netlists and on the RTL, about 3.0 us
+     - 18
+   * - planted faults that set the fail bit of their own macro alone
+     - every one
+     - 84 of 84 (a stuck cell, a coupling fault and a decoder fault in each of the 28 macros), on the final
+       netlists and on the RTL
+     - 18
 
 The APB accesses that start the run and poll it add their own bridge crossings to this time.
 
@@ -549,9 +602,11 @@ Software
 Hand-off views
 ==============
 
-``make handoff`` collects each level's GDS, netlist, SPEF and SDC, the slice's LEF and its Liberty views at the slow,
-typical and fast corners, and the top's LEF. For run 17 the databases of both levels exist, with the slice's views
-that the top was built on, but the collection has not been made.
+``make handoff`` collects, for the slice and for the whole unit, the GDS, the LEF, the netlist with and without
+supply pins, the SPEF and Liberty views at the slow, typical and fast corners, the SDC of each mode and the power and
+drop figures of each level's sign-off report. It also compares the unit's slow Liberty with flat timing of both
+netlists. For run 18 the databases of both levels exist, with the slice's views that the top was built on, but the
+top's sign-off run has not finished and the collection has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -562,12 +617,16 @@ that the top was built on, but the collection has not been made.
      - Run
    * - GDS
      - top with the slices merged
-     - written, LVS clean, DRC not yet judged
-     - 17
+     - written, LVS and DRC not yet judged
+     - 18
+   * - GDS
+     - slice
+     - written, LVS and DRC pass in its sign-off run (DRC on 62 of its 310 windows)
+     - 18
    * - LEF abstract
      - slice
-     - written
-     - 17
+     - written, supply pins as landing pads
+     - 18
    * - LEF abstract
      - top
      - not yet written
@@ -575,19 +634,19 @@ that the top was built on, but the collection has not been made.
    * - Liberty timing model
      - slice, slow, typical and fast
      - written
-     - 17
+     - 18
    * - Liberty timing model
-     - top
-     - not written by the flow
+     - top, slow, typical and fast
+     - not yet written
      -
    * - netlist with scan chains, SPEF
      - top, slice
      - written
-     - 17
+     - 18
    * - SDC
      - top and slice, func, shift and mbist
      - the constraint files of each mode
-     - 17
+     - 18
 
 Estimates and open figures
 ==========================
@@ -600,7 +659,8 @@ The ASAP7 SRAM macros have a typical model only. Their one Liberty view serves a
 - the macros' power, taken from their typical Liberty and the array power that the specification states (5 mW per
   64x256, 4 mW per 256x64 and 2 mW per 64x64 macro), and therefore the unit's power and every drop figure above.
 
-Not yet measured on the layouts of run 17: the top's timing in mbist, its clock slew and skew, its DRC and its power,
-the clocks' arrival at TT and FF, and any view of the whole unit's timing for the chip. The top's drop at the
-slices (5.7%) and its fanout and slew misses are open. Flat timing across both levels passes in every mode at SS and
-FF (+31.8 ps setup, +5.0 ps hold, run 17).
+Not yet measured on the layouts of run 18: every figure of the top's sign-off (its timing in every mode, clock slew
+and skew, fanout and slew, drop, DRC, LVS and power), the clocks' arrival, flat timing across both levels, and any
+view of the whole unit's timing for the chip. On run 17 flat timing across both levels passed in every mode at SS
+and FF (+31.8 ps setup, +5.0 ps hold), and the top had a fanout of 25 and 26 at six clock-leaf buffers and up to
+213.7 ps of slew on two nets.
