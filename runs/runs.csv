@@ -43,3 +43,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17,sbu_top,global route,6.8,0,5.4,,,135181,design repair after global routing buffered 21225 nets over the slices; stopped
 17,sbu_top,final,24.1,0,3.5,0,0,134009,on the run-17 slice; 8578 hold buffers; routing gate passed
 17,both,flat timing,31.8,0,5.0,,,,every mode at SS and FF passes; cpl_credit 0.35 outside against 0.30
+18,sbu_slice,final,20.0,0,8.6,0,0,17516,leaves within fanout 24; kept collar terms; 4823 hold buffers; 62.1%
+18a,sbu_top,route gate,-19.7,-2798.8,,0,0,,hold margin 0: 7947 padding buffers at global route; input-pin paths missed setup; stopped
+18b,sbu_top,route gate,-14.5,-1426.1,,0,0,,hold margin 5 ps: 6545 padding buffers; same paths; stopped
+18c,sbu_top,route gate,-16.6,-90.3,-4.3,0,0,,only missed hold ends repaired; 16 ends left for the ECO stage
+18,sbu_top,final,3.8,0,2.1,0,0,134172,after the ECO stage (sizing, 11 hold buffers, slew drivers, 73 nets rerouted); 6487 hold buffers; 69.4%
