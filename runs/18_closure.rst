@@ -187,3 +187,13 @@ slice 3's pins, as the credit registers did; this is pending.
 MBIST on the final netlists of both levels: the fault sweep flagged all 84 planted faults (a stuck
 cell, a coupling fault and a decoder fault in each of the 28 macros) by the fail bit of their own macro
 alone, in at most 3,557 cycles at 0.833 ns.
+
+The top's whole run (commit a3dc8bd) had reported, when this record was written: PASS for bench
+(16 of 16), gatesim (24 of 24), equiv, coverage, rtl, lvs, grid, placement, crossings and macros; OPEN
+for drc (159 M4.S.2 markers, listed); FAIL for mutants, 25 of 30 caught against 85%::
+
+    FAIL  mutants      1 of 2 items passed, 2707 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    OPEN  drc          3 of 4 items passed, 3574 s
+
+Its timing, clocks, electrical, power, ir and levels checks had not reported, and are not judged here.

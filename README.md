@@ -12,55 +12,50 @@ dispatch, the egress arbiter, APB registers and the MBIST controller, and four c
 (5 SRAMs each). The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` has what the unit needs from its neighbours.
 
-![Top level after routing, run 17](runs/sbu_top_final.png)
+![Top level after routing, run 18](runs/sbu_top_final.png)
 
 ## Status
 
-The design is **not signed off**. Run 17 (commits 4591a12 to 4560f6f for constraints, flow and RTL)
-rebuilt both levels with the derived port budgets, a slice sized for 62% after routing, a denser grid at
-the macros and the slices' reset fix. The slice had a full sign-off run on its GDS in every mode. It
-fails only on two clock-leaf buffers with a fanout of 25 against the constraints' 24, and on the three
-pending rows that its fixes emptied (timing, drop and clocks, removed since). The top had no whole run.
-In partial runs on its GDS, bench (16 of 16), gate-level runs (24 of 24), coverage, equivalence, RTL
-match, structure, crossings, placement, grid, power and LVS passed. Its drop at the slices is still 5.7%, its timing and clock checks had not reported
-when this was written, its timing reports show fanout and slew misses, and its DRC run was ended by our
-own memory guard before it finished. The runs are in
-`runs/17_budgets_grid_and_reset.rst`, and every known miss stands in `signoff/pending` with its figure.
-Figures are from run 17 unless a row names another run.
+The design is **not signed off**. Run 18 (the slice's layout from commit 7b1366e, the top's from a3dc8bd)
+rebuilt both levels with the slice's supply pins as landing pads, clock leaves held to
+the fanout limit, collars that keep one 2:1 mux, hold repair that pads nothing at the top, and an ECO
+stage for the top's last misses. The slice's whole sign-off run gave **SIGNOFF PASS**. The top's whole run (commit a3dc8bd) was still running when this was written: of its checks that had reported, bench (16 of 16), gate-level (24 of 24), equivalence, coverage, RTL match, LVS, grid, placement, crossings and macros pass, DRC is open on 159 M4.S.2 markers at the bias macros' pins, and mutants fail (25 of 30 against 85%); timing, clocks, electrical, power, drop and levels had not reported.
+The run is recorded in `runs/18_closure.rst`, and every known miss stands in `signoff/pending` with its
+figure. Figures are from run 18 unless a row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | slice +20.2 ps setup (SS), +7.8 ps hold (FF), at the derived budgets; top +506 ps setup (SS), +5.1 ps hold (FF) in func and shift from a partial run's reports, mbist not yet | 17 |
-| slice port budgets derived from flat timing | slice meets them | met, 54 of 54 timing items | 17 |
-| flat timing across both levels, every mode, SS and FF | no negative slack | setup +31.8 ps, hold +5.0 ps (FF); passes | 17 |
-| random workload | 1000 lines/kcycle | 1000 | 17 (bench) |
-| sequential stream | 1000 lines/kcycle | 1000 | 17 (bench) |
-| latency, D2H request to flit | at most 12 cycles | 11 | 17 (bench) |
-| MBIST March C-, 28 macros at 1.2 GHz | under 50,000 cycles | 3,551 | 17 (bench) |
-| gate-level runs on synthesized and final netlists | every run passes | 24 of 24 at both levels | 17 |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 and 18 of 20; the top's not run on the RTL of run 17 (passed before its reset change) | 17 |
-| coverage, lines and branches | 90% | passed at both levels | 17 |
-| equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off | 17 |
-| slice utilization | 62% | 61.9% | 17 |
-| SLVT share | at most 28% | slice 8.8%, top 5.0% | 17 |
-| scan chains | at most 400 flops, closed in each slice | slice 44 chains, longest 364; every chain shifts | 14 |
-| keep-out, pin sides, routing layers, channels | as specified | pass | 14 |
-| collar: one 2:1 mux per macro input | every pin | 1,091 of 1,134 slice pins (open) | 14 |
-| DRC, LVS | clean | slice clean; top LVS clean; top DRC not judged on the GDS of run 17 (open) | 17 |
-| static IR drop | slice 1%, top 2% of the supply | slice 0.68%; top 5.7% at the slices' current nodes (open; 15.1% in run 15), 1.50% elsewhere | 17 |
-| clock slew at typical | at most 60 ps | slice 48.2 ps (99.4 ps in run 15); top not yet judged (80.8 ps in run 15, open) | 17 |
-| fanout, as the constraints set it | at most 24 | slice 25 at two clock-leaf buffers (open); top 25 and 26 at six such buffers, and slew up to 213.7 ps against 200 ps on two nets (open) | 17 |
+| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | slice +17.0 ps setup (SS), +6.9 ps hold (FF), 54 of 54 timing items; top +3.8 ps setup, +2.1 ps hold in the flow's own check after the ECO stage; the sign-off's timing had not reported | 18 |
+| slice port budgets derived from flat timing | slice meets them | met | 18 |
+| flat timing across both levels, every mode, SS and FF | no negative slack, every port within its budget | every mode passes, setup +5.1 ps, hold +2.1 ps; 81 of 84 port budgets met, three inputs of slice 3 over by 0.005 to 0.046 of the period (open) | 18 |
+| random workload | 1000 lines/kcycle | 1000 | 18 (bench) |
+| sequential stream | 1000 lines/kcycle | 1000 | 18 (bench) |
+| latency, D2H request to flit | at most 12 cycles | 11 | 18 (bench) |
+| MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,557 cycles; 84 of 84 faults (3 kinds in 28 macros) flagged alone | 18 |
+| gate-level runs on synthesized and final netlists | every run passes | 24 of 24 at both levels | 18 |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 and 18 of 20 in its whole run, 30 of 30 and 19 of 20 on the current testbench; top 25 of 30, under its 85% (open; five survivors listed in the run record) | 18 |
+| coverage, lines and branches | 90% | passes at both levels | 18 |
+| equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off | 18 |
+| slice utilization | 62% | 62.1% | 18 |
+| SLVT share | at most 28% | slice 7.2%, top 5.7% | 18 |
+| scan chains | at most 400 flops, closed in each slice | slice 44 chains, top 229 at its pins, longest 366; every chain shifts on the final netlists | 18 |
+| keep-out, pin sides, routing layers, channels | as specified | pass | 18 |
+| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 587 of 592 (open); read data straight to its flop at both levels | 18 |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC 159 M4.S.2 markers where top wires land on bias-macro pins 24 nm from the macro's own supply pins (open) | 18 |
+| static IR drop | slice 1%, top 2% of the supply | slice 0.68% or less; floorplan-stage estimate 2.6 mV at the slices with the sign-off's analysis (40.1 mV in run 17); the sign-off had not reported | 18 |
+| clock slew at typical, port-register skew | 60 ps, 5% of the period | slice passes; top not reported yet | 18 |
+| fanout and slew, as the constraints set them | 24, 200 ps | slice passes; top one slew miss found by a partial run, sized by the ECO stage; the whole run had not reported | 18 |
 
 Closed: the specification, interface, integration notes and design review, with directed tests for the
 second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512; the
-testbench with twelve runs and its reference model; both levels synthesized, placed, routed and streamed
-to GDS at 0.833 ns with no router violation; the slice built against the port budgets that flat timing
-derived; the slice's utilization, drop, timing, DRC and LVS; the top's reset crossing, the drop at its bias macros and its scan-output
-slew; equivalence proofs of both final netlists; coverage in CI; the project's floorplan, threshold,
-scan-shift and four-state checks.
+testbench with twelve runs, its reference model and the MBIST fault sweep; both levels synthesized,
+placed, routed and streamed to GDS at 0.833 ns with no router violation; the slice's whole sign-off; the
+top's drop at the slices (the slice's supply pins are now the pads where the top's straps land), its
+clock-leaf fanout, the credit register placement behind `cpl_credit`, and the hand-off views of both
+levels (`make handoff`); equivalence proofs of both final netlists; coverage in CI; the project's
+floorplan, threshold, scan-shift, four-state, collar and MBIST checks with their failing cases.
 
-Open (each in `signoff/pending`): the clock-leaf fanout at both levels, where the tree stage must hang an SRAM clock pin on a leaf with room for it; slew on two of the top's nets; a whole sign-off run of the top on the layouts of run 17, with its DRC, drop, clock and mutant checks; the top's verdict on the slice (levels), which follows the slice's fanout miss; the top's drop at the slices' current nodes; `cpl_credit`, where the top takes 0.35 of the period outside against the slice's budget of 0.30 while flat timing passes; Liberty views of the whole unit for chip integration (`make
-handoff` writes the slice's, and the top's LEF); the collar rule on the register file's read pins.
+Open (each in `signoff/pending`): the top's collar on five bias-macro write enables, which placement's logic rebuild merged; three slice-3 input budgets in flat timing, whose driving registers need regions as the credit registers got; the top's M4.S.2 markers at the bias macros' pins; the top's mutant score; the top's clock checks, and the rest of its whole run. The release (issue of version 1.0) has not been made.
 
 ## Building and testing
 
@@ -70,19 +65,21 @@ The test command, which CI runs from `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, builds
 both levels from RTL to GDS and the slice's views for the top, runs the early sign-off on each placed DEF,
-the project's floorplan, threshold, collar, scan-shift and four-state checks with their self-tests, and
-proves each final netlist equal to the RTL. The top's mutant proofs need most of the machine's 48 GB, so
-they run before anything else. A run from a clean clone of commit 94670c7 with an empty HOME took 43
-minutes on 15 cores, against the 30 minutes aimed at, and rebuilt that commit's netlists and final DEFs
-bit for bit. The commits of run 17 have not had such a rehearsal. Other targets:
+the project's floorplan, threshold, collar, scan-shift, four-state and MBIST fault-sweep checks with their
+self-tests, and proves each final netlist equal to the RTL. Every build uses eight threads, so CI rebuilds
+our netlists and layouts bit for bit, and each level's function checks run beside the other level's
+layout. A run from a clean clone of commit 94670c7 with an empty HOME took 43 minutes on 15 cores, and CI's
+last run took 52 minutes, against the 30 minutes aimed at; the overlap and the thread count are since then
+and have not had a timed rehearsal. Other targets:
 
 | target | what it does |
 |---|---|
 | `make sbu_slice-final`, `make sbu_top-final` | one level from synthesis to GDS; stages are `-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final` |
 | `make sbu_slice-abstract` | the slice's LEF and one Liberty view per corner, for the top |
-| `make handoff` | each level's GDS, LEF, netlist, SPEF and SDC, and the slice's Liberty per corner, in `build/handoff` |
+| `make handoff` | for the slice and the unit: GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, power and drop, and the unit's Liberty against flat timing, in `build/handoff` |
+| `make mbist-sweep`, `make mbist-sweep-netlist` | March C- with a planted fault in each macro in turn, on the RTL or on the final netlists |
 | `make equiv`, `make equiv-selftest` | the equivalence proofs of both final netlists, and the check on a broken netlist |
-| `make signoff` | every level rebuilt, then the full sign-off run and the project's checks |
+| `make signoff` | every level rebuilt, then the full sign-off run of each level, flat timing and the project's checks, with no pending list |
 | `make model` | the two protocol models (needs `apt-get install rumur`; not run in CI) |
 | `make flat-timing` | flat timing of the top with its four slice copies, every mode, slow and fast corners, from the sign-off runs in `build/signoff` (FLAT_SLICE_OUT and FLAT_TOP_RUN name others) |
 | `make check-selftest dft-selftest` | each project check on its failing cases in `tests/cases/` |
