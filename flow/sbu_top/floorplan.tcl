@@ -130,32 +130,78 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_dist
 # SCAN FLOPS
 source flow/scan_swap.tcl
 
-# CREDIT RETURN REGISTERS
-# A slice's completion credit leaves its east edge 13 um above the slice's base and has 0.30 of the
-# period outside the slice. The placer drew all four credit registers to the credit counters near
-# slice 1, 210 um from slice 3's pin, which then took 0.35 (run 17). Each register is held to a small
-# region beside its own slice's pin; the longer wire moves to the register's output, which has the
-# whole cycle to the counter.
+# REGISTERS AT SLICE PINS
+# A slice port has a fixed share of the period outside the slice. The placer draws a top register
+# towards the logic around it, which for slice 3 is up to 220 um from the slice's pin: completion
+# credit took 0.35 of the period against 0.30 (run 17), and the valid and credit inputs of slice 3
+# took 0.45 against 0.40 (cpl_valid), 0.48 against 0.45 (h2d_credit) and 0.40 against 0.40
+# (disp_valid, run 18). Each such register is held to a small region beside its own slice's pin,
+# on the slice's outer side of that pin; the long wire moves to the register's other side, which
+# lies inside the top and has the whole cycle.
+set pinned_registers {
+  cpl_credit  u_completion_router.cpl_credit_q
+  cpl_valid   u_completion_router.cpl_valid
+  disp_valid  u_dispatch.disp_valid
+  h2d_credit  u_h2d_merge.g_queue[%d].u_queue.credit
+}
 set slice_index 0
 foreach name $slices {
   set slice [$block findInst $name]
-  set pin_box [[$slice findITerm cpl_credit] getBBox]
-  set registers [lmap inst [$block getInsts] {
-    set plain [string map {\\ {}} [$inst getName]]
-    if {[string first "u_completion_router.cpl_credit_q\[$slice_index\]" $plain] != 0} continue
-    set inst
-  }]
-  if {[llength $registers] != 1} {
-    error "expected one credit register for $name, found [llength $registers]"
+  set slice_box [$slice getBBox]
+  set slice_centre [expr {([$slice_box xMin] + [$slice_box xMax]) / 2}]
+  foreach {pin register} $pinned_registers {
+    # A name with %d numbers the instance; one without numbers the bit.
+    if {[string first %d $register] >= 0} {
+      set prefix "[format $register $slice_index]\$"
+    } else {
+      set prefix "$register\[$slice_index\]\$"
+    }
+    set pin_box [[$slice findITerm $pin] getBBox]
+    set registers [lmap inst [$block getInsts] {
+      set plain [string map {\\ {}} [$inst getName]]
+      if {[string first $prefix $plain] != 0} continue
+      set inst
+    }]
+    if {[llength $registers] != 1} {
+      error "expected one register $prefix for $name/$pin, found [llength $registers]"
+    }
+    if {[$pin_box xMin] > $slice_centre} {
+      set x [expr {[$pin_box xMax] + [um 2.16]}]
+    } else {
+      set x [expr {[$pin_box xMin] - [um 2.16] - [um 8.64]}]
+    }
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set region [odb::dbRegion_create $block "${pin}_$slice_index"]
+    odb::dbBox_create $region $x [expr {$y - [um 3.24]}] [expr {$x + [um 8.64]}] [expr {$y + [um 3.24]}]
+    set group [odb::dbGroup_create $region "${pin}_$slice_index"]
+    $group addInst [lindex $registers 0]
+    puts "[[lindex $registers 0] getName] held beside $name/$pin"
   }
-  set x [expr {[$pin_box xMax] + [um 2.16]}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set region [odb::dbRegion_create $block "cpl_credit_$slice_index"]
-  odb::dbBox_create $region $x [expr {$y - [um 3.24]}] [expr {$x + [um 8.64]}] [expr {$y + [um 3.24]}]
-  set group [odb::dbGroup_create $region "cpl_credit_$slice_index"]
-  $group addInst [lindex $registers 0]
-  puts "[[lindex $registers 0] getName] held beside $name/cpl_credit"
   incr slice_index
 }
+
+# MACRO COLLARS
+# Each bias macro's wrapper holds its collar: the test term, the functional term and the OR that
+# joins them in front of every macro input. Placement's timing repair rebuilt five functional terms
+# into AND3 cells that took in the logic in front of the wrapper (we_in, run 18), so the collar was no
+# longer one 2:1 mux of its own. The wrappers' cells are kept as synthesis wrote them; the nets
+# between them may still take buffers. The slice's final netlist kept every collar without this
+# (run 18) and is left as it is.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string first / [$inst getName]] < 0} continue
+  set wrapper [string range [$inst getName] 0 [string last / [$inst getName]]]
+  foreach cell [$block getInsts] {
+    set name [$cell getName]
+    if {$cell eq $inst || [string first $wrapper $name] != 0} continue
+    if {[string first / [string range $name [string length $wrapper] end]] >= 0} continue
+    $cell setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept == 0} {
+  error "no collar cells found beside the macros"
+}
+puts "MACRO COLLARS $kept cells kept in the wrappers of the bias macros"
 
 save_stage 2_1_floorplan
