@@ -21,65 +21,79 @@ proc signal_nets {inst} {
   }
   return $names
 }
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [signal_nets $inst]]
-}
 
 # TIMING ON THE ROUTED WIRES
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-
-# REPAIR
-# Setup first, by sizing only, since the failing input paths carry hold buffers; then the missed
-# hold ends, each to a margin of 2 ps; then drivers whose loads come within 30 ps of the slew limit
-# on the extracted wires.
-set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
-global_route -start_incremental
-repair_timing -setup -setup_margin 2 -skip_buffering -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 2 -hold_missed_only
-for {set round 1} {$round <= 3} {incr round} {
-  set sized [size_slew_drivers 30]
-  puts "ECO: slew drivers sized in round $round: $sized"
-  if {$sized == 0} break
+proc eco_slacks {} {
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-detailed_placement
-check_placement
+lassign [eco_slacks] setup hold
+puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# NETS TO ROUTE AGAIN
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![info exists before($name)] || [lrange $before($name) 0 2] ne $now} {
-    foreach net [signal_nets $inst] {
+# ROUNDS
+# A round repairs on the extracted wires and routes again the nets whose cells were added, sized,
+# moved or removed. Routing those nets again costs a few ps against the estimate that the repair
+# aimed at (run 19: a 2 ps margin came back as -3.1 ps), so a round that leaves a miss is followed
+# by another with a wider setup margin, up to three.
+set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
+set round 0
+foreach setup_margin {2 8 14} {
+  if {$setup >= 0 && $hold >= 0} break
+  incr round
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [signal_nets $inst]]
+  }
+
+  # REPAIR
+  # Setup first, by sizing only, since the failing input paths carry hold buffers; then the missed
+  # hold ends, each to a margin of 2 ps; then drivers whose loads come within 30 ps of the slew
+  # limit on the extracted wires.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin 2 -hold_missed_only
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set sized [size_slew_drivers 30]
+    puts "ECO round $round: slew drivers sized in pass $pass: $sized"
+    if {$sized == 0} break
+  }
+  detailed_placement
+  check_placement
+
+  # NETS TO ROUTE AGAIN
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![info exists before($name)] || [lrange $before($name) 0 2] ne $now} {
+      foreach net [signal_nets $inst] {
+        dict set changed $net 1
+      }
+    }
+    unset -nocomplain before($name)
+  }
+  foreach name [array names before] {
+    foreach net [lindex $before($name) 3] {
       dict set changed $net 1
     }
   }
-  unset -nocomplain before($name)
-}
-foreach name [array names before] {
-  foreach net [lindex $before($name) 3] {
-    dict set changed $net 1
+  set rerouted 0
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
-}
-set rerouted 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "ECO: [array size before] cells removed, $rerouted nets to route again"
-global_route -end_incremental
+  puts "ECO round $round: [array size before] cells removed, $rerouted nets to route again"
+  array unset before
+  global_route -end_incremental
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+  # DETAILED ROUTE
+  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+  lassign [eco_slacks] setup hold
+  puts [format "ECO round %d (setup margin %d ps): setup %.1f ps, hold %.1f ps" $round $setup_margin $setup $hold]
+}
 save_stage 5_route
-
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-puts [format "ECO after: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "ECO after %d rounds: setup %.1f ps, hold %.1f ps" $round $setup $hold]

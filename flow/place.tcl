@@ -14,7 +14,9 @@ source flow/scan_stitch.tcl
 # PORT BUFFERS
 # Every port that switches meets a buffer first, the scan pins too, so that the neighbour at either
 # level sees one known pin. Clocks are left to the tree.
-# The buffers are kept from repair, which would otherwise take some out again.
+# The buffers are kept from repair, which would otherwise take some out again, and so are the nets
+# between port and buffer: repair at the top's routing hung a second buffer on test_mode's port net
+# (run 19), and the port then met two cells.
 buffer_ports -inputs -outputs
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -22,6 +24,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set pins [$net getITerms]
   if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
     [[lindex $pins 0] getInst] setDoNotTouch 1
+    $net setDoNotTouch 1
   }
 }
 global_connect
