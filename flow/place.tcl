@@ -18,6 +18,23 @@ source flow/scan_stitch.tcl
 # between port and buffer: repair at the top's routing hung a second buffer on test_mode's port net
 # (run 19), and the port then met two cells.
 buffer_ports -inputs -outputs
+# buffer_ports leaves out inputs that a constraint holds constant, such as test_mode under case
+# analysis in the layout's constraints, though they switch in test: those get their buffer here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  set pins [$net getITerms]
+  if {[llength $pins] == 0} continue
+  if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_[$bterm getName]]
+  puts "PORT BUFFER [$bterm getName]: [llength $pins] loads behind one buffer"
+}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
