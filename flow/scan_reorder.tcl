@@ -3,7 +3,9 @@
 # that only the hops between leaves see the tree's skew and need hold repair.
 set block [ord::get_db_block]
 
-set chain_file [open $reports/scan_chains.txt]
+# The stitcher's list is read from a file of its own, so that placement run again with an unchanged
+# result cannot leave its order in the final list when the tree stage is not run again.
+set chain_file [open $reports/scan_chains_stitched.txt]
 set chains [split [string trim [read $chain_file]] "\n"]
 close $chain_file
 

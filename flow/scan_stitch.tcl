@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
   dict lappend flops $port $inst
 }
 
-set chain_file [open $reports/scan_chains.txt w]
+set chain_file [open $reports/scan_chains_stitched.txt w]
 foreach {port first last} $scan_domains {
   if {![dict exists $flops $port]} {
     error "no scan flop is clocked from $port"
