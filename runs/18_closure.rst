@@ -196,4 +196,29 @@ for drc (159 M4.S.2 markers, listed); FAIL for mutants, 25 of 30 caught against 
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
     OPEN  drc          3 of 4 items passed, 3574 s
 
-Its timing, clocks, electrical, power, ir and levels checks had not reported, and are not judged here.
+That run ended with the session before its timing, clocks, electrical, power, ir and levels checks
+reported. They were run again on the same databases in a run of their own (``--only
+timing,power,ir,routing,levels,goals``, the sign-off's partial run, so no verdict), which gave::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  corners      14 of 14 items passed
+    PASS  power        4 of 4 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    FAIL  clocks       24 of 25 items passed
+            fail pending/*: nothing fails under the pending row sbu_top:clocks: remove the row
+    PASS  sdc          33 of 33 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    ERROR goals        0 of 4 items passed
+
+The clocks check passes on the design (the only failing item is the stale pending row, since
+removed); goals needs the bench's figures, which a partial run without the bench does not have. Its
+figures: setup +2.2 ps (SS), hold +1.6 ps (FF), clock slew 41.4 ps at typical, clock skew 46.4 ps,
+port-register skew 24.6 ps (limit 41.7 ps), power 358.3 mW (the four slices at 63.76 mW each from
+their own run, the bias macros as Liberty gives them), static drop 9.93 mV (1.42%, against the top's
+2% share). The mutant check on the later testbench passes at the top in CI (27 of 30 and 18 of 20),
+so with the current testbench only the DRC row stays open on this layout.

@@ -138,18 +138,22 @@ source flow/scan_swap.tcl
 # (disp_valid, run 18). Each such register is held to a small region beside its own slice's pin,
 # on the slice's outer side of that pin; the long wire moves to the register's other side, which
 # lies inside the top and has the whole cycle.
+# The third field is the region's column away from the slice: disp_credit's pin lies 2.9 um above
+# disp_valid's, so its register takes the next column out. disp_credit took 0.44 of the period
+# against 0.40 (run 19) once the three input registers had moved.
 set pinned_registers {
-  cpl_credit  u_completion_router.cpl_credit_q
-  cpl_valid   u_completion_router.cpl_valid
-  disp_valid  u_dispatch.disp_valid
-  h2d_credit  u_h2d_merge.g_queue[%d].u_queue.credit
+  cpl_credit  u_completion_router.cpl_credit_q            0
+  cpl_valid   u_completion_router.cpl_valid               0
+  disp_valid  u_dispatch.disp_valid                       0
+  h2d_credit  u_h2d_merge.g_queue[%d].u_queue.credit      0
+  disp_credit u_dispatch.disp_credit_q                    1
 }
 set slice_index 0
 foreach name $slices {
   set slice [$block findInst $name]
   set slice_box [$slice getBBox]
   set slice_centre [expr {([$slice_box xMin] + [$slice_box xMax]) / 2}]
-  foreach {pin register} $pinned_registers {
+  foreach {pin register column} $pinned_registers {
     # A name with %d numbers the instance; one without numbers the bit.
     if {[string first %d $register] >= 0} {
       set prefix "[format $register $slice_index]\$"
@@ -165,10 +169,11 @@ foreach name $slices {
     if {[llength $registers] != 1} {
       error "expected one register $prefix for $name/$pin, found [llength $registers]"
     }
+    set step [expr {$column * [um 9.72]}]
     if {[$pin_box xMin] > $slice_centre} {
-      set x [expr {[$pin_box xMax] + [um 2.16]}]
+      set x [expr {[$pin_box xMax] + [um 2.16] + $step}]
     } else {
-      set x [expr {[$pin_box xMin] - [um 2.16] - [um 8.64]}]
+      set x [expr {[$pin_box xMin] - [um 2.16] - [um 8.64] - $step}]
     }
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set region [odb::dbRegion_create $block "${pin}_$slice_index"]
