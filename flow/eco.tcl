@@ -45,12 +45,14 @@ foreach setup_margin {2 8 14} {
   }
 
   # REPAIR
-  # Setup first, by sizing only, since the failing input paths carry hold buffers; then the missed
-  # hold ends, each to a margin of 2 ps; then drivers whose loads come within 30 ps of the slew
-  # limit on the extracted wires.
+  # Setup first, by sizing only, since the failing input paths carry hold buffers; then the hold
+  # ends under 6 ps, each to that margin; then drivers whose loads come within 30 ps of the slew
+  # limit on the extracted wires. Flat timing with the slices' own netlists and wires read hold up
+  # to 5 ps worse at the top's input-port registers than this level does with the slices' views
+  # (run 20: -3.1 ps flat against +2.1 ps here at a 2 ps margin).
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin 2 -hold_missed_only
+  repair_timing -hold -hold_margin 6 -hold_missed_only
   for {set pass 1} {$pass <= 3} {incr pass} {
     set sized [size_slew_drivers 30]
     puts "ECO round $round: slew drivers sized in pass $pass: $sized"
