@@ -48,3 +48,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 18b,sbu_top,route gate,-14.5,-1426.1,,0,0,,hold margin 5 ps: 6545 padding buffers; same paths; stopped
 18c,sbu_top,route gate,-16.6,-90.3,-4.3,0,0,,only missed hold ends repaired; 16 ends left for the ECO stage
 18,sbu_top,final,3.8,0,2.1,0,0,134172,after the ECO stage (sizing, 11 hold buffers, slew drivers, 73 nets rerouted); 6487 hold buffers; 69.4%
+19,sbu_top,route gate,-3.0,-3.0,2.1,0,0,,regions at slice-3 input registers and kept bias collars; test_mode met two buffers; stopped
+19b,sbu_slice,final,17.1,0,8.0,0,0,17509,port nets kept from repair; slice rebuilt (62.1%)
+19b,sbu_top,route gate,47.0,0,2.1,0,0,,ECO in rounds; test_mode still met two buffers (input under case analysis); stopped
+19c,sbu_top,final,8.2,0,2.1,0,0,134095,test_mode buffered; collar 592 of 592; flat timing: disp_credit of slice 3 over (0.439 of 0.40)
+20,sbu_top,final,64.6,0,2.1,0,0,134085,disp_credit register region; all 84 port budgets met; flat hold -3.1 ps at top input-port registers
+21,sbu_top,final,64.6,0,6.1,0,0,134097,ECO pads hold ends under 6 ps (260 buffers); 62379 cells; 5.2% SLVT; 69.3%

@@ -12,50 +12,67 @@ dispatch, the egress arbiter, APB registers and the MBIST controller, and four c
 (5 SRAMs each). The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` has what the unit needs from its neighbours.
 
-![Top level after routing, run 18](runs/sbu_top_final.png)
+![Top level after routing, run 21](runs/sbu_top_final.png)
 
 ## Status
 
-The design is **not signed off**. Run 18 (the slice's layout from commit 7b1366e, the top's from a3dc8bd)
-rebuilt both levels with the slice's supply pins as landing pads, clock leaves held to
-the fanout limit, collars that keep one 2:1 mux, hold repair that pads nothing at the top, and an ECO
-stage for the top's last misses. The slice's whole sign-off run gave **SIGNOFF PASS**. The top's whole run (commit a3dc8bd) was still running when this was written: of its checks that had reported, bench (16 of 16), gate-level (24 of 24), equivalence, coverage, RTL match, LVS, grid, placement, crossings and macros pass, DRC is open on 159 M4.S.2 markers at the bias macros' pins, and mutants fail (25 of 30 against 85%); timing, clocks, electrical, power, drop and levels had not reported.
-The run is recorded in `runs/18_closure.rst`, and every known miss stands in `signoff/pending` with its
-figure. Figures are from run 18 unless a row names another run.
+The design is **not signed off**. Two sets of figures stand below, and each row names its run:
+
+- **Run 18** is the last layout of both levels that the sign-off judged. The slice's layout comes from
+  commit 7b1366e and the top's from a3dc8bd. The slice's whole sign-off run gave **SIGNOFF PASS**. The
+  top's whole run was ended by a session's end before its timing checks reported. Its remaining checks
+  were then run on the same databases in a partial run. Together:
+  - pass: bench, gatesim, equiv, coverage, rtl, LVS, grid, placement, crossings, macros, timing
+    (54 of 54), clocks, electrical, power, drop, routing and levels
+  - open: DRC
+  - fail: mutants, on the testbench of that time (25 of 30); the current testbench catches 27 of 30
+    and 18 of 20 at the top in CI.
+- **Run 21** (commit 771d664) is the current flow's layout of both levels. It has passed the flow's own
+  routing gate, the collar check and the scan-shift simulation on its final netlists (the top's
+  scan-shift run was still going when this was written; run 20, whose netlist differs from run 21's
+  only by the ECO's hold buffers, passed the floorplan, threshold and collar checks), and it has had
+  flat timing (below), but **no sign-off run**. The slice
+  changed with it, so the slice's SIGNOFF PASS belongs to run 18's slice only.
+
+The runs are recorded in `runs/18_closure.rst` and `runs/19_pin_registers_and_collars.rst`. Every known
+miss stands in `signoff/pending` with its figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | slice +17.0 ps setup (SS), +6.9 ps hold (FF), 54 of 54 timing items; top +3.8 ps setup, +2.1 ps hold in the flow's own check after the ECO stage; the sign-off's timing had not reported | 18 |
-| slice port budgets derived from flat timing | slice meets them | met | 18 |
-| flat timing across both levels, every mode, SS and FF | no negative slack, every port within its budget | every mode passes, setup +5.1 ps, hold +2.1 ps; 81 of 84 port budgets met, three inputs of slice 3 over by 0.005 to 0.046 of the period (open) | 18 |
-| random workload | 1000 lines/kcycle | 1000 | 18 (bench) |
-| sequential stream | 1000 lines/kcycle | 1000 | 18 (bench) |
-| latency, D2H request to flit | at most 12 cycles | 11 | 18 (bench) |
+| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +17.0 ps setup, +6.9 ps hold; top +2.2 ps setup (SS), +1.6 ps hold (FF), 54 of 54 items at each level | 18 |
+| the same, in the flow's own check of the final databases | no negative slack | slice +17.1 / +8.0 ps; top +64.6 / +6.1 ps (62,379 cells, 69.3%) | 21 |
+| flat timing across both levels, every mode, SS and FF | no negative slack, every port within its budget | every mode passes setup (worst +29.7 ps, SS); hold +4.6 ps at FF and -3.4 ps at SS at one top scan-in end (open); all 84 slice port budgets met | 21 |
+| random workload | 1000 lines/kcycle | 1000 | bench, CI |
+| sequential stream | 1000 lines/kcycle | 1000 | bench, CI |
+| latency, D2H request to flit | at most 12 cycles | 11 | bench, CI |
 | MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,557 cycles; 84 of 84 faults (3 kinds in 28 macros) flagged alone | 18 |
 | gate-level runs on synthesized and final netlists | every run passes | 24 of 24 at both levels | 18 |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 and 18 of 20 in its whole run, 30 of 30 and 19 of 20 on the current testbench; top 25 of 30, under its 85% (open; five survivors listed in the run record) | 18 |
+| mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20, top 27 of 30 and 18 of 20, on the current testbench | slice: separate run in run 18; top: CI of commit 20a8a71 |
 | coverage, lines and branches | 90% | passes at both levels | 18 |
 | equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off | 18 |
-| slice utilization | 62% | 62.1% | 18 |
-| SLVT share | at most 28% | slice 7.2%, top 5.7% | 18 |
-| scan chains | at most 400 flops, closed in each slice | slice 44 chains, top 229 at its pins, longest 366; every chain shifts on the final netlists | 18 |
-| keep-out, pin sides, routing layers, channels | as specified | pass | 18 |
-| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 587 of 592 (open); read data straight to its flop at both levels | 18 |
-| DRC, LVS | clean | slice clean; top LVS clean, DRC 159 M4.S.2 markers where top wires land on bias-macro pins 24 nm from the macro's own supply pins (open) | 18 |
-| static IR drop | slice 1%, top 2% of the supply | slice 0.68% or less; floorplan-stage estimate 2.6 mV at the slices with the sign-off's analysis (40.1 mV in run 17); the sign-off had not reported | 18 |
-| clock slew at typical, port-register skew | 60 ps, 5% of the period | slice passes; top not reported yet | 18 |
-| fanout and slew, as the constraints set them | 24, 200 ps | slice passes; top one slew miss found by a partial run, sized by the ECO stage; the whole run had not reported | 18 |
+| slice utilization | 62% | 62.1% | 18, 21 |
+| SLVT share | at most 28% | slice 7.9%, top 5.2% | 21 |
+| scan chains | at most 400 flops, closed in each slice | slice 44 chains, top 229 at its pins; every chain shifts on the final netlists | 18 |
+| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 21 |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC 159 M4.S.2 markers inside the kit's fakeram_256x64 abstract (open) | 18 |
+| static IR drop | slice 1%, top 2% of the supply | slice 0.68% (4.8 mV); top 1.42% (9.93 mV) | 18 |
+| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 48.9, 17.7 ps; top 41.4, 24.6 ps | 18 |
+| fanout, slew and capacitance, as the constraints set them | 24, 200 ps | pass at both levels | 18 |
+| power at the throughput workload | as the specification estimates | slice 63.8 mW; unit 358.3 mW | 18 |
 
 Closed: the specification, interface, integration notes and design review, with directed tests for the
 second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512; the
 testbench with twelve runs, its reference model and the MBIST fault sweep; both levels synthesized,
-placed, routed and streamed to GDS at 0.833 ns with no router violation; the slice's whole sign-off; the
-top's drop at the slices (the slice's supply pins are now the pads where the top's straps land), its
-clock-leaf fanout, the credit register placement behind `cpl_credit`, and the hand-off views of both
-levels (`make handoff`); equivalence proofs of both final netlists; coverage in CI; the project's
-floorplan, threshold, scan-shift, four-state, collar and MBIST checks with their failing cases.
+placed, routed and streamed to GDS at 0.833 ns with no router violation; the slice's whole sign-off
+(run 18); on run 18's top: timing, clocks, electrical, drop and power at the sign-off; the collar rule
+at both levels and the slice port budgets in flat timing (run 21); the hand-off views of both levels
+(`make handoff`, tested on run 17); equivalence proofs of both final netlists; coverage in CI; the
+project's floorplan, threshold, scan-shift, four-state, collar and MBIST checks with their failing cases.
 
-Open (each in `signoff/pending`): the top's collar on five bias-macro write enables, which placement's logic rebuild merged; three slice-3 input budgets in flat timing, whose driving registers need regions as the credit registers got; the top's M4.S.2 markers at the bias macros' pins; the top's mutant score; the top's clock checks, and the rest of its whole run. The release (issue of version 1.0) has not been made.
+Open (each in `signoff/pending` where it is a check's miss): the top's M4.S.2 markers, which lie
+inside the kit's abstract of the bias macro; one hold end of the top in flat timing at SS, whose reference moves with the slices' registers. Not done: a whole sign-off run of run 21 at
+either level (the top's takes about four hours on this machine), the closing run from a clean checkout,
+and the release (version 1.0).
 
 ## Building and testing
 
