@@ -28,10 +28,12 @@ The design is **not signed off**. Two sets of figures stand below, and each row 
   - fail: mutants, on the testbench of that time (25 of 30); the current testbench catches 27 of 30
     and 18 of 20 at the top in CI.
 - **Run 21** (commit 771d664) is the current flow's layout of both levels. It has passed the flow's own
-  routing gate, the collar check and the scan-shift simulation on its final netlists (the top's
-  scan-shift run was still going when this was written; run 20, whose netlist differs from run 21's
-  only by the ECO's hold buffers, passed the floorplan, threshold and collar checks), and it has had
-  flat timing (below), but **no sign-off run**. The slice
+  routing gate, the collar check and the scan-shift simulation through every chain of both final
+  netlists (slice 44 chains, top 229). Run 20, whose layout differs from run 21's only by the ECO's
+  hold buffers, passed every project check in CI's list (floorplan at both levels, thresholds, collar,
+  scan shift, four-state, MBIST fault sweep). Run 21 has had flat timing (below) and, for its slice, a
+  partial sign-off run in which timing (54 of 54), electrical and parasitics pass; it has had **no
+  whole sign-off run**. The slice
   changed with it, so the slice's SIGNOFF PASS belongs to run 18's slice only.
 
 The runs are recorded in `runs/18_closure.rst` and `runs/19_pin_registers_and_collars.rst`. Every known
