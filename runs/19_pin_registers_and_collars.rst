@@ -76,3 +76,32 @@ Run 20 met all 84 port budgets. Its hold misses were at the top's own input-port
 The top's own check on the same database read +2.1 ps, the ECO's margin then being 2 ps: with the
 slices' own clock trees and wires in place of their Liberty, the top's tree reads those ends up to
 5 ps worse.
+
+Run 21
+------
+
+The ECO padded 260 hold ends to 6 ps in one round (setup +64.6 ps, hold -9.0 ps before it; 545 nets
+routed again). Flow's check of the final database: setup +64.6 ps, hold +6.1 ps, 62,379 cells, 5.2%
+SLVT, 69.3% utilization. On its final netlists the collar check passes at both levels (slice 1,134
+of 1,134 pins, top 592 of 592), and the scan-shift simulation shifts through all 44 slice chains and
+all 229 top chains. Flat timing::
+
+    FLAT TIMING func SS FAIL: setup WNS 29.6670 TNS 0.0000, hold WNS -3.4158 TNS -3.4158 (ps)
+    FLAT TIMING func FF PASS: setup WNS 228.4740 TNS 0.0000, hold WNS 4.6277 TNS 0.0000 (ps)
+    FLAT TIMING FAIL: 6 sessions, 84 port budgets judged, 3 failures
+
+All 84 port budgets are met; the three failures are one end in each mode at SS, ``scan_in[225]`` to
+the scan input of ``u_egress_arbiter.g_queue[1].u_queue.g_entry[0].value[139]``. The top's port
+delays count from the mean clock arrival, and in the flat netlist that mean takes in the slices'
+registers: the path's reference is a register inside slice 2, at 506 ps against 598 ps at the
+end's clock pin. The top alone reads +6.1 ps or more there. This stays in ``signoff/pending`` as
+``flat-timing``.
+
+The slice's partial sign-off run (``--only parasitics,slack,clocks,electrical`` on run 19b's slice,
+which is run 21's) gave::
+
+    PASS  electrical   28 of 28 items passed, 1063 s
+    PASS  parasitics   3 of 3 items passed, 1066 s
+    PASS  slack        54 of 54 items passed, 1070 s
+
+Its clocks check had not reported when this was written.
