@@ -47,10 +47,24 @@ read_parasitics $top_out/parasitics/$corner.spef
 foreach slice $slices { read_parasitics $slice_out/parasitics/$corner.spef -path $slice }
 
 # CONSTRAINTS
-# Clocks are propagated, and the port budgets count from the mean arrival of the built tree.
+# Clocks are propagated, and the port budgets count from the mean arrival of the built tree. The top's
+# ports count from the register that the top's own sign-off chose, since in the flat netlist the
+# mean would also take in the slices' registers. Its constraints as that run applied them are in ns.
 set ::clock_tree_built 1
-set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/sbu_top_$mode.sdc"}]
+set effective $top_out/timing/$mode/$corner/effective.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc $::env(FLAT_SDC)
+} elseif {[file exists $top_out/report.json]} {
+  set sdc $effective
+  if {![file readable $sdc]} { fail "the top's sign-off run left no $sdc" }
+} else {
+  set sdc constraints/sbu_top_$mode.sdc
+  puts "NOTE: no sign-off run of the top, so its port delays count from the flat netlist's mean clock arrival"
+}
+if {$sdc eq $effective} { set_cmd_units -time ns -capacitance fF }
 if {[catch {read_sdc $sdc} message]} { fail "cannot read $sdc: $message" }
+if {$sdc eq $effective} { set_cmd_units -time ps -capacitance fF }
+puts "constraints: $sdc"
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 

@@ -50,6 +50,9 @@ for line in verdicts:
 if not verdicts:
     failures.append("session: no session left a verdict")
 print()
+constraints = out / "constraints.txt"
+if constraints.is_file():
+    print(constraints.read_text().rstrip() + "\n")
 usage = out / "usage.txt"
 if usage.is_file():
     print("\n".join(line for line in usage.read_text().splitlines() if not line.startswith("Command exited")))
