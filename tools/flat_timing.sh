@@ -35,6 +35,7 @@ summary=$out/flat_timing.rpt
 : > "$out/verdicts.txt"
 : > "$out/budgets.txt"
 : > "$out/usage.txt"
+: > "$out/constraints.txt"
 status=0
 
 for mode in $modes; do
@@ -52,6 +53,7 @@ for mode in $modes; do
     [ $session -eq 0 ] || status=1
     echo "$verdict" | tee -a "$out/verdicts.txt"
     grep "^BUDGET " "$out/$name.log" >> "$out/budgets.txt"
+    grep -E "^(NOTE|constraints):" "$out/$name.log" | sed "s/^/$name /" >> "$out/constraints.txt"
   done
 done
 
