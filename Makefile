@@ -196,9 +196,10 @@ sbu_slice-abstract: $(SLICE_VIEWS)
 
 include scripts/handoff.mk
 
-# The top's floorplan needs the slice's views.
-$(BUILD)/sbu_top/stamps/floorplan: $(SLICE_VIEWS)
-$(BUILD)/sbu_top/stamps/synth: $(SLICE_VIEWS)
+# The top's synthesis and every layout stage read the slice's views, so each stamp holds their content.
+$(BUILD)/sbu_top/stamps/synth: $(SLICE_VIEWS) $(SLICE_LIB_slow)
+$(addprefix $(BUILD)/sbu_top/stamps/,floorplan place cts route eco gate final): \
+  $(SLICE_VIEWS) $(SLICE_LIB_slow) $(SLICE_LIB_fast)
 
 # PICTURES
 %.png: %.def
