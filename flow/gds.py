@@ -46,6 +46,19 @@ empty = [cell.name for cell in used
 if empty:
     raise RuntimeError(f"no GDS for {len(empty)} cells, such as {empty[:5]}")
 
+# The kit ships the fakeram macros as abstracts alone. Their LEF pins would stream as drawn metal
+# that no layout stands behind, and fakeram_256x64's signal pins then sit 24 nm from its own supply
+# rails on one M4 track, under the deck's 40 nm. They stay black boxes, their outline alone, as a
+# cell without GDS is; the top's wires and vias that meet their pins are drawn in the top cell.
+outline = layout.find_layer(235, 0)
+if outline is None:
+    raise RuntimeError("no outline layer 235/0 in the stream")
+for cell in used:
+    if cell.name.startswith("fake"):
+        for layer in layout.layer_indexes():
+            if layer != outline:
+                cell.shapes(layer).clear()
+
 # Each block's GDS comes in as a cell of its own, in place of the block's abstract. Cells that the
 # layout has already, such as the standard cells, take the block's drawing of them in place of their
 # own, since adding it would draw every shape twice.
