@@ -36,6 +36,7 @@ puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup $hold]
 # aimed at (run 19: a 2 ps margin came back as -3.1 ps), so a round that leaves a miss is followed
 # by another with a wider setup margin, up to three.
 set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
+file delete -force $reports/5_eco_drc.rpt
 set round 0
 foreach setup_margin {2 8 14} {
   if {$setup >= 0 && $hold >= 0} break
@@ -97,5 +98,46 @@ foreach setup_margin {2 8 14} {
   lassign [eco_slacks] setup hold
   puts [format "ECO round %d (setup margin %d ps): setup %.1f ps, hold %.1f ps" $round $setup_margin $setup $hold]
 }
+
+# LEFTOVER ROUTING VIOLATIONS
+# Nets routed again beside a slice's corner can end in a short that the router's own search does
+# not clear (run 22: two M7 shorts on slice 0's disp_payload pins, at its north-west corner). The
+# signal nets that a marker names lose their wires and are routed afresh, at most twice.
+proc marker_nets {file} {
+  set names {}
+  if {![file exists $file]} { return $names }
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set names $name 1
+    }
+  }
+  close $handle
+  return [dict keys $names]
+}
+for {set pass 1} {$round > 0 && $pass <= 2} {incr pass} {
+  set nets {}
+  foreach name [marker_nets $reports/5_eco_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  if {![llength $nets]} break
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "ECO clean-up $pass: [llength $nets] nets in routing markers to route again"
+  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+}
+if {$round > 0} {
+  lassign [eco_slacks] setup hold
+}
+
 save_stage 5_route
 puts [format "ECO after %d rounds: setup %.1f ps, hold %.1f ps" $round $setup $hold]
