@@ -54,3 +54,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 19c,sbu_top,final,8.2,0,2.1,0,0,134095,test_mode buffered; collar 592 of 592; flat timing: disp_credit of slice 3 over (0.439 of 0.40)
 20,sbu_top,final,64.6,0,2.1,0,0,134085,disp_credit register region; all 84 port budgets met; flat hold -3.1 ps at top input-port registers
 21,sbu_top,final,64.6,0,6.1,0,0,134097,ECO pads hold ends under 6 ps (260 buffers); 62379 cells; 5.2% SLVT; 69.3%
+22,sbu_top,route,31.8,0,6.1,0,2,133923,clean build at 332c1a0: first top netlist synthesized against the current slice views (38571 cells); ECO left two M7 shorts at slice 0's north-west corner; gate failed as in CI
+23,sbu_top,final,31.9,0,6.0,0,0,133923,ECO routes the nets of its own markers again (4 nets; 0 left); fakerams streamed as black boxes; 60881 cells; 7.1% SLVT; 69.3%
+23,sbu_slice,final,17.1,0,8.0,0,0,17509,same layout as runs 19b to 22; GDS streamed with black-box fakerams

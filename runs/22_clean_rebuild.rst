@@ -1,0 +1,100 @@
+Runs 22 and 23: a clean rebuild, the top's stale netlist and the ECO's last shorts
+==================================================================================
+
+CI failed on commit 332c1a0 at the top's routing gate, with two M7 shorts after the ECO. Run 22
+rebuilt both levels with make from an empty build folder at that commit, at eight threads, to see
+whether the failure was CI's alone. It was not: run 22 stopped at the same gate on the same four
+nets. Run 23 is the rebuild after the two fixes below, at commit 0cf880e, and the first layout of
+both levels that the sign-off has judged since run 18.
+
+The top's netlist of runs 19 to 21 was stale
+--------------------------------------------
+
+Run 22 synthesized the top to 38,571 cells, where runs 19 to 21 had 38,603. Synthesis itself
+repeats: a second run on the same inputs gave the same netlist byte for byte. The difference was in
+the stamps. The top's synthesis reads the slice's slow Liberty view, but its stamp held only the
+slice's LEF. The LEF has not changed since run 18, while the Liberty view changed with the slice in
+run 19b, so runs 19 to 21 kept a top netlist synthesized against run 18's slice. The layout stages
+of the top did not hold the slice's timing views in their stamps either. Those three runs can
+therefore not be rebuilt from their commits, and their top figures describe a netlist that a clean
+build no longer makes. The top's synthesis and every layout stage now hold the slow and fast views
+(92ff479).
+
+Layouts repeat
+--------------
+
+Every stage of the slice in run 22 equals run 21's (the same DEF from synthesis to the final
+database), and the top's floorplan, placement and clock tree of runs 22 and 23 are identical. The
+top's detailed routing now needs eight optimization iterations where run 21 needed five (163
+violations after the sixth, most of them at slice 0's north-west corner) and ends clean.
+
+The ECO's shorts
+----------------
+
+The ECO sized 43 slew drivers and repaired hold, then routed 304 nets again. Its detailed routing
+ended with two shorts that the router's own search did not clear::
+
+    violation type: Short
+        srcs: net:net1304 net:net13515
+        bbox = (70.2720, 112.4370) - (70.3040, 112.6830) on Layer M7
+    violation type: Short
+        srcs: net:net7489 net:net8873
+        bbox = (70.6560, 112.2450) - (70.6880, 112.8110) on Layer M7
+
+Three of the nets drive slice 0's ``disp_payload`` pins (bits 97, 230 and 490), whose M7 wires run
+down the slice's west edge to its north-west corner. CI's log names the same four nets. The ECO now
+reads its own routing report, destroys the wires of the signal nets that a marker names and routes
+them again, at most twice (0cf880e). In run 23 one such pass took the four nets and left no marker;
+the routing gate passed.
+
+Streaming the fakeram macros
+----------------------------
+
+The top's DRC markers of run 18 (159 M4.S.2) lay inside the abstract of fakeram_256x64, whose LEF
+pins the stream had drawn as M4 next to the macro's own supply rails. The kit ships no GDS for the
+fakeram macros, so the stream now keeps them as black boxes, their outline alone (cc253a5). The
+sign-off's LVS takes such a macro as its LEF pins. The spacing of the top's wires to those pins is
+then judged by the router's check and the sign-off's routing check, which read the LEF, and no
+longer by the KLayout deck.
+
+Flat timing's reference
+-----------------------
+
+The flat-timing script now reads, for each mode and corner, the constraints that the top's sign-off
+run applied (its effective SDC), so that the top's ports count from the register that the top's own
+sign-off chose (b883b96). Run 21's one SS hold miss came from the flat netlist's mean taking in the
+slices' 64,000 registers. It fails when the top's run left no such file, which was seen once on a
+copy of run 18's output without them.
+
+Results
+-------
+
+=======================================  ======================  ===================
+figure                                   run 21 (stale netlist)  run 23
+=======================================  ======================  ===================
+top, synthesized cells                   38,603                  38,571
+top, flow's check of the final database  +64.6 / +6.1 ps         +31.9 / +6.0 ps
+top, cells, SLVT share, utilization      62,379, 5.2%, 69.3%     60,881, 7.1%, 69.3%
+top, routing markers after the ECO       0                       2, then 0
+slice, flow's check                      +17.1 / +8.0 ps         +17.1 / +8.0 ps
+=======================================  ======================  ===================
+
+The project's checks on run 23's final databases (``make signoff-checks`` without flat timing) all
+pass: floorplan at both levels (slice 62.1%), thresholds (slice 7.9%, top 7.1% SLVT), the collar at
+both levels (1,134 of 1,134 and 592 of 592 pins, read data straight to its flop), scan shift through
+every chain (44 and 229), four-state, and the MBIST fault sweep on the RTL and on the final netlists
+(84 of 84 faults flagged by their macro alone, 3,557 cycles).
+
+The slice's whole sign-off run on run 23 gave SIGNOFF PASS (28 passed, 2 hours at six jobs)::
+
+    PASS  lvs          7 of 7 items passed, 458 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_64x64
+    PASS  slack        54 of 54 items passed, 1770 s
+    PASS  drc          3 of 3 items passed, 3542 s
+    PASS  mutants      2 of 2 items passed, 3855 s
+            note: survivor 93 (control): rtl/sbu_pending_table.sv:318: u_table.table_read stuck at 1 as the condition of 's2_op <= s1_op;', in the logic of u_table.s2_op
+    PASS  clocks       15 of 15 items passed, 7235 s
+    figures: ... power_mw=63.802 period_ns=0.833 setup_slack_ns=0.014837 hold_slack_ns=0.007867 ...
+    SIGNOFF PASS sbu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's whole run on the same databases is below.
