@@ -12,69 +12,68 @@ dispatch, the egress arbiter, APB registers and the MBIST controller, and four c
 (5 SRAMs each). The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` has what the unit needs from its neighbours.
 
-![Top level after routing, run 21](runs/sbu_top_final.png)
+![Top level after routing, run 23](runs/sbu_top_final.png)
 
 ## Status
 
-The design is **not signed off**. Two sets of figures stand below, and each row names its run:
+The design is **not signed off**. The figures below come from run 23, whose layouts of both levels
+were built with make from the flow of commit 0cf880e (the slice's database equals that of a clean
+build at 332c1a0, and the top's was synthesized afresh). The sign-off runs read the repository at
+commit 37732d7, which changes no layout input. The run is recorded in `runs/22_clean_rebuild.rst`.
 
-- **Run 18** is the last layout of both levels that the sign-off judged. The slice's layout comes from
-  commit 7b1366e and the top's from a3dc8bd. The slice's whole sign-off run gave **SIGNOFF PASS**. The
-  top's whole run was ended by a session's end before its timing checks reported. Its remaining checks
-  were then run on the same databases in a partial run. Together:
-  - pass: bench, gatesim, equiv, coverage, rtl, LVS, grid, placement, crossings, macros, timing
-    (54 of 54), clocks, electrical, power, drop, routing and levels
-  - open: DRC
-  - fail: mutants, on the testbench of that time (25 of 30); the current testbench catches 27 of 30
-    and 18 of 20 at the top in CI.
-- **Run 21** (commit 771d664) is the current flow's layout of both levels. It has passed the flow's own
-  routing gate, the collar check and the scan-shift simulation through every chain of both final
-  netlists (slice 44 chains, top 229). Run 20, whose layout differs from run 21's only by the ECO's
-  hold buffers, passed every project check in CI's list (floorplan at both levels, thresholds, collar,
-  scan shift, four-state, MBIST fault sweep). Run 21 has had flat timing (below) and, for its slice, a
-  partial sign-off run in which timing (54 of 54), electrical and parasitics pass; it has had **no
-  whole sign-off run**. The slice
-  changed with it, so the slice's SIGNOFF PASS belongs to run 18's slice only.
+- **Slice**: the whole sign-off run gave **SIGNOFF PASS** (28 checks passed, none pending).
+- **Top**: the whole sign-off run was started after the slice's and had not finished when this was
+  written. Reported so far: pass for lock, size, structure, design, equiv, rtl, coverage, bench,
+  crossings, gatesim, LVS, placement and grid; **fail for mutants** (25 of 30 against 85%).
+  The mutant check's proof of survivors that no output uses was ended by the operating system for
+  want of memory (`yosys exited with -9`) while six checks ran side by side, so no survivor was set
+  aside as equivalent. CI, where that proof runs, caught 27 of 30 on the same testbench. The other
+  checks (DRC, timing, clocks, electrical, power, drop, routing, levels) have not reported.
+- **Project checks** on run 23's final databases all pass: floorplan at both levels, thresholds,
+  collar, scan shift through every chain, four-state and the MBIST fault sweep on the RTL and on the
+  final netlists. Flat timing passes setup and hold in every mode and corner run, and misses one
+  slice port budget (below).
 
-The runs are recorded in `runs/18_closure.rst` and `runs/19_pin_registers_and_collars.rst`. Every known
-miss stands in `signoff/pending` with its figure.
+Runs 19 to 21 (commits 5e427fa to 771d664) kept a top netlist that was synthesized against run 18's
+slice views, because the top's stamps did not hold the slice's Liberty views. Their top figures
+can't be rebuilt from their commits and are superseded by run 23's. Every known miss stands in
+`signoff/pending` with its figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +17.0 ps setup, +6.9 ps hold; top +2.2 ps setup (SS), +1.6 ps hold (FF), 54 of 54 items at each level | 18 |
-| the same, in the flow's own check of the final databases | no negative slack | slice +17.1 / +8.0 ps; top +64.6 / +6.1 ps (62,379 cells, 69.3%) | 21 |
-| flat timing across both levels, every mode, SS and FF | no negative slack, every port within its budget | every mode passes setup (worst +29.7 ps, SS); hold +4.6 ps at FF and -3.4 ps at SS at one top scan-in end (open); all 84 slice port budgets met | 21 |
-| random workload | 1000 lines/kcycle | 1000 | bench, CI |
-| sequential stream | 1000 lines/kcycle | 1000 | bench, CI |
-| latency, D2H request to flit | at most 12 cycles | 11 | bench, CI |
-| MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,557 cycles; 84 of 84 faults (3 kinds in 28 macros) flagged alone | 18 |
-| gate-level runs on synthesized and final netlists | every run passes | 24 of 24 at both levels | 18 |
-| mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20, top 27 of 30 and 18 of 20, on the current testbench | slice: separate run in run 18; top: CI of commit 20a8a71 |
-| coverage, lines and branches | 90% | passes at both levels | 18 |
-| equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off | 18 |
-| slice utilization | 62% | 62.1% | 18, 21 |
-| SLVT share | at most 28% | slice 7.9%, top 5.2% | 21 |
-| scan chains | at most 400 flops, closed in each slice | slice 44 chains, top 229 at its pins; every chain shifts on the final netlists | 18 |
-| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 21 |
-| DRC, LVS | clean | slice clean; top LVS clean, DRC 159 M4.S.2 markers inside the kit's fakeram_256x64 abstract (open) | 18 |
-| static IR drop | slice 1%, top 2% of the supply | slice 0.68% (4.8 mV); top 1.42% (9.93 mV) | 18 |
-| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 48.9, 17.7 ps; top 41.4, 24.6 ps | 18 |
-| fanout, slew and capacitance, as the constraints set them | 24, 200 ps | pass at both levels | 18 |
-| power at the throughput workload | as the specification estimates | slice 63.8 mW; unit 358.3 mW | 18 |
+| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +14.8 ps setup, +7.9 ps hold, 54 of 54 items; top not yet reported | 23 |
+| the same, in the flow's own check of the final databases | no negative slack | slice +17.1 / +8.0 ps; top +31.9 / +6.0 ps (60,881 cells, 69.3%) | 23 |
+| flat timing across both levels, SS and FF | no negative slack, every port within its budget | func and shift: setup worst +12.6 ps (SS), hold worst +4.9 ps (FF); 55 of 56 slice port budgets met, `egr_flit` out of slice 3 at 0.495 of the period against 0.45 (open); mbist not yet run | 23 |
+| random workload | 1000 lines/kcycle | 1000 | 23 |
+| sequential stream | 1000 lines/kcycle | 1000 | 23 |
+| latency, D2H request to flit | at most 12 cycles | 11 | 23 |
+| MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,557 cycles; 84 of 84 faults (3 kinds in 28 macros) flagged alone | 23 |
+| gate-level runs on synthesized and final netlists | every run passes | 24 of 24 at both levels | 23 |
+| mutants | 26 of 30, 14 of 20 | slice passes (one control survivor); top 25 of 30 in the whole run (fail, above), 27 of 30 in CI | 23 |
+| coverage, lines and branches | 90% | passes at both levels | 23 |
+| equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off and by the project's proof | 23 |
+| slice utilization | 62% | 62.1% | 23 |
+| SLVT share | at most 28% | slice 7.9%, top 7.1% | 23 |
+| scan chains | at most 400 flops, closed in each slice | slice 44 chains of 363 to 364; top 229 of 74 to 366; every chain shifts on the final netlists | 23 |
+| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 23 |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC not yet reported | 23 |
+| static IR drop | slice 1%, top 2% of the supply | slice passes (sign-off); top 1.42% (9.93 mV) in run 18, not yet reported for run 23 | 23, 18 |
+| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice passes; top not yet reported (run 18: 41.4, 24.6 ps) | 23, 18 |
+| power at the throughput workload | as the specification estimates | slice 63.8 mW; unit 358.3 mW in run 18, not yet reported for run 23 | 23, 18 |
 
 Closed: the specification, interface, integration notes and design review, with directed tests for the
 second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512; the
 testbench with twelve runs, its reference model and the MBIST fault sweep; both levels synthesized,
-placed, routed and streamed to GDS at 0.833 ns with no router violation; the slice's whole sign-off
-(run 18); on run 18's top: timing, clocks, electrical, drop and power at the sign-off; the collar rule
-at both levels and the slice port budgets in flat timing (run 21); the hand-off views of both levels
-(`make handoff`, tested on run 17); equivalence proofs of both final netlists; coverage in CI; the
-project's floorplan, threshold, scan-shift, four-state, collar and MBIST checks with their failing cases.
+placed, routed and streamed to GDS at 0.833 ns with no router violation, from an empty build folder;
+the slice's whole sign-off (run 23); the collar rule at both levels; the hand-off views of both levels
+(`make handoff`, tested on run 17); equivalence proofs of both final netlists; the project's
+floorplan, threshold, scan-shift, four-state, collar and MBIST checks with their failing cases.
 
-Open (each in `signoff/pending` where it is a check's miss): the top's M4.S.2 markers, which lie
-inside the kit's abstract of the bias macro; one hold end of the top in flat timing at SS, whose reference moves with the slices' registers. Not done: a whole sign-off run of run 21 at
-either level (the top's takes about four hours on this machine), the closing run from a clean checkout,
-and the release (version 1.0).
+Open: the top's mutant check in the whole run (memory, above), the rest of the top's whole run, and
+`egr_flit`'s port budget in flat timing. The top's routing needs eight iterations at slice 0's
+north-west corner, where the ECO's nets also crowd, so a top layout now takes about 45 minutes at
+eight threads. Not done: the closing run from a clean checkout, `make handoff` on run 23 and the
+release (version 1.0).
 
 ## Building and testing
 
@@ -87,9 +86,10 @@ both levels from RTL to GDS and the slice's views for the top, runs the early si
 the project's floorplan, threshold, collar, scan-shift, four-state and MBIST fault-sweep checks with their
 self-tests, and proves each final netlist equal to the RTL. Every build uses eight threads, so CI rebuilds
 our netlists and layouts bit for bit, and each level's function checks run beside the other level's
-layout. A run from a clean clone of commit 94670c7 with an empty HOME took 43 minutes on 15 cores, and CI's
-last run took 52 minutes, against the 30 minutes aimed at; the overlap and the thread count are since then
-and have not had a timed rehearsal. Other targets:
+layout. CI's last run (commit 332c1a0) failed at the top's routing gate after 101 minutes, against the
+30 minutes aimed at. Most of that time is the top's layout (detailed routing about 24 minutes and the
+ECO's routing about 18 in run 23) and the mutant checks. No timed run of the current commit has been
+made. Other targets:
 
 | target | what it does |
 |---|---|
