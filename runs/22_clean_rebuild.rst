@@ -97,4 +97,44 @@ The slice's whole sign-off run on run 23 gave SIGNOFF PASS (28 passed, 2 hours a
     figures: ... power_mw=63.802 period_ns=0.833 setup_slack_ns=0.014837 hold_slack_ns=0.007867 ...
     SIGNOFF PASS sbu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's whole run on the same databases is below.
+Flat timing of run 23
+---------------------
+
+Flat timing read the top's netlist, parasitics and applied constraints from its whole sign-off run
+while that run was still going (its timing checks write them first), with the slice's sign-off
+output. Every session run passes setup and hold::
+
+    FLAT TIMING func SS PASS: setup WNS 12.6423 TNS 0.0000, hold WNS 18.1084 TNS 0.0000 (ps)
+    FLAT TIMING func FF PASS: setup WNS 192.5421 TNS 0.0000, hold WNS 4.8629 TNS 0.0000 (ps)
+    FLAT TIMING shift SS PASS: setup WNS 172.4312 TNS 0.0000, hold WNS 18.1084 TNS 0.0000 (ps)
+    FLAT TIMING shift FF PASS: setup WNS 435.0990 TNS 0.0000, hold WNS 4.8629 TNS 0.0000 (ps)
+    FLAT TIMING mbist SS PASS: setup WNS 12.6423 TNS 0.0000, hold WNS 18.1084 TNS 0.0000 (ps)
+
+The SS hold end of run 21 at the top's scan input now reads +18.1 ps. One slice port budget is
+over in func and mbist::
+
+    func   egr_flit         out      0.4125    0.4953    0.3748    0.4499   -0.0377  u_slice_3/egr_flit[143]  over
+
+The top carries slice 3's ``egr_flit`` through three buffers (about 270 ps) to slice 3's egress
+queue. The placer spread that queue's registers down the east strip: the register of bit 58 stands
+at y = 148 um, beside slice 1 and about 207 um south of slice 3's pin. The path meets setup by
+112 ps in flat timing, because the queue's clock arrives late, and the top's layout constraints hold
+no budget for a slice output, so the flow saw nothing to mend. In run 21's netlist the same budget
+was met. A region for each slice's egress queue beside that slice's pins is the next step; it is
+pending. Mbist at FF was not run.
+
+The top's whole run
+-------------------
+
+The top's whole sign-off run on run 23 started after the slice's. Its mutant check failed, 25 of 30
+against 85%::
+
+    FAIL  mutants      1 of 2 items passed, 4871 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: yosys exited with -9
+
+The survivors are the five of run 18's top run. The check's proof of survivors that no output uses
+ran out of memory beside the other checks (six jobs; two of its proofs took 16 and 21 GB) and was
+ended by the operating system, so none of the five was set aside. CI of commit bdb2d39, which ran
+that check with fewer checks beside it and on the same RTL and testbench, caught 27 of 30. We have not yet run the check alone
+on this run.

@@ -27,7 +27,7 @@ commit 37732d7, which changes no layout input. The run is recorded in `runs/22_c
   crossings, gatesim, LVS, placement and grid; **fail for mutants** (25 of 30 against 85%).
   The mutant check's proof of survivors that no output uses was ended by the operating system for
   want of memory (`yosys exited with -9`) while six checks ran side by side, so no survivor was set
-  aside as equivalent. CI, where that proof runs, caught 27 of 30 on the same testbench. The other
+  aside as equivalent. CI of commit bdb2d39, on the same RTL and testbench, caught 27 of 30. The other
   checks (DRC, timing, clocks, electrical, power, drop, routing, levels) have not reported.
 - **Project checks** on run 23's final databases all pass: floorplan at both levels, thresholds,
   collar, scan shift through every chain, four-state and the MBIST fault sweep on the RTL and on the
@@ -43,13 +43,13 @@ can't be rebuilt from their commits and are superseded by run 23's. Every known 
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +14.8 ps setup, +7.9 ps hold, 54 of 54 items; top not yet reported | 23 |
 | the same, in the flow's own check of the final databases | no negative slack | slice +17.1 / +8.0 ps; top +31.9 / +6.0 ps (60,881 cells, 69.3%) | 23 |
-| flat timing across both levels, SS and FF | no negative slack, every port within its budget | func and shift: setup worst +12.6 ps (SS), hold worst +4.9 ps (FF); 55 of 56 slice port budgets met, `egr_flit` out of slice 3 at 0.495 of the period against 0.45 (open); mbist not yet run | 23 |
+| flat timing across both levels, SS and FF | no negative slack, every port within its budget | func and shift at SS and FF, mbist at SS: setup worst +12.6 ps (SS), hold worst +4.9 ps (FF); every slice port budget met but `egr_flit` out of slice 3, at 0.495 of the period against 0.45 in func and mbist (open); mbist at FF not yet run | 23 |
 | random workload | 1000 lines/kcycle | 1000 | 23 |
 | sequential stream | 1000 lines/kcycle | 1000 | 23 |
 | latency, D2H request to flit | at most 12 cycles | 11 | 23 |
 | MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,557 cycles; 84 of 84 faults (3 kinds in 28 macros) flagged alone | 23 |
 | gate-level runs on synthesized and final netlists | every run passes | 24 of 24 at both levels | 23 |
-| mutants | 26 of 30, 14 of 20 | slice passes (one control survivor); top 25 of 30 in the whole run (fail, above), 27 of 30 in CI | 23 |
+| mutants | 26 of 30, 14 of 20 | slice passes (one control survivor); top 25 of 30 in the whole run (fail, above), 27 of 30 in CI of bdb2d39 | 23 |
 | coverage, lines and branches | 90% | passes at both levels | 23 |
 | equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off and by the project's proof | 23 |
 | slice utilization | 62% | 62.1% | 23 |
