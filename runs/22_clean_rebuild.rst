@@ -53,9 +53,14 @@ Streaming the fakeram macros
 The top's DRC markers of run 18 (159 M4.S.2) lay inside the abstract of fakeram_256x64, whose LEF
 pins the stream had drawn as M4 next to the macro's own supply rails. The kit ships no GDS for the
 fakeram macros, so the stream now keeps them as black boxes, their outline alone (cc253a5). The
-sign-off's LVS takes such a macro as its LEF pins. The spacing of the top's wires to those pins is
-then judged by the router's check and the sign-off's routing check, which read the LEF, and no
-longer by the KLayout deck.
+sign-off's LVS takes such a macro as its LEF pins, and passed at both levels.
+
+This did not clear the markers. The sign-off's DRC also takes a black box's LEF pins and rails into
+its windows, and in run 23's top run the markers stand where the top's wire ends on each pin and
+the rail starts 24 nm further in (edges at x = 29.832 and 29.856 um in the eastern column, 18.832
+and 18.856 um in the mirrored western one; at least 155 markers in the windows that had finished
+when this was written). The pin and its rail are both the kit's, so the DRC row is back in
+``signoff/pending`` with this attempt.
 
 Flat timing's reference
 -----------------------
