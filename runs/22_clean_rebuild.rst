@@ -136,8 +136,11 @@ pending. Mbist at FF was not run.
 The top's whole run
 -------------------
 
-The top's whole sign-off run on run 23 started after the slice's. Its mutant check failed, 25 of 30
-against 85%::
+The top's whole sign-off run on run 23 started after the slice's, at six jobs. When this record was
+written (about two and a half hours in) these checks had passed: lock, size, structure, design,
+equiv, rtl, coverage, bench, crossings, gatesim, LVS, placement, grid, DRC, power, electrical,
+parasitics, slack (54 of 54 items) and corners. Exceptions, constrained, clocks, sdc, drop, routing,
+levels and goals had not reported. Its mutant check failed, 25 of 30 against 85%::
 
     FAIL  mutants      1 of 2 items passed, 4871 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)

@@ -24,11 +24,13 @@ commit 37732d7, which changes no layout input. The run is recorded in `runs/22_c
 - **Slice**: the whole sign-off run gave **SIGNOFF PASS** (28 checks passed, none pending).
 - **Top**: the whole sign-off run was started after the slice's and had not finished when this was
   written. Reported so far: pass for lock, size, structure, design, equiv, rtl, coverage, bench,
-  crossings, gatesim, LVS, placement, grid and DRC; **fail for mutants** (25 of 30 against 85%).
+  crossings, gatesim, LVS, placement, grid, DRC, power, electrical, parasitics, timing (54 of 54
+  items) and corners; **fail for mutants** (25 of 30 against 85%).
   The mutant check's proof of survivors that no output uses was ended by the operating system for
   want of memory (`yosys exited with -9`) while six checks ran side by side, so no survivor was set
   aside as equivalent. CI of commit bdb2d39, on the same RTL and testbench, caught 27 of 30. The other
-  checks (timing, clocks, electrical, power, drop, routing, levels) have not reported.
+  checks (exceptions, constrained, clocks, sdc, drop, routing, levels, goals) had not reported at
+  22:30 on 2026-12-24.
 - **Project checks** on run 23's final databases all pass: floorplan at both levels, thresholds,
   collar, scan shift through every chain, four-state and the MBIST fault sweep on the RTL and on the
   final netlists. Flat timing passes setup and hold in every mode and corner run, and misses one
@@ -41,7 +43,7 @@ can't be rebuilt from their commits and are superseded by run 23's. Every known 
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +14.8 ps setup, +7.9 ps hold, 54 of 54 items; top not yet reported | 23 |
+| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +14.8 ps setup, +7.9 ps hold, 54 of 54 items; top 54 of 54 items pass (its slack figures come at the end of the run) | 23 |
 | the same, in the flow's own check of the final databases | no negative slack | slice +17.1 / +8.0 ps; top +31.9 / +6.0 ps (60,881 cells, 69.3%) | 23 |
 | flat timing across both levels, SS and FF | no negative slack, every port within its budget | func and shift at SS and FF, mbist at SS: setup worst +12.6 ps (SS), hold worst +4.9 ps (FF); every slice port budget met but `egr_flit` out of slice 3, at 0.495 of the period against 0.45 in func and mbist (open); mbist at FF not yet run | 23 |
 | random workload | 1000 lines/kcycle | 1000 | 23 |
@@ -59,7 +61,8 @@ can't be rebuilt from their commits and are superseded by run 23's. Every known 
 | DRC, LVS | clean | clean at both levels (top: 396 of 1,980 windows, as the sign-off samples them) | 23 |
 | static IR drop | slice 1%, top 2% of the supply | slice passes (sign-off); top 1.42% (9.93 mV) in run 18, not yet reported for run 23 | 23, 18 |
 | clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice passes; top not yet reported (run 18: 41.4, 24.6 ps) | 23, 18 |
-| power at the throughput workload | as the specification estimates | slice 63.8 mW; unit 358.3 mW in run 18, not yet reported for run 23 | 23, 18 |
+| fanout, slew and capacitance, as the constraints set them | 24, 200 ps | pass at both levels | 23 |
+| power at the throughput workload | as the specification estimates | slice 63.8 mW; the top's check passes (its figure comes at the end of the run; unit 358.3 mW in run 18) | 23, 18 |
 
 Closed: the specification, interface, integration notes and design review, with directed tests for the
 second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512; the
