@@ -1997,6 +1997,104 @@ module sbu_tb;
     reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F0F);
   endtask
 
+  // The load of the part above, sampled in epoch 1, so that the other counter
+  // passes 1,024 too. The last write of each slice is held longest, and the
+  // sweep must wait for those four. The completions of the sweep's last lines
+  // are then held, and the flip must wait for them and count none as stray.
+  task automatic flip_sweep_held(logic [15:0] region);
+    logic [31:0] value;
+    logic [31:0] strays_before;
+    longint flits_before;
+    longint responses_before;
+    longint waited;
+    int last [$];
+    int cqid;
+    int count;
+    int stored;
+    int written;
+
+    // writes below must sample epoch 1
+    if (model.epoch_now() == 1'b0) begin
+      flip(region, 1'b0);
+    end
+    reg_read(REG_STRAY_CPL, strays_before);
+
+    // old epoch past 1,024
+    u_mesh.hold_all = 1'b1;
+    flits_before = scoreboard.flit_count;
+    responses_before = scoreboard.response_count;
+    count = 0;
+    for (int k = 0; k < 5; k++) begin
+      for (int set = 0; set < SETS; set++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          cqid = send_write(model.region_line_at((k == 4) ? region : region ^ 16'h0200, 2'(slice), 6'(set), 4'(k)),
+                            random.chance(50));
+          count++;
+          if (k == 4 && set == SETS - 1) begin
+            last.push_back(cqid);
+          end
+        end
+      end
+    end
+    waited = 0;
+    while (scoreboard.flit_count - flits_before < count && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    if (scoreboard.flit_count - flits_before < count) begin
+      fail($sformatf("%0d of %0d writes issued with their completions held", scoreboard.flit_count - flits_before,
+                     count));
+    end
+
+    // all but the last four complete
+    flip_start(region, 1'b1);
+    foreach (last[k]) begin
+      u_mesh.hold(last[k]);
+    end
+    u_mesh.hold_all = 1'b0;
+    waited = 0;
+    while (scoreboard.response_count - responses_before < count - last.size() && waited < 6000) begin
+      tick();
+      waited++;
+    end
+    tick(100);
+    reg_read(REG_FLIP_STATUS, value);
+    if (scoreboard.response_count - responses_before != count - last.size() || !value[FLIP_BUSY] ||
+        scoreboard.sweep_flits != 0) begin
+      fail($sformatf("with %0d of %0d old-epoch writes answered the flip has FLIP_STATUS %h and %0d clean-invalidates",
+                     scoreboard.response_count - responses_before, count, value, scoreboard.sweep_flits));
+    end
+
+    // completions of the sweep's last lines held
+    foreach (last[k]) begin
+      u_mesh.release_hold(last[k]);
+    end
+    waited = 0;
+    while (scoreboard.sweep_flits < REGION_LINES - 64 && waited < 8000) begin
+      tick();
+      waited++;
+    end
+    u_mesh.hold_flip = 1'b1;
+    while (scoreboard.sweep_flits < REGION_LINES && waited < 8000) begin
+      tick();
+      waited++;
+    end
+    tick(100);
+    reg_read(REG_FLIP_STATUS, value);
+    if (scoreboard.sweep_flits != REGION_LINES || !value[FLIP_BUSY]) begin
+      fail($sformatf("with the last completions of its %0d clean-invalidates held the flip has FLIP_STATUS %h",
+                     scoreboard.sweep_flits, value));
+    end
+    reg_expect(REG_STRAY_CPL, strays_before);
+
+    u_mesh.hold_flip = 1'b0;
+    flip_finish();
+    drain();
+    reg_expect(REG_STRAY_CPL, strays_before);
+    check_region_clean(region, stored, written);
+    reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F0F);
+  endtask
+
   // +part=NAME runs one part alone, for debugging
   task automatic test_flip();
     string part;
@@ -2006,6 +2104,7 @@ module sbu_tb;
     set_window(12'h2C3, 1'b1);
     if (part == "all" || part == "regions") flip_regions();
     if (part == "all" || part == "many") flip_many_outstanding(16'h5A17);
+    if (part == "all" || part == "held") flip_sweep_held(16'h3C81);
   endtask
 
   task automatic flip_regions();
