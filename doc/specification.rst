@@ -687,6 +687,10 @@ and the controller's unit bench measures the count from its start input to done 
 (``+test=mbist_sweep``, ``make mbist-sweep``) plants a stuck cell, a coupling fault and a decoder fault in each of the 28
 macros in turn, 84 MBIST runs, and checks that MBIST_FAIL flags that macro alone. The macro models plant the faults, so
 the same run works on the final netlists (``make mbist-sweep-netlist``).
+In the runs ``mbist``, ``mbist_fault`` and ``mbist_sweep`` the testbench also follows the pins of every macro and
+checks that each MBIST run brought it exactly one whole March C-, in the element and address order of the table
+above and one operation a cycle. March C- alone does not see a collar that swaps addresses in the same way in every
+element.
 MBIST leaves every region in host bias, because the walk follows it.
 
 Scan

@@ -69,6 +69,8 @@ package sbu_ref_model_pkg;
     logic [3:0]    ecc_slices;
     bit            ecc_single;
     bit            ecc_double;
+    logic [3:0]    check_single;                  // slices whose check bits read with one lane's bit flipped
+    logic [3:0]    check_double;                  // and with two bits of one lane flipped
     string         slice_macro_names [SLICE_MACROS];
     bit            flip_old_epoch;
 
@@ -79,6 +81,8 @@ package sbu_ref_model_pkg;
       slice_macro_names[2] = "u_buffer.u_data_lo";
       slice_macro_names[3] = "u_buffer.u_data_hi";
       slice_macro_names[4] = "u_buffer.u_check";
+      check_single = '0;
+      check_double = '0;
       reset();
     endfunction
 
@@ -241,18 +245,26 @@ package sbu_ref_model_pkg;
     endfunction
 
     // ERROR INJECTION
+    // A flip planted in the check bits is taken to be in a lane other than
+    // the one that ECC_INJECT flips.
     function bit poisons(logic [ADDR_BITS-1:0] line);
-      return ecc_double && ecc_slices[slice_of(line)];
+      return (ecc_double && ecc_slices[slice_of(line)]) || check_double[slice_of(line)];
     endfunction
 
     function bit corrects(logic [ADDR_BITS-1:0] line);
-      return ecc_single && !ecc_double && ecc_slices[slice_of(line)];
+      return !poisons(line) && ((ecc_single && ecc_slices[slice_of(line)]) || check_single[slice_of(line)]);
     endfunction
 
     function void ecc_written(logic [31:0] value);
       ecc_slices = value[3:0];
       ecc_single = value[ECC_SINGLE];
       ecc_double = value[ECC_DOUBLE];
+    endfunction
+
+    // The check-bit register file is a macro, so a core reset leaves these.
+    function void check_flips_planted(logic [3:0] single_slices, logic [3:0] double_slices);
+      check_single = single_slices;
+      check_double = double_slices;
     endfunction
 
     // PAYLOADS

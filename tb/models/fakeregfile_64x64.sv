@@ -1,4 +1,12 @@
 // Behavioural model of the 64x64 register file (one read, one write port), with optional planted faults.
+
+// READ FLIPS
+// A testbench may plant bit flips at run time. Each key names macros as an
+// +sram_fault path does, and every read of those macros returns its mask flipped.
+package fakeregfile_64x64_flip_pkg;
+  logic [63:0] read_flip [string];
+endpackage
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -172,6 +180,17 @@ module fakeregfile_64x64 (
     end
   end
 
+  function automatic logic [63:0] read_flip_now();
+    logic [63:0] flip;
+    flip = '0;
+    foreach (fakeregfile_64x64_flip_pkg::read_flip[path]) begin
+      if (path_matches(self_path, plain_path(path))) begin
+        flip = flip | fakeregfile_64x64_flip_pkg::read_flip[path];
+      end
+    end
+    return flip;
+  endfunction
+
   // READ PORT: a read of the word written in the same cycle returns the old word
   always_ff @(posedge rclk) begin
     int         fault;
@@ -182,7 +201,7 @@ module fakeregfile_64x64 (
       address = 6'(DECODER_TO);
     end
     if (ren_in) begin
-      rdata_out <= mem[address];
+      rdata_out <= mem[address] ^ read_flip_now();
       if (fault == FAULT_STUCK && address == 6'(FAULT_WORD)) begin
         rdata_out[FAULT_BIT] <= 1'b1;
       end
