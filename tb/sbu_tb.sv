@@ -1774,21 +1774,195 @@ module sbu_tb;
     drain();
   endtask
 
-  // Every pending-table entry of every slice: eight writes to one line in
-  // each set, so that each way is allocated, blocked, woken, issued and freed.
-  task automatic ordering_every_entry();
-    u_mesh.delay_low = 30;
-    u_mesh.delay_high = 60;
-    for (int set = 0; set < SETS; set++) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        for (int k = 0; k < WAYS; k++) begin
-          void'(send_write(model.region_line_at(16'h0ACE, 2'(slice), 6'(set), 4'd0), random.chance(50)));
+  // The flit of a write must name the way that the write took in its set.
+  task automatic expect_entry(int cqid, logic [5:0] set, int way, string case_name);
+    logic [8:0] entry;
+    if (!scoreboard.has_write(cqid, case_name) || scoreboard.write_at(cqid, 1) < 0) begin
+      return;
+    end
+    entry = scoreboard.last_write[cqid].tag[TAG_ENTRY_LO +: 9];
+    if (entry !== {set, 3'(way)}) begin
+      fail($sformatf("%s: write cqid %0d to set %0d took way %0d, expected way %0d", case_name, cqid, set, entry[2:0],
+                     way));
+    end
+  endtask
+
+  // Eight sets of every slice at a time, so that the blocked writes fit the
+  // write buffer. In the first round a bystander write is issued in way 0 and
+  // a chain of seven writes to one line fills ways 1 to 7, blocked behind its
+  // head in way 1. Both are held, then the head is released and the chain is
+  // woken way by way while the bystander stays issued beside it. The
+  // bystander must still be answered once it is released. In the second
+  // round ways 0 and 1 are freed under a held head in way 2, two more writes
+  // of the head's line are blocked there, and the bystander sits in way 3.
+  localparam int ENTRY_BATCH = 8;
+
+  task automatic every_entry_first_round(int first_set);
+    int bystander [SLICES][ENTRY_BATCH];
+    int chain [SLICES][ENTRY_BATCH][WAYS-1];
+    logic [5:0] set;
+    for (int k = 0; k < WAYS; k++) begin
+      for (int b = 0; b < ENTRY_BATCH; b++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          set = 6'(first_set + b);
+          if (k == 0) begin
+            bystander[slice][b] = send_write(model.region_line_at(16'h0ACE, 2'(slice), set, 4'd0), random.chance(50));
+            u_mesh.hold(bystander[slice][b]);
+          end else begin
+            chain[slice][b][k-1] = send_write(model.region_line_at(16'h0ACE, 2'(slice), set, 4'd1), random.chance(50));
+            if (k == 1) begin
+              u_mesh.hold(chain[slice][b][0]);
+            end
+          end
         end
       end
     end
-    drain(20000);
-    u_mesh.delay_low = 4;
-    u_mesh.delay_high = 40;
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_write(chain[slice][b][WAYS-2], 0, 2000);
+        wait_write(chain[slice][b][0], 1, 2000);
+      end
+    end
+    tick(30);
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        set = 6'(first_set + b);
+        expect_entry(bystander[slice][b], set, 0, "every entry");
+        expect_entry(chain[slice][b][0], set, 1, "every entry");
+        for (int k = 1; k < WAYS - 1; k++) begin
+          if (scoreboard.write_at(chain[slice][b][k], 1) >= 0) begin
+            fail($sformatf("write %0d of a line in set %0d of slice %0d issued while the head was held", k, set,
+                           slice));
+          end
+        end
+        u_mesh.release_hold(chain[slice][b][0]);
+      end
+    end
+
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_write(chain[slice][b][WAYS-2], 3, 2000);
+      end
+    end
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        set = 6'(first_set + b);
+        for (int k = 1; k < WAYS - 1; k++) begin
+          expect_entry(chain[slice][b][k], set, k + 1, "every entry");
+        end
+        u_mesh.release_hold(bystander[slice][b]);
+      end
+    end
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_write(bystander[slice][b], 3, 1000);
+      end
+    end
+    drain();
+  endtask
+
+  task automatic every_entry_second_round(int first_set);
+    int low [SLICES][ENTRY_BATCH][2];
+    int head [SLICES][ENTRY_BATCH];
+    int blocked [SLICES][ENTRY_BATCH][2];
+    int bystander [SLICES][ENTRY_BATCH];
+    logic [5:0] set;
+    for (int k = 0; k < 3; k++) begin
+      for (int b = 0; b < ENTRY_BATCH; b++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          set = 6'(first_set + b);
+          if (k < 2) begin
+            low[slice][b][k] = send_write(model.region_line_at(16'h0ACE, 2'(slice), set, 4'(k + 2)), 1'b1);
+            u_mesh.hold(low[slice][b][k]);
+          end else begin
+            head[slice][b] = send_write(model.region_line_at(16'h0ACE, 2'(slice), set, 4'd4), random.chance(50));
+            u_mesh.hold(head[slice][b]);
+          end
+        end
+      end
+    end
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        set = 6'(first_set + b);
+        wait_write(head[slice][b], 1, 2000);
+        expect_entry(low[slice][b][0], set, 0, "every entry");
+        expect_entry(low[slice][b][1], set, 1, "every entry");
+        expect_entry(head[slice][b], set, 2, "every entry");
+        u_mesh.release_hold(low[slice][b][0]);
+        u_mesh.release_hold(low[slice][b][1]);
+      end
+    end
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_write(low[slice][b][0], 3, 1000);
+        wait_write(low[slice][b][1], 3, 1000);
+      end
+    end
+
+    // two writes of the head's line in the freed ways, then the bystander
+    for (int k = 0; k < 3; k++) begin
+      for (int b = 0; b < ENTRY_BATCH; b++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          set = 6'(first_set + b);
+          if (k < 2) begin
+            blocked[slice][b][k] = send_write(model.region_line_at(16'h0ACE, 2'(slice), set, 4'd4),
+                                              random.chance(50));
+          end else begin
+            bystander[slice][b] = send_write(model.region_line_at(16'h0ACE, 2'(slice), set, 4'd5), random.chance(50));
+            u_mesh.hold(bystander[slice][b]);
+          end
+        end
+      end
+    end
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_write(bystander[slice][b], 1, 2000);
+      end
+    end
+    tick(20);
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        set = 6'(first_set + b);
+        expect_entry(bystander[slice][b], set, 3, "every entry");
+        if (scoreboard.write_at(blocked[slice][b][0], 1) >= 0 ||
+            scoreboard.write_at(blocked[slice][b][1], 1) >= 0) begin
+          fail($sformatf("a write in set %0d of slice %0d issued while the head of its line was held", set, slice));
+        end
+        u_mesh.release_hold(head[slice][b]);
+      end
+    end
+
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_write(blocked[slice][b][1], 3, 2000);
+      end
+    end
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        set = 6'(first_set + b);
+        expect_entry(blocked[slice][b][0], set, 0, "every entry");
+        expect_entry(blocked[slice][b][1], set, 1, "every entry");
+        u_mesh.release_hold(bystander[slice][b]);
+      end
+    end
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_write(bystander[slice][b], 3, 1000);
+      end
+    end
+    drain();
+  endtask
+
+  // Every pending-table entry of every slice is allocated blocked, woken,
+  // issued and freed, and sits issued or blocked while another way of its set
+  // is woken.
+  task automatic ordering_every_entry();
+    for (int first_set = 0; first_set < SETS; first_set += ENTRY_BATCH) begin
+      every_entry_first_round(first_set);
+    end
+    for (int first_set = 0; first_set < SETS; first_set += ENTRY_BATCH) begin
+      every_entry_second_round(first_set);
+    end
   endtask
 
   // Two completions for one entry, where another write to the same set takes
