@@ -1,113 +1,3 @@
-// MARCH C- AT THE MACRO PINS
-// A checker bound into each macro model counts the whole March C- runs that
-// reach the macro's pins, with the element order and address order of the
-// specification and one operation a cycle.
-package sbu_tb_march_pkg;
-  int    complete [string];                      // whole runs, by checker path
-  string broken [string];                        // where the last partial run stopped
-endpackage
-
-module sbu_tb_march_check #(
-  parameter int DEPTH = 64
-) (
-  input logic                     clk,
-  input logic                     read,
-  input logic                     write,
-  input logic [$clog2(DEPTH)-1:0] read_address,
-  input logic [$clog2(DEPTH)-1:0] write_address,
-  input logic                     zeros,         // write data all 0
-  input logic                     ones           // write data all 1
-);
-
-  timeunit 1ns;
-  timeprecision 1ps;
-
-  localparam int STEPS = 10 * DEPTH;
-
-  int    step;
-  bit    first_down;                             // M0 and M5 may run either way
-  bit    last_down;
-  string path;
-
-  initial begin
-    step = 0;
-    first_down = 1'b0;
-    last_down = 1'b0;
-    path = $sformatf("%m");
-    sbu_tb_march_pkg::complete[path] = 0;
-  end
-
-  // Whether this cycle's access is operation number at of the run, for the
-  // given directions of M0 and M5.
-  function automatic bit fits(int at, bit down_first, bit down_last);
-    int  element;
-    int  index;
-    bit  second;
-    bit  down;
-    bit  to_write;
-    int  address;
-    if (at < DEPTH) begin
-      element = 0;
-      index = at;
-      second = 1'b1;
-    end else if (at < 9 * DEPTH) begin
-      element = 1 + (at - DEPTH) / (2 * DEPTH);
-      index = ((at - DEPTH) % (2 * DEPTH)) / 2;
-      second = ((at - DEPTH) % 2) == 1;
-    end else begin
-      element = 5;
-      index = at - 9 * DEPTH;
-      second = 1'b0;
-    end
-    case (element)
-      0: down = down_first;
-      3, 4: down = 1'b1;
-      5: down = down_last;
-      default: down = 1'b0;
-    endcase
-    address = down ? DEPTH - 1 - index : index;
-    to_write = second && element != 5;
-    if (to_write) begin
-      return write && !read && int'(write_address) == address && ((element == 1 || element == 3) ? ones : zeros);
-    end
-    return read && !write && int'(read_address) == address;
-  endfunction
-
-  // M0 and M5 take the direction of their first access.
-  function automatic bit accepts(int at);
-    if (at == 0 || at == 9 * DEPTH) begin
-      for (int direction = 0; direction < 2; direction++) begin
-        if (fits(at, direction[0], direction[0])) begin
-          if (at == 0) begin
-            first_down = direction[0];
-          end else begin
-            last_down = direction[0];
-          end
-          return 1'b1;
-        end
-      end
-      return 1'b0;
-    end
-    return fits(at, first_down, last_down);
-  endfunction
-
-  always @(posedge clk) begin
-    if (step > 0 && accepts(step)) begin
-      step++;
-    end else if (step > 0 || read || write) begin
-      if (step > 1) begin
-        sbu_tb_march_pkg::broken[path] = $sformatf("stopped at operation %0d of %0d at %0t", step, STEPS, $time);
-      end
-      step = accepts(0) ? 1 : 0;
-    end
-    if (step == STEPS) begin
-      sbu_tb_march_pkg::complete[path]++;
-      step = 0;
-    end
-  end
-
-endmodule
-
 module sbu_tb;
 
   timeunit 1ns;
@@ -233,37 +123,6 @@ module sbu_tb;
     .scan_en          (scan_en),
     .scan_in          (scan_in),
     .scan_out         (scan_out)
-  );
-
-  // MARCH CHECKERS
-  bind fakeram7_64x256 sbu_tb_march_check #(.DEPTH(64)) u_march_check (
-    .clk           (clk),
-    .read          (ce_in && !we_in),
-    .write         (ce_in && we_in),
-    .read_address  (addr_in),
-    .write_address (addr_in),
-    .zeros         (wd_in == '0),
-    .ones          (&wd_in)
-  );
-
-  bind fakeram_256x64 sbu_tb_march_check #(.DEPTH(256)) u_march_check (
-    .clk           (clk),
-    .read          (ce_in && !we_in),
-    .write         (ce_in && we_in),
-    .read_address  (addr_in),
-    .write_address (addr_in),
-    .zeros         (wd_in == '0),
-    .ones          (&wd_in)
-  );
-
-  bind fakeregfile_64x64 sbu_tb_march_check #(.DEPTH(64)) u_march_check (
-    .clk           (rclk),
-    .read          (ren_in),
-    .write         (wen_in),
-    .read_address  (raddr_in),
-    .write_address (waddr_in),
-    .zeros         (wdata_in == '0),
-    .ones          (&wdata_in)
   );
 
   // NEIGHBOURS, all reset with core_rst_n as the integration rule asks
@@ -1001,21 +860,21 @@ module sbu_tb;
   int march_before [string];
 
   function automatic void march_mark();
-    march_before = sbu_tb_march_pkg::complete;
+    march_before = macro_march_pkg::complete;
   endfunction
 
   // Each of the 28 macros has seen exactly runs more whole March C- runs at its pins.
   function automatic void march_expect(int runs);
     string stop;
-    if (sbu_tb_march_pkg::complete.num() != 8 + 4 * SLICE_MACROS) begin
-      fail($sformatf("%0d macros have a March checker, expected %0d", sbu_tb_march_pkg::complete.num(),
+    if (macro_march_pkg::complete.num() != 8 + 4 * SLICE_MACROS) begin
+      fail($sformatf("%0d macros have a March checker, expected %0d", macro_march_pkg::complete.num(),
                      8 + 4 * SLICE_MACROS));
     end
-    foreach (sbu_tb_march_pkg::complete[path]) begin
-      if (sbu_tb_march_pkg::complete[path] != march_before[path] + runs) begin
-        stop = sbu_tb_march_pkg::broken.exists(path) ? sbu_tb_march_pkg::broken[path] : "never started";
+    foreach (macro_march_pkg::complete[path]) begin
+      if (macro_march_pkg::complete[path] != march_before[path] + runs) begin
+        stop = macro_march_pkg::broken.exists(path) ? macro_march_pkg::broken[path] : "never started";
         fail($sformatf("%s saw %0d whole March C- runs, expected %0d (last partial run %s)", path,
-                       sbu_tb_march_pkg::complete[path] - march_before[path], runs, stop));
+                       macro_march_pkg::complete[path] - march_before[path], runs, stop));
       end
     end
   endfunction

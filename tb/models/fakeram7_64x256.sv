@@ -154,6 +154,17 @@ module fakeram7_64x256 (
     return (slot - 1) % 3;
   endfunction
 
+  // MARCH C- CHECK
+  macro_march_check #(.DEPTH(64)) u_march_check (
+    .clk           (clk),
+    .read          (ce_in && !we_in),
+    .write         (ce_in && we_in),
+    .read_address  (addr_in),
+    .write_address (addr_in),
+    .zeros         (wd_in == '0),
+    .ones          (&wd_in)
+  );
+
   // MEMORY
   // A write leaves rd_out as it was; a read updates it.
   always_ff @(posedge clk) begin
