@@ -8,9 +8,10 @@ block, ``sbu_top``, which contains four copies of the hardened slice ``sbu_slice
 needs from the chip and from its neighbours. The ports, payloads and registers are specified in the Vestibule-SBU
 interface, and the sizes and their derivations in the Vestibule-SBU specification.
 
-Measured figures are from run 18, the latest layouts of both levels. A row that names run 17 or an earlier run has
-no run 18 figure yet. Every table of measured figures has a column that names the run, so that the figures can be
-replaced by those of a later run row by row.
+Measured figures are from run 23, the current layouts of both levels. A row that names run 18 or an earlier run has
+no run 23 figure yet. Most of these are figures of the top's sign-off, whose run on the layouts of run 23 has not
+finished. Every table of measured figures has a column that names the run, so that the figures can be replaced by
+those of a later run row by row.
 
 Outline and pins
 ================
@@ -27,19 +28,20 @@ Outline and pins
      - 447.552 x 436.32, core inset 1.08 on every side
      - by the chip
      - M1 to M7 for signals, M8 and M9 for power only
-     - 18
+     - 23
    * - ``sbu_slice``
      - 305.856 x 95.04, core inset 1.08 on every side
      - four times inside the top, R0, at x = 70.848 and y = 17.28 + 103.68 s for slice s
      - M1 to M6, and the top routes over it on M7
-     - 18
+     - 23
 
 Pin sides by interface
 ----------------------
 
 The floorplan fixes the edge of each interface. The west pins stay between y = 2 and 384.32 um, below the
 keep-out, and the north pins between x = 52 and 445.55 um, east of it. Within those ranges the pins are placed
-anew in every layout run, so the spans below are those of run 18 and may move.
+anew in every layout run, so the spans below are those of run 23 and may move. Each span runs from the first to the
+last pin centre.
 
 .. list-table::
    :header-rows: 1
@@ -48,39 +50,40 @@ anew in every layout run, so the spans below are those of run 18 and may move.
      - Edge
      - Ports
      - Layers
-     - Span in run 18 (um)
+     - Span in run 23 (um)
    * - link layer
      - west
      - ``d2h_req_*``, ``d2h_data_*``, ``h2d_rsp_*``
      - M4, M6
-     - y 2.0 to 384.1 (data beat y 201.2 to 263.4, H2D response y 154.8 to 166.5)
+     - y 2.0 to 384.1 (data beat y 200.5 to 264.4, H2D response y 157.3 to 164.6)
    * - coherence engine
      - north
      - ``snp_req_*``, ``snp_rsp_*``
      - M5, M7
-     - x 60.3 to 68.7
+     - x 61.6 to 69.6
    * - mesh stop
      - east
      - ``mesh_tx_*``, ``mesh_cpl_*``
      - M4, M6
-     - y 120.3 to 283.5
+     - y 119.8 to 283.6
    * - APB
      - south
      - ``apb_*``
      - M5, M7
-     - x 2.0 to 231.8
+     - x 2.0 to 176.4
    * - clocks and resets
      - south
      - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
      - M5, M7
-     - x 130.0 to 218.4
+     - x 125.6 to 179.1
    * - test
      - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5, M7
      - x 2.8 to 445.5
 
-The slice's pins, which only the top's own wiring meets, are on three edges. Its north edge has none.
+The slice's pins, which only the top's own wiring meets, are on three edges. Its north edge has none. The table
+follows the slice's abstract of run 23.
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +104,46 @@ The slice's pins, which only the top's own wiring meets, are on three edges. Its
      - VDD and VSS as 515 landing pads on the slice's M6 straps, under the top's M7 straps (Power)
      - M6
 
-The top's credit return registers (``u_completion_router.cpl_credit_q[s]``) are placed in a region beside each
-slice's ``cpl_credit`` pin on the slice's east edge, 2.16 to 10.8 um east of the edge and 6.48 um high, centred on
-the pin.
+For each slice the top holds five of its registers, with the buffers that the flow added on their nets, in a
+region beside the slice pin that each one serves. Every region is 8.64 um wide and 6.48 um high, centred on its pin,
+on the outer side of the slice's edge. In run 23 every one of the 20 registers lies in its region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top register, for slice s
+     - Slice pin
+     - Slice edge
+     - Region, from the slice's edge (um)
+     - Run
+   * - ``u_dispatch.disp_valid[s]``
+     - ``disp_valid``
+     - west
+     - 2.16 to 10.8 west
+     - 23
+   * - ``u_h2d_merge.g_queue[s].u_queue.credit``
+     - ``h2d_credit``
+     - west
+     - 2.16 to 10.8 west
+     - 23
+   * - ``u_dispatch.disp_credit_q[s]``
+     - ``disp_credit``
+     - west
+     - 11.88 to 20.52 west
+     - 23
+   * - ``u_completion_router.cpl_valid[s]``
+     - ``cpl_valid``
+     - east
+     - 2.16 to 10.8 east
+     - 23
+   * - ``u_completion_router.cpl_credit_q[s]``
+     - ``cpl_credit``
+     - east
+     - 2.16 to 10.8 east
+     - 23
+
+The ``disp_credit`` pin lies 2.94 um above ``disp_valid``, so its register takes the next column out and the two
+regions do not overlap.
 
 Keep-out
 --------
@@ -114,8 +154,8 @@ the unit. The top has no rows there and obstructs M1 to M7 over the whole square
 edges of the keep-out.
 
 Only M8 and above may cross it. The unit's own M8 and M9 supply straps run over it, and chip wiring on M8 and above
-may do the same. In the routed top of run 18 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
-and only the unit's M8 and M9 supply straps cross it.
+may do the same. In the routed top of run 23 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
+and only the unit's M8 and M9 supply straps and the vias between them cross it.
 
 Clocks
 ======
@@ -157,12 +197,13 @@ A neighbour's register is assumed to be clocked at that time.
      - 61.2 ps
      - 17
    * - mean arrival of ``core_clk`` at each slice's registers, in flat timing
-     - 527.4 to 533.0 ps
-     - 17
+     - 537.8 to 546.8 ps
+     - 23
 
-The top's figures were taken with OpenSTA from the top's final netlist of run 17 and its extracted parasitics at SS,
-the slice's slow timing view and the functional constraints. The arrivals at TT and FF, and every arrival on the
-layouts of run 18, are not yet measured.
+The two arrivals in the top were taken with OpenSTA from the top's final netlist of run 17 and its extracted
+parasitics at SS, the slice's slow timing view and the functional constraints. They are not yet measured on the
+layouts of run 23. The arrival at the slices is the mean over each slice's 16,003 registers in flat timing of run 23
+at SS in func, lowest in slice 2 and highest in slice 0. The arrivals at TT and FF are not yet measured.
 
 Port timing
 ===========
@@ -391,11 +432,11 @@ straps, 0.544 um wide and as high as the strap:
    * - VSS
      - 1.728 + 10.8 k, k = 0 to 28, on each full strap
      - 262
-     - 18
+     - 23
    * - VDD
      - 2.464 + 10.8 k, k = 0 to 27, on each full strap
      - 253
-     - 18
+     - 23
 
 Each short strap has one pad on the same pitch (k = 24). The rest of every strap lies inside the abstract's M6
 obstruction. A drop analysis of the top therefore joins each slice's current at the 515 pads, where the top's via
@@ -416,19 +457,19 @@ corner's 0.7 V, against 1% (7 mV) for the slice and 2% (14 mV) for the top.
      - Run
    * - slice drop, VDD / VSS
      - 6.3 mV
-     - 4.7 mV / 4.8 mV (0.68% / 0.68% of 0.7 V)
-     - 18
+     - 4.7 mV / 5.1 mV (0.68% / 0.73% of 0.7 V)
+     - 23
    * - top drop at the slices' supply pads, VDD
      - 12.6 mV
-     - not yet measured by the sign-off on run 18, estimated at 1.8 to 2.6 mV at the floorplan stage
+     - not yet measured by the sign-off on run 18 or run 23, estimated at 1.8 to 2.6 mV at the floorplan stage
      - 18
    * - top drop at the slices' supply pads, VSS
      - 12.6 mV
-     - not yet measured by the sign-off on run 18, estimated at 2.0 to 2.6 mV at the floorplan stage
+     - not yet measured by the sign-off on run 18 or run 23, estimated at 2.0 to 2.6 mV at the floorplan stage
      - 18
    * - top drop at the bias macros
      - 12.6 mV
-     - not yet measured by the sign-off on run 18, estimated at up to 8.1 mV at the floorplan stage
+     - not yet measured by the sign-off on run 18 or run 23, estimated at up to 8.1 mV at the floorplan stage
      - 18
    * - top drop away from the slices, VDD
      - 12.6 mV
@@ -437,26 +478,25 @@ corner's 0.7 V, against 1% (7 mV) for the slice and 2% (14 mV) for the top.
    * - slice power in the sustained workload
      -
      - 63.8 mW
-     - 18
+     - 23
    * - unit power in the sustained workload, the four slices included
      -
      - 357.8 mW
      - 15
 
-The slice's figures are from its sign-off run on run 18, whose ir and power checks passed. That run had not yet
-written its report, so the figures were read from its drop analysis. The slice's sign-off holds each of its ten M6
-strap shapes per rail at the supply over its whole length, while the top's analysis joins the slice's current at the
-pads, so the drop along a slice strap between two pads is in neither figure.
+The slice's figures are from its whole sign-off run on run 23, which gave SIGNOFF PASS, and were read from its
+report. The slice's sign-off holds each of its ten M6 strap shapes per rail at the supply over its whole length,
+while the top's analysis joins the slice's current at the pads, so the drop along a slice strap between two pads is
+in neither figure.
 
 In run 17 the top dropped 33.5 to 40.1 mV (VDD) and up to 37.8 mV (VSS) at the slices, which missed its share. The
 sign-off's drop analysis joins a hardened block's whole current to each of the block's supply pin shapes at the
 point nearest the block's centre. With full-width straps as the slice's pins, that current ran along up to 10 um of
 0.288 um M6 strap to the nearest M7 via. The pads of run 18 put the joint where the top's vias land. The estimates
 above come from the sign-off's own drop analysis on the top at the floorplan stage, with the grid and the slice's
-pads of run 18 and with only the slices and the bias macros drawing current. The top's whole sign-off run on run 18
-has not finished, so its drop is not yet measured by the sign-off, and the figure away from the slices is still the
-one of run 17. The top's grid is the same in both runs. The unit's power has not yet been measured on the layouts of
-run 17 or run 18.
+pads of run 18 and with only the slices and the bias macros drawing current. The sign-off has not yet measured the
+top's drop on run 18 or on run 23, so the figure away from the slices is still the one of run 17. The top's grid is
+the same in runs 17 and 18. The unit's power has not yet been measured on the layouts of run 17, run 18 or run 23.
 
 Scan and test
 =============
@@ -485,24 +525,25 @@ domain and one level, and the slices' chains are closed within each slice.
      - ``core_clk``
      - 363 to 364
      - 18 per slice
-     - 18
+     - 23
    * - 176 to 227
      - 52 of the top
      - ``core_clk``
      - 365 to 366
      - 23
-     - 18
+     - 23
    * - 228
      - 1, the APB side of the bridge
      - ``apb_clk``
      - 74
      - none
-     - 18
+     - 23
 
-The chains of run 18 were traced on its final netlists from each ``scan_in`` pin over SI and QN to the
-``scan_out`` pin of the same index, and every chain holds the same flops in the same order as the flow's own chain
-lists. The shift simulation through every chain passed at both levels on the final netlists of run 17. Every chain is
-within the 400 flops allowed. A full load takes 366 shift cycles, 3.66 us at 100 MHz.
+The chains of run 23 were traced on the final database of each level from each ``scan_in`` pin over SI and QN to
+the ``scan_out`` pin of the same index. Every flop of each level is on a chain (15,998 in the slice and 19,083 of
+the top's own), and every chain holds the same flops in the same order as the flow's own chain lists. The shift
+simulation through every chain passed at both levels on the same databases. Every chain is within the 400 flops
+allowed. A full load takes 366 shift cycles, 3.66 us at 100 MHz.
 
 MBIST
 =====
@@ -580,12 +621,12 @@ command leaves them as they were.
    * - ``core_clk`` cycles from the accepted start command to done
      - under 50,000
      - at most 3,557 over the 84 runs of the fault sweep, on the final netlists and on the RTL, about 3.0 us
-     - 18
+     - 23
    * - planted faults that set the fail bit of their own macro alone
      - every one
      - 84 of 84 (a stuck cell, a coupling fault and a decoder fault in each of the 28 macros), on the final
        netlists and on the RTL
-     - 18
+     - 23
 
 The APB accesses that start the run and poll it add their own bridge crossings to this time.
 
@@ -605,7 +646,7 @@ Hand-off views
 ``make handoff`` collects, for the slice and for the whole unit, the GDS, the LEF, the netlist with and without
 supply pins, the SPEF and Liberty views at the slow, typical and fast corners, the SDC of each mode and the power and
 drop figures of each level's sign-off report. It also compares the unit's slow Liberty with flat timing of both
-netlists. For run 18 the databases of both levels exist, with the slice's views that the top was built on, but the
+netlists. For run 23 the databases of both levels exist, with the slice's views that the top was built on, but the
 top's sign-off run has not finished and the collection has not been made.
 
 .. list-table::
@@ -617,16 +658,16 @@ top's sign-off run has not finished and the collection has not been made.
      - Run
    * - GDS
      - top with the slices merged
-     - written, LVS and DRC not yet judged
-     - 18
+     - written, LVS and DRC not yet judged by a finished sign-off run of the top
+     - 23
    * - GDS
      - slice
      - written, LVS and DRC pass in its sign-off run (DRC on 62 of its 310 windows)
-     - 18
+     - 23
    * - LEF abstract
      - slice
      - written, supply pins as landing pads
-     - 18
+     - 23
    * - LEF abstract
      - top
      - not yet written
@@ -634,7 +675,7 @@ top's sign-off run has not finished and the collection has not been made.
    * - Liberty timing model
      - slice, slow, typical and fast
      - written
-     - 18
+     - 23
    * - Liberty timing model
      - top, slow, typical and fast
      - not yet written
@@ -642,11 +683,11 @@ top's sign-off run has not finished and the collection has not been made.
    * - netlist with scan chains, SPEF
      - top, slice
      - written
-     - 18
+     - 23
    * - SDC
      - top and slice, func, shift and mbist
      - the constraint files of each mode
-     - 18
+     - 23
 
 Estimates and open figures
 ==========================
@@ -659,8 +700,55 @@ The ASAP7 SRAM macros have a typical model only. Their one Liberty view serves a
 - the macros' power, taken from their typical Liberty and the array power that the specification states (5 mW per
   64x256, 4 mW per 256x64 and 2 mW per 64x64 macro), and therefore the unit's power and every drop figure above.
 
-Not yet measured on the layouts of run 18: every figure of the top's sign-off (its timing in every mode, clock slew
-and skew, fanout and slew, drop, DRC, LVS and power), the clocks' arrival, flat timing across both levels, and any
-view of the whole unit's timing for the chip. On run 17 flat timing across both levels passed in every mode at SS
-and FF (+31.8 ps setup, +5.0 ps hold), and the top had a fanout of 25 and 26 at six clock-leaf buffers and up to
-213.7 ps of slew on two nets.
+Flat timing on run 23 read the top's final netlist, its extracted parasitics and the constraints that the top's
+sign-off applied, with the slice's netlist and parasitics from the slice's sign-off run. It passed setup and hold in
+every session that was run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup slack
+     - Worst hold slack
+     - Run
+   * - func
+     - SS
+     - +12.6 ps
+     - +18.1 ps
+     - 23
+   * - func
+     - FF
+     - +192.5 ps
+     - +4.9 ps
+     - 23
+   * - shift
+     - SS
+     - +172.4 ps
+     - +18.1 ps
+     - 23
+   * - shift
+     - FF
+     - +435.1 ps
+     - +4.9 ps
+     - 23
+   * - mbist
+     - SS
+     - +12.6 ps
+     - +18.1 ps
+     - 23
+   * - mbist
+     - FF
+     - not run
+     - not run
+     -
+
+The slice port budgets are judged at SS. One of them is open in func and mbist, where the top takes 0.4953 of the
+period outside slice 3 on ``egr_flit`` (worst at bit 143) against 0.45 allowed. The path itself meets setup in flat
+timing. Every other slice port is within its budget in every mode.
+
+Not yet measured on the layouts of run 23: every figure of the top's sign-off (its timing in every mode, clock slew
+and skew, fanout and slew, drop, DRC, LVS and power), the clocks' arrival in the top, flat timing in mbist at FF, and
+any view of the whole unit's timing for the chip. Where this document gives such a figure, it is from run 18 or an
+earlier run. On run 17 the top had a fanout of 25 and 26 at six clock-leaf buffers and up to 213.7 ps of slew on two
+nets.
