@@ -18,23 +18,23 @@ dispatch, the egress arbiter, APB registers and the MBIST controller, and four c
 
 The design is **not signed off**. The figures below come from run 23, whose layouts of both levels
 were built with make from the flow of commit 0cf880e (the slice's database equals that of a clean
-build at 332c1a0, and the top's was synthesized afresh). The sign-off runs read the repository at
-commit 37732d7, which changes no layout input. The run is recorded in `runs/22_clean_rebuild.rst`.
+build at 332c1a0, and the top's was synthesized afresh). No layout input has changed since. The
+slice's sign-off run read the repository at commit 37732d7; the top's second whole run reads it at
+commit 7a9770a, whose testbench catches four more of the top's mutants. The runs are recorded in
+`runs/22_clean_rebuild.rst` and `runs/23_top_whole_run.rst`.
 
-- **Slice**: the whole sign-off run gave **SIGNOFF PASS** (28 checks passed, none pending).
-- **Top**: the whole sign-off run was started after the slice's and had not finished when this was
-  written. Reported so far: pass for lock, size, structure, design, equiv, rtl, coverage, bench,
-  crossings, gatesim, LVS, placement, grid, DRC, power, electrical, parasitics, timing (54 of 54
-  items) and corners; **fail for mutants** (25 of 30 against 85%).
-  The mutant check's proof of survivors that no output uses was ended by the operating system for
-  want of memory (`yosys exited with -9`) while six checks ran side by side, so no survivor was set
-  aside as equivalent. CI of commit bdb2d39, on the same RTL and testbench, caught 27 of 30. The other
-  checks (exceptions, constrained, clocks, sdc, drop, routing, levels, goals) had not reported at
-  22:30 on 2026-12-24.
+- **Slice**: the whole sign-off run gave **SIGNOFF PASS** (28 checks passed, none pending), on the
+  testbench of 37732d7.
+- **Top**: the first whole run failed its mutant check (25 of 30 against 85%) and was ended by the
+  session's end before eight checks had reported. Its survivors now have tests, except two that no
+  port or register can show (`runs/23_top_whole_run.rst`). The second whole run started at 01:53 on
+  2026-12-25 and had not finished when this was written.
 - **Project checks** on run 23's final databases all pass: floorplan at both levels, thresholds,
   collar, scan shift through every chain, four-state and the MBIST fault sweep on the RTL and on the
-  final netlists. Flat timing passes setup and hold in every mode and corner run, and misses one
-  slice port budget (below).
+  final netlists (the sweep on the RTL again with the new March order check). Flat timing passes setup
+  and hold in every mode and corner run, and misses one slice port budget (below).
+- **Egress queue regions** to close that budget (runs 24 and 25) failed at the layout, by hold and by
+  global-routing congestion (`runs/24_egress_queue_regions.rst`).
 
 Runs 19 to 21 (commits 5e427fa to 771d664) kept a top netlist that was synthesized against run 18's
 slice views, because the top's stamps did not hold the slice's Liberty views. Their top figures
@@ -90,10 +90,10 @@ both levels from RTL to GDS and the slice's views for the top, runs the early si
 the project's floorplan, threshold, collar, scan-shift, four-state and MBIST fault-sweep checks with their
 self-tests, and proves each final netlist equal to the RTL. Every build uses eight threads, so CI rebuilds
 our netlists and layouts bit for bit, and each level's function checks run beside the other level's
-layout. CI's last run (commit 332c1a0) failed at the top's routing gate after 101 minutes, against the
-30 minutes aimed at. Most of that time is the top's layout (detailed routing about 24 minutes and the
-ECO's routing about 18 in run 23) and the mutant checks. No timed run of the current commit has been
-made. Other targets:
+layout. CI's last run (commit 20efcdf) passed in 117 minutes, against the 30 minutes aimed at. Most
+of that time is the top's layout (detailed routing about 24 minutes and the ECO's routing about 18 in
+run 23) and the top's mutant check (81 minutes in the first whole run of run 23), which run one
+after the other. Other targets:
 
 | target | what it does |
 |---|---|
