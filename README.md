@@ -27,8 +27,12 @@ commit 7a9770a, whose testbench catches four more of the top's mutants. The runs
   testbench of 37732d7.
 - **Top**: the first whole run failed its mutant check (25 of 30 against 85%) and was ended by the
   session's end before eight checks had reported. Its survivors now have tests, except two that no
-  port or register can show (`runs/23_top_whole_run.rst`). The second whole run started at 01:53 on
-  2026-12-25 and had not finished when this was written.
+  port or register can show (`runs/23_top_whole_run.rst`). The second whole run (started at 01:53 on
+  2026-12-25, six jobs) passed every check that reported by 05:40: lock, size, structure, design,
+  equiv, bench, rtl, coverage, placement, gatesim, mutants (28 of 30 and every control mutant),
+  grid, parasitics, electrical, slack (54 of 54 items), corners, LVS, DRC, crossings, macros and
+  power. Drop, clocks, exceptions, constrained, sdc, routing, levels and goals had not reported
+  then, so the top has no verdict yet.
 - **Project checks** on run 23's final databases all pass: floorplan at both levels, thresholds,
   collar, scan shift through every chain, four-state and the MBIST fault sweep on the RTL and on the
   final netlists (the sweep on the RTL again with the new March order check). Flat timing passes setup
@@ -49,34 +53,37 @@ can't be rebuilt from their commits and are superseded by run 23's. Every known 
 | random workload | 1000 lines/kcycle | 1000 | 23 |
 | sequential stream | 1000 lines/kcycle | 1000 | 23 |
 | latency, D2H request to flit | at most 12 cycles | 11 | 23 |
-| MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,557 cycles; 84 of 84 faults (3 kinds in 28 macros) flagged alone | 23 |
+| MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,557 cycles; 84 of 84 faults (3 kinds in 28 macros) flagged alone, each run also a whole March C- in order at every macro's pins | 23 |
 | gate-level runs on synthesized and final netlists | every run passes | 24 of 24 at both levels | 23 |
-| mutants | 26 of 30, 14 of 20 | slice passes (one control survivor); top 25 of 30 in the whole run (fail, above), 27 of 30 in CI of bdb2d39 | 23 |
+| mutants | 26 of 30, 14 of 20 | slice passes (one control survivor, testbench of 37732d7); top 28 of 30 and 20 of 20 in its second whole run; the two survivors change nothing that a port or register shows | 23 |
 | coverage, lines and branches | 90% | passes at both levels | 23 |
 | equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off and by the project's proof | 23 |
 | slice utilization | 62% | 62.1% | 23 |
 | SLVT share | at most 28% | slice 7.9%, top 7.1% | 23 |
 | scan chains | at most 400 flops, closed in each slice | slice 44 chains of 363 to 364; top 229 of 74 to 366; every chain shifts on the final netlists | 23 |
 | collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 23 |
-| DRC, LVS | clean | clean at both levels (top: 396 of 1,980 windows, as the sign-off samples them) | 23 |
+| DRC, LVS | clean | clean at both levels in the sign-off (the top's DRC on the windows that it samples, in both whole runs) | 23 |
 | static IR drop | slice 1%, top 2% of the supply | slice passes (sign-off); top 1.42% (9.93 mV) in run 18, not yet reported for run 23 | 23, 18 |
 | clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice passes; top not yet reported (run 18: 41.4, 24.6 ps) | 23, 18 |
 | fanout, slew and capacitance, as the constraints set them | 24, 200 ps | pass at both levels | 23 |
 | power at the throughput workload | as the specification estimates | slice 63.8 mW; the top's check passes (its figure comes at the end of the run; unit 358.3 mW in run 18) | 23, 18 |
 
-Closed: the specification, interface, integration notes and design review, with directed tests for the
-second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512; the
-testbench with twelve runs, its reference model and the MBIST fault sweep; both levels synthesized,
+Closed: the specification, interface, integration notes (figures of run 23 where its data gives
+them) and design review, with directed tests for the second review's five cases; both protocol models
+(`make model`); the full RTL at DATA_BITS = 512; the testbench with twelve runs, its reference model,
+the MBIST fault sweep and a March C- order check at every macro's pins; both levels synthesized,
 placed, routed and streamed to GDS at 0.833 ns with no router violation, from an empty build folder;
-the slice's whole sign-off (run 23); the top's DRC and LVS on the black-box stream of the
-bias macros (run 23); the collar rule at both levels; the hand-off views of both levels
-(`make handoff`, tested on run 17); equivalence proofs of both final netlists; the project's
+the slice's whole sign-off (run 23); the top's mutant check, DRC, LVS and timing in its second whole
+run; the collar rule at both levels; equivalence proofs of both final netlists; the project's
 floorplan, threshold, scan-shift, four-state, collar and MBIST checks with their failing cases.
 
-Open: the top's mutant check in the whole run (memory, above), the rest of the top's whole run, and
-`egr_flit`'s port budget in flat timing. The top's routing needs eight iterations at slice 0's
-north-west corner, where the ECO's nets also crowd, so a top layout now takes about 45 minutes at
-eight threads. Not done: the closing run from a clean checkout, `make handoff` on run 23 and the
+Open: the rest of the top's second whole run (above), and `egr_flit`'s port budget in flat timing,
+which two floorplans of egress queue regions did not close (runs 24 and 25). The top's routing needs
+eight iterations at slice 0's north-west corner, where the ECO's nets also crowd, so a top layout
+takes about 45 minutes at eight threads. The slice's sign-off checks of the testbench (design,
+bench, coverage, mutants) have run locally only on the testbench of 37732d7, and CI runs them on the
+current one. Not done: flat timing and `make handoff` on the top's finished run (the unit's LEF and
+Liberty of run 23 are written, one corner a session), the closing run from a clean checkout and the
 release (version 1.0).
 
 ## Building and testing
