@@ -83,8 +83,17 @@ ended one for memory (two proofs of 16 and 21 GB ran side by side with the other
 were given a higher kill priority so that the run itself would survive), and the other reached its
 time-out. The percentage alone passes the check.
 
-At 05:40 the timing audit of mbist at SS was running in one thread, and drop, clocks, exceptions,
-constrained, sdc, routing, levels and goals had not reported.
+Later lines, to 06:12::
+
+    PASS  exceptions   3 of 3 items passed, 13740 s
+    PASS  clocks       24 of 24 items passed, 13744 s
+    PASS  constrained  26 of 26 items passed, 13744 s
+    PASS  sdc          33 of 33 items passed, 13752 s
+    PASS  ir           2 of 2 items passed, 15296 s
+
+At 06:12 the routing check was re-routing its tile 21 in parts (tile 17 had taken four parts of
+about 13 minutes each), and routing, levels and goals had not reported. The run ends with the
+session, so the top has no verdict from it.
 
 Not run: the slice's testbench checks on this bench (CI runs them), flat timing and the hand-off on
 the finished run. The unit's LEF and Liberty views of run 23 were written, one corner a session

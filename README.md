@@ -28,11 +28,11 @@ commit 7a9770a, whose testbench catches four more of the top's mutants. The runs
 - **Top**: the first whole run failed its mutant check (25 of 30 against 85%) and was ended by the
   session's end before eight checks had reported. Its survivors now have tests, except two that no
   port or register can show (`runs/23_top_whole_run.rst`). The second whole run (started at 01:53 on
-  2026-12-25, six jobs) passed every check that reported by 05:40: lock, size, structure, design,
+  2026-12-25, six jobs) passed every check that reported by 06:12: lock, size, structure, design,
   equiv, bench, rtl, coverage, placement, gatesim, mutants (28 of 30 and every control mutant),
-  grid, parasitics, electrical, slack (54 of 54 items), corners, LVS, DRC, crossings, macros and
-  power. Drop, clocks, exceptions, constrained, sdc, routing, levels and goals had not reported
-  then, so the top has no verdict yet.
+  grid, parasitics, electrical, slack (54 of 54 items), corners, LVS, DRC, crossings, macros, power,
+  exceptions, clocks, constrained, sdc and drop. Routing, levels and goals had not reported then,
+  so the top has no verdict yet.
 - **Project checks** on run 23's final databases all pass: floorplan at both levels, thresholds,
   collar, scan shift through every chain, four-state and the MBIST fault sweep on the RTL and on the
   final netlists (the sweep on the RTL again with the new March order check). Flat timing passes setup
@@ -63,8 +63,8 @@ can't be rebuilt from their commits and are superseded by run 23's. Every known 
 | scan chains | at most 400 flops, closed in each slice | slice 44 chains of 363 to 364; top 229 of 74 to 366; every chain shifts on the final netlists | 23 |
 | collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 23 |
 | DRC, LVS | clean | clean at both levels in the sign-off (the top's DRC on the windows that it samples, in both whole runs) | 23 |
-| static IR drop | slice 1%, top 2% of the supply | slice passes (sign-off); top 1.42% (9.93 mV) in run 18, not yet reported for run 23 | 23, 18 |
-| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice passes; top not yet reported (run 18: 41.4, 24.6 ps) | 23, 18 |
+| static IR drop | slice 1%, top 2% of the supply | slice 0.73% (5.1 mV); top passes in its second whole run of run 23 (its figure comes at the end of the run; 1.42% in run 18) | 23, 18 |
+| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 48.6 ps, 13.7 ps; top passes in its second whole run (figures at the end of the run; run 18: 41.4, 24.6 ps) | 23, 18 |
 | fanout, slew and capacitance, as the constraints set them | 24, 200 ps | pass at both levels | 23 |
 | power at the throughput workload | as the specification estimates | slice 63.8 mW; the top's check passes (its figure comes at the end of the run; unit 358.3 mW in run 18) | 23, 18 |
 
@@ -73,8 +73,8 @@ them) and design review, with directed tests for the second review's five cases;
 (`make model`); the full RTL at DATA_BITS = 512; the testbench with twelve runs, its reference model,
 the MBIST fault sweep and a March C- order check at every macro's pins; both levels synthesized,
 placed, routed and streamed to GDS at 0.833 ns with no router violation, from an empty build folder;
-the slice's whole sign-off (run 23); the top's mutant check, DRC, LVS and timing in its second whole
-run; the collar rule at both levels; equivalence proofs of both final netlists; the project's
+the slice's whole sign-off (run 23); every check of the top's second whole run that has reported
+(all but routing, levels and goals); the collar rule at both levels; equivalence proofs of both final netlists; the project's
 floorplan, threshold, scan-shift, four-state, collar and MBIST checks with their failing cases.
 
 Open: the rest of the top's second whole run (above), and `egr_flit`'s port budget in flat timing,
