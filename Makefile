@@ -83,10 +83,10 @@ layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(1) FLOW_RESULTS=$(BUILD)
   FLOW_HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
   FLOW_MODE_SDCS="$(foreach mode,func shift mbist,constraints/$(1)_$(mode).sdc)"
 
-# $(1) level, $(2) stage script, $(3) log name
+# $(1) level, $(2) stage script, $(3) log name, $(4) more of the environment
 define layout_step
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
-	$(call layout_env,$(1)) $(LAYOUT_RUN) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || \
+	$(call layout_env,$(1)) $(4) $(LAYOUT_RUN) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || \
 	  { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
@@ -141,7 +141,9 @@ $(BUILD)/$(1)/5_gate.ok: $(BUILD)/$(1)/stamps/gate
 	$$(call layout_step,$(1),flow/gate.tcl,5_gate)
 
 # FINISH: fill, final checks, GDS
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/5_gate.ok flow/final.tcl flow/gds.py $$($(1)_LAYOUT_INPUTS) FORCE
+# The routed database is an input of its own: a change that leaves the gate's figures as they were
+# (run 26's threshold swaps) must still reach the final database.
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/5_gate.ok $(BUILD)/$(1)/5_route.odb flow/final.tcl flow/gds.py $$($(1)_LAYOUT_INPUTS) FORCE
 	$$(call stamp,$$@,$(call layout_env,$(1)))
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/final
 	$$(call layout_step,$(1),flow/final.tcl,6_final)
@@ -165,16 +167,30 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # The stage starts from a copy of the router's database, taken whenever routing has run again, and
 # writes 5_route.odb in its place, so it runs once for each routing and the gate and the finish read
 # its result.
-$(BUILD)/sbu_top/stamps/eco: $(BUILD)/sbu_top/stamps/route flow/eco.tcl flow/slew.tcl $(sbu_top_LAYOUT_INPUTS) FORCE
-	$(call stamp,$@,$(call layout_env,sbu_top))
+# The stage also judges each slice output against its share of the period outside the slice, from
+# the slice's mean clock arrival, and moves the top's cells on a path over it to a faster flavour.
+ECO_BUDGETS = ECO_SLICE_CLOCK=$(BUILD)/sbu_slice/sbu_slice_slow.clock ECO_SLICE_PORTS=constraints/sbu_slice_ports.sdc \
+  ECO_SETUP_UNCERTAINTY=25 ECO_BUDGET_MARGIN=10
+$(BUILD)/sbu_top/stamps/eco: $(BUILD)/sbu_top/stamps/route flow/eco.tcl flow/slew.tcl flow/slice_budgets.tcl \
+    $(BUILD)/sbu_slice/sbu_slice_slow.clock constraints/sbu_slice_ports.sdc $(sbu_top_LAYOUT_INPUTS) FORCE
+	$(call stamp,$@,$(call layout_env,sbu_top) $(ECO_BUDGETS))
 $(BUILD)/sbu_top/5_eco.ok: $(BUILD)/sbu_top/stamps/eco | $(BUILD)/sbu_top/5_route.odb
 	@rm -f $@
 	@if [ ! -e $(BUILD)/sbu_top/5_route_pre_eco.odb ] || \
 	    [ $(BUILD)/sbu_top/stamps/route -nt $(BUILD)/sbu_top/5_route_pre_eco.odb ]; then \
 	  cp $(BUILD)/sbu_top/5_route.odb $(BUILD)/sbu_top/5_route_pre_eco.odb; \
 	fi
-	$(call layout_step,sbu_top,flow/eco.tcl,5_eco)
+	$(call layout_step,sbu_top,flow/eco.tcl,5_eco,$(ECO_BUDGETS))
 	touch $@
+
+# SLICE CLOCK ARRIVAL
+# The mean clock arrival at the slice's registers by slew at its clock pin, on its routed wires, at
+# the slow corner: the origin of its port budgets, which the top's ECO stage reads.
+$(BUILD)/sbu_slice/stamps/clock_mean: $(BUILD)/sbu_slice/$(ABSTRACT_SOURCE).odb flow/clock_mean.tcl flow/common.tcl \
+    $(wildcard constraints/sbu_slice*.sdc) FORCE
+	$(call stamp,$@,$(ABSTRACT_SOURCE))
+$(BUILD)/sbu_slice/sbu_slice_slow.clock: $(BUILD)/sbu_slice/stamps/clock_mean
+	$(call layout_step,sbu_slice,flow/clock_mean.tcl,clock_mean,CLOCK_MEAN_SOURCE=$(ABSTRACT_SOURCE))
 $(BUILD)/sbu_top/stamps/gate: $(BUILD)/sbu_top/5_eco.ok
 
 # SLICE VIEWS FOR THE TOP

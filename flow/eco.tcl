@@ -139,5 +139,23 @@ if {$round > 0} {
   lassign [eco_slacks] setup hold
 }
 
+# SLICE OUTPUT BUDGETS
+# Each slice output is judged against its share of the period outside the slice, as flat timing
+# judges it, and the top's cells on a path over that share less a margin take a faster threshold
+# flavour of the same footprint (flow/slice_budgets.tcl). The margin covers the difference between
+# this estimate and flat timing (3.5 ps at run 23's worst egr_flit bit).
+if {[info exists ::env(ECO_SLICE_CLOCK)]} {
+  source flow/slice_budgets.tcl
+  set period [get_property [get_clocks core_clk] period]
+  lassign [repair_slice_outputs $::env(ECO_SLICE_PORTS) $::env(ECO_SLICE_CLOCK) $period \
+    $::env(ECO_SETUP_UNCERTAINTY) $::env(ECO_BUDGET_MARGIN) $::env(FLOW_HOLD_MARGIN)] swaps over
+  if {[llength $over]} {
+    puts "WARNING: [llength $over] slice outputs stay over their share, such as [lindex $over 0]"
+  }
+  if {$swaps > 0} {
+    lassign [eco_slacks] setup hold
+  }
+}
+
 save_stage 5_route
 puts [format "ECO after %d rounds: setup %.1f ps, hold %.1f ps" $round $setup $hold]
