@@ -351,17 +351,27 @@ flat-timing-selftest:
 # SIGN-OFF
 # Rebuilds both levels to GDS with the slice's views, runs the sign-off of each level, the flat timing
 # across them and the project's own checks. Every step runs even when an earlier one fails, and the
-# target fails at the end if any did. It runs outside CI.
+# target fails at the end if any did. It runs outside CI. The steps can also run one at a time
+# (signoff-layout, signoff-run-LEVEL, signoff-checks, ci-equiv): the layouts are rebuilt only where an
+# input's content changed. SIGNOFF_FLAGS passes more to each sign-off run, such as --release --record.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-layout
+signoff-layout:
+	$(MAKE) sbu_slice-final sbu_slice-abstract
+	$(MAKE) sbu_top-final
+
+signoff-run-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); failed=""; \
-	$(MAKE) sbu_slice-final sbu_slice-abstract || failed="$$failed sbu_slice-layout"; \
-	$(MAKE) sbu_top-final || failed="$$failed sbu_top-layout"; \
-	signoff run signoff/sbu_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sbu_slice || failed="$$failed sbu_slice-signoff"; \
-	signoff run signoff/sbu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sbu_top || failed="$$failed sbu_top-signoff"; \
+	@failed=""; \
+	$(MAKE) signoff-layout || failed="$$failed layout"; \
+	$(MAKE) signoff-run-sbu_slice || failed="$$failed sbu_slice-signoff"; \
+	$(MAKE) signoff-run-sbu_top || failed="$$failed sbu_top-signoff"; \
 	$(MAKE) signoff-checks || failed="$$failed project-checks"; \
 	$(MAKE) ci-equiv || failed="$$failed ci-equiv"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
