@@ -59,3 +59,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 23,sbu_slice,final,17.1,0,8.0,0,0,17509,same layout as runs 19b to 22; GDS streamed with black-box fakerams
 24,sbu_top,cts,15.4,0,5.0,,,,egress queues held beside each slice's egr_flit pins at half density; 7928 hold buffers at the tree; after global-route repair 545 hold ends at up to -33.6 ps; 24668 router violations after 46 passes; stopped
 25,sbu_top,cts,-21.7,-50.3,5.0,,,,egress queues held to each slice's band of the east strip; 5671 hold buffers at the tree; global routing failed with congestion up to 290% at the regions' west edge (x 389.9 um)
+26,sbu_top,final,31.9,0,6.0,0,0,133923,run 23 with the ECO stage judging slice outputs: 25 buffers R to L on egr_flit paths; egr_flit 0.4371 by the stage; 60881 cells; 7.1% SLVT; 69.3%; same databases from an empty build at 274a123
