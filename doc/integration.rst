@@ -8,9 +8,9 @@ block, ``sbu_top``, which contains four copies of the hardened slice ``sbu_slice
 needs from the chip and from its neighbours. The ports, payloads and registers are specified in the Vestibule-SBU
 interface, and the sizes and their derivations in the Vestibule-SBU specification.
 
-Measured figures are from run 23, the current layouts of both levels. A row that names run 18 or an earlier run has
-no run 23 figure yet. Most of these are figures of the top's sign-off, whose run on the layouts of run 23 has not
-finished. Every table of measured figures has a column that names the run, so that the figures can be replaced by
+Measured figures are from run 23 and run 26, the current layouts of both levels (run 26 is run 23 with 25 of the
+top's buffers moved to the low threshold flavour). A row that names run 18 or an earlier run has no later figure
+yet. Both levels passed their whole sign-off runs on run 23. Every table of measured figures has a column that names the run, so that the figures can be replaced by
 those of a later run row by row.
 
 Outline and pins
@@ -459,30 +459,22 @@ corner's 0.7 V, against 1% (7 mV) for the slice and 2% (14 mV) for the top.
      - 6.3 mV
      - 4.7 mV / 5.1 mV (0.68% / 0.73% of 0.7 V)
      - 23
-   * - top drop at the slices' supply pads, VDD
+   * - top drop, worst point, VDD
      - 12.6 mV
-     - not yet measured by the sign-off on run 18 or run 23, estimated at 1.8 to 2.6 mV at the floorplan stage
-     - 18
-   * - top drop at the slices' supply pads, VSS
+     - 9.34 mV (1.335% of 0.7 V) at a buffer at (68.4, 190.4) um, in the west strip
+     - 23
+   * - top drop, worst point, VSS
      - 12.6 mV
-     - not yet measured by the sign-off on run 18 or run 23, estimated at 2.0 to 2.6 mV at the floorplan stage
-     - 18
-   * - top drop at the bias macros
-     - 12.6 mV
-     - not yet measured by the sign-off on run 18 or run 23, estimated at up to 8.1 mV at the floorplan stage
-     - 18
-   * - top drop away from the slices, VDD
-     - 12.6 mV
-     - 10.5 mV (1.50% of 0.7 V), in the west strip beside the bias macros
-     - 17
+     - 9.08 mV (1.297% of 0.7 V) beside bias macro 2 at (27.4, 109.6) um
+     - 23
    * - slice power in the sustained workload
      -
      - 63.8 mW
      - 23
    * - unit power in the sustained workload, the four slices included
      -
-     - 357.8 mW
-     - 15
+     - 357.2 mW at TT
+     - 23
 
 The slice's figures are from its whole sign-off run on run 23, which gave SIGNOFF PASS, and were read from its
 report. The slice's sign-off holds each of its ten M6 strap shapes per rail at the supply over its whole length,
@@ -492,11 +484,10 @@ in neither figure.
 In run 17 the top dropped 33.5 to 40.1 mV (VDD) and up to 37.8 mV (VSS) at the slices, which missed its share. The
 sign-off's drop analysis joins a hardened block's whole current to each of the block's supply pin shapes at the
 point nearest the block's centre. With full-width straps as the slice's pins, that current ran along up to 10 um of
-0.288 um M6 strap to the nearest M7 via. The pads of run 18 put the joint where the top's vias land. The estimates
-above come from the sign-off's own drop analysis on the top at the floorplan stage, with the grid and the slice's
-pads of run 18 and with only the slices and the bias macros drawing current. The sign-off has not yet measured the
-top's drop on run 18 or on run 23, so the figure away from the slices is still the one of run 17. The top's grid is
-the same in runs 17 and 18. The unit's power has not yet been measured on the layouts of run 17, run 18 or run 23.
+0.288 um M6 strap to the nearest M7 via. The pads of run 18 put the joint where the top's vias land. The top's figures
+are from its third whole sign-off run on run 23 (SIGNOFF PASS, ``runs/23_top_whole_run.rst``), which reports the
+worst point of each rail, with each slice drawing the 63.8 mW of its own run; the sign-off takes the top's supply
+from its nine M9 pin shapes per rail. Run 26 changes no wire or supply shape, and its power was not measured.
 
 Scan and test
 =============
@@ -700,9 +691,10 @@ The ASAP7 SRAM macros have a typical model only. Their one Liberty view serves a
 - the macros' power, taken from their typical Liberty and the array power that the specification states (5 mW per
   64x256, 4 mW per 256x64 and 2 mW per 64x64 macro), and therefore the unit's power and every drop figure above.
 
-Flat timing on run 23 read the top's final netlist, its extracted parasitics and the constraints that the top's
-sign-off applied, with the slice's netlist and parasitics from the slice's sign-off run. It passed setup and hold in
-every session that was run:
+Flat timing on run 26 (run 23's layouts with 25 of the top's buffers on ``egr_flit`` paths moved to the low
+threshold flavour) read the top's final netlist, its extracted parasitics and the constraints that the top's
+sign-off timing applied, with the slice's netlist and parasitics from the slice's sign-off run. It passed setup
+and hold in every session:
 
 .. list-table::
    :header-rows: 1
@@ -716,39 +708,40 @@ every session that was run:
      - SS
      - +12.6 ps
      - +18.1 ps
-     - 23
+     - 26
    * - func
      - FF
      - +192.5 ps
      - +4.9 ps
-     - 23
+     - 26
    * - shift
      - SS
      - +172.4 ps
      - +18.1 ps
-     - 23
+     - 26
    * - shift
      - FF
      - +435.1 ps
      - +4.9 ps
-     - 23
+     - 26
    * - mbist
      - SS
      - +12.6 ps
      - +18.1 ps
-     - 23
+     - 26
    * - mbist
      - FF
-     - not run
-     - not run
-     -
+     - +192.5 ps
+     - +4.9 ps
+     - 26
 
-The slice port budgets are judged at SS. One of them is open in func and mbist, where the top takes 0.4953 of the
-period outside slice 3 on ``egr_flit`` (worst at bit 143) against 0.45 allowed. The path itself meets setup in flat
-timing. Every other slice port is within its budget in every mode.
+The slice port budgets are judged at SS, and all 84 are met in every mode. The closest are ``egr_flit`` out of
+slice 3, where the top takes 0.4379 of the period against 0.45 (run 23: 0.4953, over), and ``disp_valid`` into
+slice 2 at 0.3933 against 0.40. The top's layout flow now judges each slice output against its share in its last
+stage (``runs/26_slice_output_budgets.rst``).
 
-Not yet measured on the layouts of run 23: every figure of the top's sign-off (its timing in every mode, clock slew
-and skew, fanout and slew, drop, DRC, LVS and power), the clocks' arrival in the top, flat timing in mbist at FF, and
-any view of the whole unit's timing for the chip. Where this document gives such a figure, it is from run 18 or an
-earlier run. On run 17 the top had a fanout of 25 and 26 at six clock-leaf buffers and up to 213.7 ps of slew on two
-nets.
+Not yet measured on the layouts of run 23 or 26: the clocks' arrival in the top and any view of the whole unit's
+timing for the chip. The top's sign-off figures (drop, clock slew and skew, power) come from its whole run on run 23
+where this document gives them: clock slew 47.5 ps at TT, port-register skew 13.4 ps, fanout at most 24 and slew
+at most 170.4 ps at SS. On run 17 the top had had a fanout of 25 and 26 at six clock-leaf buffers and up to 213.7 ps
+of slew on two nets.

@@ -100,3 +100,67 @@ the finished run. The unit's LEF and Liberty views of run 23 were written, one c
 (slow, typical, fast), and give distinct clock-to-output arcs (mesh_tx_flit[0]: 670, 490 and 387 ps
 at the smallest load). The MBIST fault sweep on run 23's final netlists passes with the new March
 order check (84 of 84, 3,557 cycles).
+
+Third whole run: SIGNOFF PASS
+-----------------------------
+
+The third whole run read commit be6ff4f (the testbench of 7a9770a; later commits changed only
+documents and run records) and run 23's layouts, with six jobs, from 07:54 to about 12:34 on
+2026-12-25 (``signoff run signoff/sbu_top.toml -j 6 --record``). For most of it other work ran
+beside it: run 26's ECO and finish stages, the top's timing group on run 26 (four jobs) and a build
+of both levels from an empty folder. A sign-off run of the slice begun beside it at 10:34 was ended
+by the kernel for memory (its own process had reached 19 GB), as was a second one begun at 11:18; both
+had been given a higher kill priority than this run, which finished. Its lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 90 s
+    PASS  structure    7 of 7 items passed, 92 s
+    PASS  design       14 of 14 items passed, 117 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  rtl          6 of 6 items passed, 197 s
+    PASS  bench        16 of 16 items passed, 197 s
+    PASS  coverage     3 of 3 items passed, 249 s
+    PASS  placement    4 of 4 items passed, 574 s
+    PASS  gatesim      24 of 24 items passed, 951 s
+    PASS  grid         7 of 7 items passed, 1262 s
+    PASS  mutants      2 of 2 items passed, 2092 s
+    PASS  lvs          7 of 7 items passed, 2453 s
+    PASS  crossings    8 of 8 items passed, 5404 s
+    PASS  macros       11 of 11 items passed, 6382 s
+    PASS  parasitics   3 of 3 items passed, 6964 s
+    PASS  electrical   28 of 28 items passed, 6965 s
+    PASS  slack        54 of 54 items passed, 6976 s
+    PASS  corners      14 of 14 items passed, 6977 s
+    PASS  drc          3 of 3 items passed, 7652 s
+    PASS  power        4 of 4 items passed, 10310 s
+    PASS  exceptions   3 of 3 items passed, 15747 s
+    PASS  clocks       24 of 24 items passed, 15751 s
+    PASS  constrained  26 of 26 items passed, 15752 s
+    PASS  sdc          33 of 33 items passed, 15757 s
+    PASS  ir           2 of 2 items passed, 16360 s
+    PASS  routing      6 of 6 items passed, 16770 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not co
+    SIGNOFF PASS sbu_top: 29 passed; not applicable: frozen, antenna, rebu
+
+The mutant check caught 30 of 30 with two more proved equivalent, and every control mutant; one of
+its two proofs was ended for memory (a note). The figures that the run wrote to ``runs/signoff.csv``
+(``--record``) are those of run 23's top.
+
+=========================================  ============================  ========================
+figure (report.json)                       result                        limit
+=========================================  ============================  ========================
+setup, hold slack (worst over 54 items)    +29.7 ps, +4.9 ps             not negative
+static drop, VDD and VSS                   1.335% (9.34 mV), 1.297%      2% (the top's share)
+clock slew at TT, func                     47.5 ps                       60 ps
+port-register skew at TT, core_clk         13.4 ps                       41.7 ps
+slew, capacitance, fanout at SS            170.4 ps, 4.93 fF, 24         200 ps, 23.04 fF, 24
+power at the throughput workload, TT       357.2 mW (slices 63.8 mW each)
+routing                                    0 opens, shorts, violations
+DRC                                        no marker in a judged rule    396 of 1980 windows drawn
+=========================================  ============================  ========================

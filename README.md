@@ -12,79 +12,77 @@ dispatch, the egress arbiter, APB registers and the MBIST controller, and four c
 (5 SRAMs each). The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` has what the unit needs from its neighbours.
 
-![Top level after routing, run 23](runs/sbu_top_final.png)
+![Top level after routing, run 23 (run 26 differs only in 25 cells' threshold flavour)](runs/sbu_top_final.png)
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 23, whose layouts of both levels
-were built with make from the flow of commit 0cf880e (the slice's database equals that of a clean
-build at 332c1a0, and the top's was synthesized afresh). No layout input has changed since. The
-slice's sign-off run read the repository at commit 37732d7; the top's second whole run reads it at
-commit 7a9770a, whose testbench catches four more of the top's mutants. The runs are recorded in
-`runs/22_clean_rebuild.rst` and `runs/23_top_whole_run.rst`.
+Both levels have a **SIGNOFF PASS** from a whole sign-off run on the layouts of run 23: the slice's
+on the testbench of commit 37732d7, the top's on commit be6ff4f. The unit is **not yet released**:
+its layouts moved on to run 26, whose release runs have not been made. Run 26 is run 23's layouts
+with the top's ECO stage now judging every slice output against its share of the period (commit
+274a123): 25 of the top's buffers on `egr_flit` paths took the low threshold flavour, and nothing was
+placed or routed again. A build from an empty folder at 274a123 gives run 26's databases bit for bit.
+The runs are recorded in `runs/23_top_whole_run.rst` and `runs/26_slice_output_budgets.rst`;
+`signoff/pending` is empty.
 
-- **Slice**: the whole sign-off run gave **SIGNOFF PASS** (28 checks passed, none pending), on the
-  testbench of 37732d7.
-- **Top**: the first whole run failed its mutant check (25 of 30 against 85%) and was ended by the
-  session's end before eight checks had reported. Its survivors now have tests, except two that no
-  port or register can show (`runs/23_top_whole_run.rst`). The second whole run (started at 01:53 on
-  2026-12-25, six jobs) passed every check that reported by 06:12: lock, size, structure, design,
-  equiv, bench, rtl, coverage, placement, gatesim, mutants (28 of 30 and every control mutant),
-  grid, parasitics, electrical, slack (54 of 54 items), corners, LVS, DRC, crossings, macros, power,
-  exceptions, clocks, constrained, sdc and drop. Routing, levels and goals had not reported then,
-  so the top has no verdict yet.
-- **Project checks** on run 23's final databases all pass: floorplan at both levels, thresholds,
-  collar, scan shift through every chain, four-state and the MBIST fault sweep on the RTL and on the
-  final netlists (the sweep on the RTL again with the new March order check). Flat timing passes setup
-  and hold in every mode and corner run, and misses one slice port budget (below).
-- **Egress queue regions** to close that budget (runs 24 and 25) failed at the layout, by hold and by
-  global-routing congestion (`runs/24_egress_queue_regions.rst`).
+- **Slice** (run 23, the same database in run 26): SIGNOFF PASS, 28 checks, on the testbench of
+  37732d7. The slice's checks of the current testbench (design, bench, coverage, mutants) pass in CI
+  (commit be6ff4f).
+- **Top, run 23**: SIGNOFF PASS in its third whole run (29 checks passed; mutants 30 of 30 and 20 of
+  20 control), started 07:54 on 2026-12-25 with six jobs, about 4 h 40 min.
+- **Top, run 26**: the sign-off's timing group passes (parasitics, electrical, slack 54 of 54 items,
+  corners; its audits of exceptions, clocks, constraints and SDC were still running when this was
+  written). The other checks of a whole run have not been run on run 26.
+- **Flat timing** on run 26, from that timing run's netlist, parasitics and applied constraints:
+  every mode at SS and FF passes setup and hold, and all 84 slice port budgets are met (`egr_flit`
+  0.4379 of the period against 0.45; it was 0.4953 in run 23).
+- **Project checks** on run 26's final databases pass: floorplan at both levels, thresholds, collar,
+  scan shift through every chain, four-state and the MBIST fault sweep on the RTL.
+- A whole sign-off run takes about 2 h (slice) and 4 h 40 min (top) at six jobs, and its own process
+  needs up to 20 GB: two whole runs do not fit this machine's 48 GB side by side.
 
 Runs 19 to 21 (commits 5e427fa to 771d664) kept a top netlist that was synthesized against run 18's
 slice views, because the top's stamps did not hold the slice's Liberty views. Their top figures
-can't be rebuilt from their commits and are superseded by run 23's. Every known miss stands in
-`signoff/pending` with its figure.
+can't be rebuilt from their commits and are superseded by run 23's.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +14.8 ps setup, +7.9 ps hold, 54 of 54 items; top 54 of 54 items pass (its slack figures come at the end of the run) | 23 |
-| the same, in the flow's own check of the final databases | no negative slack | slice +17.1 / +8.0 ps; top +31.9 / +6.0 ps (60,881 cells, 69.3%) | 23 |
-| flat timing across both levels, SS and FF | no negative slack, every port within its budget | func and shift at SS and FF, mbist at SS: setup worst +12.6 ps (SS), hold worst +4.9 ps (FF); every slice port budget met but `egr_flit` out of slice 3, at 0.495 of the period against 0.45 in func and mbist (open); mbist at FF not yet run | 23 |
+| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +14.8 ps setup, +7.9 ps hold (run 23); top +29.7 / +4.9 ps (run 23), 54 of 54 items (run 26) | 23, 26 |
+| the same, in the flow's own check of the final databases | no negative slack | slice +17.1 / +8.0 ps; top +31.9 / +6.0 ps (60,881 cells, 69.3%) | 26 |
+| flat timing across both levels, SS and FF | no negative slack, every port within its budget | every mode at SS and FF: setup worst +12.6 ps (SS), hold worst +4.9 ps (FF); 84 of 84 slice port budgets met, closest `egr_flit` 0.4379 of the period against 0.45 | 26 |
 | random workload | 1000 lines/kcycle | 1000 | 23 |
 | sequential stream | 1000 lines/kcycle | 1000 | 23 |
 | latency, D2H request to flit | at most 12 cycles | 11 | 23 |
 | MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,557 cycles; 84 of 84 faults (3 kinds in 28 macros) flagged alone, each run also a whole March C- in order at every macro's pins | 23 |
 | gate-level runs on synthesized and final netlists | every run passes | 24 of 24 at both levels | 23 |
-| mutants | 26 of 30, 14 of 20 | slice passes (one control survivor, testbench of 37732d7); top 28 of 30 and 20 of 20 in its second whole run; the two survivors change nothing that a port or register shows | 23 |
+| mutants | 26 of 30, 14 of 20 | slice passes (one control survivor, testbench of 37732d7); top 30 of 30 (two more proved equivalent) and 20 of 20 | 23 |
 | coverage, lines and branches | 90% | passes at both levels | 23 |
 | equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off and by the project's proof | 23 |
 | slice utilization | 62% | 62.1% | 23 |
-| SLVT share | at most 28% | slice 7.9%, top 7.1% | 23 |
-| scan chains | at most 400 flops, closed in each slice | slice 44 chains of 363 to 364; top 229 of 74 to 366; every chain shifts on the final netlists | 23 |
-| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 23 |
-| DRC, LVS | clean | clean at both levels in the sign-off (the top's DRC on the windows that it samples, in both whole runs) | 23 |
-| static IR drop | slice 1%, top 2% of the supply | slice 0.73% (5.1 mV); top passes in its second whole run of run 23 (its figure comes at the end of the run; 1.42% in run 18) | 23, 18 |
-| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 48.6 ps, 13.7 ps; top passes in its second whole run (figures at the end of the run; run 18: 41.4, 24.6 ps) | 23, 18 |
-| fanout, slew and capacitance, as the constraints set them | 24, 200 ps | pass at both levels | 23 |
-| power at the throughput workload | as the specification estimates | slice 63.8 mW; the top's check passes (its figure comes at the end of the run; unit 358.3 mW in run 18) | 23, 18 |
+| SLVT share | at most 28% | slice 7.9%, top 7.1% | 26 |
+| scan chains | at most 400 flops, closed in each slice | slice 44 chains of 363 to 364; top 229 of 74 to 366; every chain shifts on the final netlists | 23 (the check passes on 26) |
+| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 23 (the check passes on 26) |
+| DRC, LVS | clean | clean at both levels in the sign-off (the top's DRC on the 396 of 1,980 windows that it draws) | 23 |
+| static IR drop | slice 1%, top 2% of the supply | slice 0.73% (5.1 mV); top 1.34% (9.34 mV, VDD) and 1.30% (VSS) | 23 |
+| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 48.6 ps, 13.7 ps; top 47.5 ps, 13.4 ps | 23 |
+| fanout, slew and capacitance, as the constraints set them | 24, 200 ps | pass at both levels (top: fanout 24, slew 170.4 ps at SS) | 23, 26 |
+| power at the throughput workload | as the specification estimates | slice 63.8 mW; unit 357.2 mW at TT | 23 |
 
-Closed: the specification, interface, integration notes (figures of run 23 where its data gives
-them) and design review, with directed tests for the second review's five cases; both protocol models
-(`make model`); the full RTL at DATA_BITS = 512; the testbench with twelve runs, its reference model,
-the MBIST fault sweep and a March C- order check at every macro's pins; both levels synthesized,
-placed, routed and streamed to GDS at 0.833 ns with no router violation, from an empty build folder;
-the slice's whole sign-off (run 23); every check of the top's second whole run that has reported
-(all but routing, levels and goals); the collar rule at both levels; equivalence proofs of both final netlists; the project's
-floorplan, threshold, scan-shift, four-state, collar and MBIST checks with their failing cases.
+Closed: the specification, interface, integration notes and design review, with directed tests for
+the second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512;
+the testbench with twelve runs, its reference model, the MBIST fault sweep and a March C- order check
+at every macro's pins; both levels synthesized, placed, routed and streamed to GDS at 0.833 ns with
+no router violation, from an empty build folder; SIGNOFF PASS at both levels on run 23; flat timing
+with every slice port budget met on run 26; the collar rule at both levels; equivalence proofs of
+both final netlists; the project's floorplan, threshold, scan-shift, four-state, collar and MBIST
+checks with their failing cases.
 
-Open: the rest of the top's second whole run (above), and `egr_flit`'s port budget in flat timing,
-which two floorplans of egress queue regions did not close (runs 24 and 25). The top's routing needs
-eight iterations at slice 0's north-west corner, where the ECO's nets also crowd, so a top layout
-takes about 45 minutes at eight threads. The slice's sign-off checks of the testbench (design,
-bench, coverage, mutants) have run locally only on the testbench of 37732d7, and CI runs them on the
-current one. Not done: flat timing and `make handoff` on the top's finished run (the unit's LEF and
-Liberty of run 23 are written, one corner a session), the closing run from a clean checkout and the
-release (version 1.0).
+Open: the release of version 1.0, that is `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout on run 26 (the two whole runs must run one after the other, about 7 hours, so they are
+placed by hand with `make signoff-run-LEVEL`), then `make handoff` on that run; the rest of the top's
+whole sign-off on run 26; and CI's time (95 minutes for be6ff4f, against the 30 aimed at). The top's
+routing needs eight iterations at slice 0's north-west corner, where the ECO's nets also crowd, so a
+top layout takes about 45 minutes at eight threads when the machine is free.
 
 ## Building and testing
 
@@ -97,10 +95,10 @@ both levels from RTL to GDS and the slice's views for the top, runs the early si
 the project's floorplan, threshold, collar, scan-shift, four-state and MBIST fault-sweep checks with their
 self-tests, and proves each final netlist equal to the RTL. Every build uses eight threads, so CI rebuilds
 our netlists and layouts bit for bit, and each level's function checks run beside the other level's
-layout. CI's last run (commit 20efcdf) passed in 117 minutes, against the 30 minutes aimed at. Most
+layout. CI's last run (commit be6ff4f) passed in 95 minutes, against the 30 minutes aimed at. Most
 of that time is the top's layout (detailed routing about 24 minutes and the ECO's routing about 18 in
-run 23) and the top's mutant check (81 minutes in the first whole run of run 23), which run one
-after the other. Other targets:
+run 23) and the top's mutant check, which run one after the other: side by side, the mutant check's
+proofs (up to 21 GB each) and the sign-off's own process leave too little memory for the layout. Other targets:
 
 | target | what it does |
 |---|---|
@@ -109,7 +107,7 @@ after the other. Other targets:
 | `make handoff` | for the slice and the unit: GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, power and drop, and the unit's Liberty against flat timing, in `build/handoff` |
 | `make mbist-sweep`, `make mbist-sweep-netlist` | March C- with a planted fault in each macro in turn, on the RTL or on the final netlists |
 | `make equiv`, `make equiv-selftest` | the equivalence proofs of both final netlists, and the check on a broken netlist |
-| `make signoff` | every level rebuilt, then the full sign-off run of each level, flat timing and the project's checks, with no pending list |
+| `make signoff` | every level rebuilt, then the full sign-off run of each level, flat timing and the project's checks, with no pending list; its steps are `signoff-layout`, `signoff-run-sbu_slice`, `signoff-run-sbu_top`, `signoff-checks` and `ci-equiv`, and `SIGNOFF_FLAGS=--release` gives the release bars |
 | `make model` | the two protocol models (needs `apt-get install rumur`; not run in CI) |
 | `make flat-timing` | flat timing of the top with its four slice copies, every mode, slow and fast corners, from the sign-off runs in `build/signoff` (FLAT_SLICE_OUT and FLAT_TOP_RUN name others) |
 | `make check-selftest dft-selftest` | each project check on its failing cases in `tests/cases/` |
