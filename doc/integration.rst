@@ -743,5 +743,5 @@ stage (``runs/26_slice_output_budgets.rst``).
 Not yet measured on the layouts of run 23 or 26: the clocks' arrival in the top and any view of the whole unit's
 timing for the chip. The top's sign-off figures (drop, clock slew and skew, power) come from its whole run on run 23
 where this document gives them: clock slew 47.5 ps at TT, port-register skew 13.4 ps, fanout at most 24 and slew
-at most 170.4 ps at SS. On run 17 the top had had a fanout of 25 and 26 at six clock-leaf buffers and up to 213.7 ps
+at most 170.4 ps at SS. On run 17 the top had a fanout of 25 and 26 at six clock-leaf buffers and up to 213.7 ps
 of slew on two nets.

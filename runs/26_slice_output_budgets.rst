@@ -81,18 +81,25 @@ Sign-off timing of run 26
 -------------------------
 
 The top's timing group was run on run 26's databases on its own (``signoff run signoff/sbu_top.toml
---only timing -j 4``, started 09:18 on 2026-12-25 beside the top's whole run of run 23)::
+--only timing -j 4``, 09:18 to about 12:40 on 2026-12-25, beside the top's whole run of run 23)::
 
     PASS  parasitics   3 of 3 items passed, 5429 s
     PASS  electrical   28 of 28 items passed, 5430 s
     PASS  slack        54 of 54 items passed, 5441 s
     PASS  corners      14 of 14 items passed, 5441 s
+    PASS  exceptions   3 of 3 items passed, 12032 s
+    PASS  clocks       24 of 24 items passed, 12034 s
+    PASS  constrained  26 of 26 items passed, 12034 s
+    PASS  sdc          33 of 33 items passed, 12039 s
+    SIGNOFF PARTIAL sbu_top (not signed off): 8 passed; not run: lock, design, bench, ...
+
+Its worst slack is +29.69 ps setup (func and mbist at SS) and +4.87 ps hold (at FF), the same as run
+23's whole run to the picosecond.
 
 Flat timing (``make flat-timing``, all three modes at SS and FF) then read that run's netlist,
 parasitics and applied constraints, with the slice's whole run of run 23 (the same slice database).
-It ran at 12:18, before the timing group had finished its remaining audits, so the folder it read
-linked the run's layout, parasitics and timing outputs beside an empty ``report.json``, which the
-script only tests for::
+A first pass at 12:18, before the run had finished, read its outputs through a folder of links; the
+pass on the finished run's folder gave the same lines::
 
     FLAT TIMING func SS PASS: setup WNS 12.6423 TNS 0.0000, hold WNS 18.1084 TNS 0.0000 (ps)
     FLAT TIMING func FF PASS: setup WNS 192.5421 TNS 0.0000, hold WNS 4.8629 TNS 0.0000 (ps)

@@ -31,8 +31,8 @@ The runs are recorded in `runs/23_top_whole_run.rst` and `runs/26_slice_output_b
 - **Top, run 23**: SIGNOFF PASS in its third whole run (29 checks passed; mutants 30 of 30 and 20 of
   20 control), started 07:54 on 2026-12-25 with six jobs, about 4 h 40 min.
 - **Top, run 26**: the sign-off's timing group passes (parasitics, electrical, slack 54 of 54 items,
-  corners; its audits of exceptions, clocks, constraints and SDC were still running when this was
-  written). The other checks of a whole run have not been run on run 26.
+  corners, exceptions, clocks, constrained, sdc; SIGNOFF PARTIAL, since it was run alone), with the
+  same worst slack as run 23. The other checks of a whole run have not been run on run 26.
 - **Flat timing** on run 26, from that timing run's netlist, parasitics and applied constraints:
   every mode at SS and FF passes setup and hold, and all 84 slice port budgets are met (`egr_flit`
   0.4379 of the period against 0.45; it was 0.4953 in run 23).
