@@ -164,3 +164,25 @@ power at the throughput workload, TT       357.2 mW (slices 63.8 mW each)
 routing                                    0 opens, shorts, violations
 DRC                                        no marker in a judged rule    396 of 1980 windows drawn
 =========================================  ============================  ========================
+
+Hand-off views from the signed-off run
+--------------------------------------
+
+``make handoff`` then wrote the views of both levels from run 23's final databases and the two
+whole runs (12 minutes; 29 files listed in ``build/handoff/SHA256SUMS``). Its input check first
+stopped the target: it compared the layout's DEF byte for byte with the DEF that the sign-off writes
+again from the database, which lists each region's members in another order. It now compares the
+layout's DEF with the content hash that the sign-off's report gives for the file it read
+(``scripts/handoff.mk``), passes on both levels, and fails when given the slice's report for the
+top::
+
+    handoff: the sign-off run of build/signoff/sbu_slice/report.json did not read build/sbu_top/6_final.def
+
+The unit's power file repeats the sign-off's figures (357.2 mW at TT, of which the macros take
+314.1 mW as Liberty and the specification's array power give them; drop 1.335%, 9.34 mV). The unit's
+slow Liberty against flat timing of the same layout, with the constraints' OCV derate in the flat
+figures: input setup and hold checks within 6 ps at every functional port group (scan 15 ps), and
+clock-to-output late arcs 31 to 49 ps under flat timing, which a parent design's own OCV derate
+covers (against flat timing without the derate they lie within 6 ps), as
+``build/handoff/sbu_top/sbu_top_slow_vs_flat.txt`` lists them. These views are run 23's; run 26's
+come with its release runs.

@@ -59,7 +59,9 @@ cmp -s $< $@ || cp $< $@
 endef
 
 # INPUTS
-# Every input must exist, and the sign-off must have read exactly the final layout that is handed off.
+# Every input must exist, and the sign-off must have read exactly the final layout that is handed off:
+# its report gives the content hash of each file that it read. (Its own DEF, written again from the
+# database, lists a region's members in another order, so it is no copy of the layout's.)
 handoff_inputs = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.def \
   $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(HANDOFF_SIGNOFF)/$(1)/layout/final.pg.v $(HANDOFF_SIGNOFF)/$(1)/layout/final.def \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call corner_tag,$(corner)).spef)
@@ -70,8 +72,11 @@ handoff-inputs-$(1):
 	@missing=0; for file in $(call handoff_inputs,$(1)); do \
 	  [ -s $$$$file ] || { echo "handoff: $(1) lacks $$$$file"; missing=1; }; \
 	done; [ $$$$missing = 0 ]
-	@cmp -s $(BUILD)/$(1)/6_final.def $(HANDOFF_SIGNOFF)/$(1)/layout/final.def || \
-	  { echo "handoff: the sign-off run in $(HANDOFF_SIGNOFF)/$(1) did not read $(BUILD)/$(1)/6_final.def"; exit 1; }
+	@want=$$$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
+	    $(HANDOFF_REPORT_$(1)) build/$(1)/6_final.def) || want=""; \
+	  have=$$$$(sha256sum $(BUILD)/$(1)/6_final.def | cut -d' ' -f1); \
+	  [ -n "$$$$want" ] && [ "$$$$want" = "$$$$have" ] || \
+	  { echo "handoff: the sign-off run of $(HANDOFF_REPORT_$(1)) did not read $(BUILD)/$(1)/6_final.def"; exit 1; }
 
 # LAYOUT AND NETLISTS
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds FORCE | handoff-inputs-$(1)
