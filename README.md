@@ -75,7 +75,9 @@ at every macro's pins; both levels synthesized, placed, routed and streamed to G
 no router violation, from an empty build folder; SIGNOFF PASS at both levels on run 23; flat timing
 with every slice port budget met on run 26; the collar rule at both levels; equivalence proofs of
 both final netlists; the project's floorplan, threshold, scan-shift, four-state, collar and MBIST
-checks with their failing cases.
+checks with their failing cases; `make handoff` from run 23's two whole runs (both levels' GDS, LEF,
+netlists, SPEF and Liberty per corner, SDC per mode, power and drop, and the unit's Liberty against
+flat timing, `runs/23_top_whole_run.rst`).
 
 Open: the release of version 1.0, that is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout on run 26 (the two whole runs must run one after the other, about 7 hours, so they are
