@@ -183,6 +183,7 @@ module sbu_pending_table
   logic [1:0]          claims_pending;
   logic                issue_ok;
   logic                snoop_room;
+  logic                done_valid;
   logic                snoop_ok;
   logic                write_ok;
   logic                write_behind_snoop;
@@ -215,8 +216,9 @@ module sbu_pending_table
   assign issue_ok = ready_valid && !issue_busy && (egr_credits > EGR_COUNT_BITS'(claims_pending));
 
   // Whether a snoop conflicts is known only at stage 3, so every snoop reserves a wait
-  // entry and a response credit when it enters.
-  assign snoop_room = (wait_credits != '0) && (srsp_credits != '0);
+  // entry and a response credit when it enters. No snoop enters while an RSP_DONE waits,
+  // so that a stream of snoops cannot keep the response credits from it.
+  assign snoop_room = (wait_credits != '0) && (srsp_credits != '0) && !done_valid;
   assign snoop_ok = snoop_valid && !snoop_busy && snoop_room;
 
   // A write uses the write-buffer port in stages 1 and 2, and an issue-read in stage 3.
@@ -657,7 +659,6 @@ module sbu_pending_table
     .head       (ready_head)
   );
 
-  logic        done_valid;
   logic [11:0] done_id;
   logic [3:0]  done_opcode;
   logic        done_send;
@@ -683,8 +684,8 @@ module sbu_pending_table
 
   // SNOOP RESPONSE
   // The answer of a snoop at stage 3 has a reserved credit. RSP_DONE takes the register
-  // in other cycles and keeps one credit back for a snoop entering stage 1.
-  assign done_send = done_valid && !s3_snoop && (srsp_credits >= SRSP_COUNT_BITS'(2));
+  // in other cycles with any credit left, since no snoop takes one while it waits.
+  assign done_send = done_valid && !s3_snoop && (srsp_credits != '0);
   assign srsp_send = s3_snoop || done_send;
   assign srsp_id = s3_snoop ? s3_op.id : done_id;
   assign srsp_opcode = s3_snoop ? s3_op.opcode : done_opcode;
