@@ -426,11 +426,17 @@ Ordering rules
 - The snoop-wait table has SNOOP_WAIT_DEPTH = 8 entries (snoop ID, opcode, entry waited on). Several snoops may wait
   on one entry, and each gets its own RSP_DONE.
 - Whether a snoop conflicts is known only at stage 3, so every snoop reserves a wait entry and a snoop-response
-  credit when it enters stage 1. A snoop answered RSP_MISS returns the wait entry at stage 3. While the table is full
-  or no response credit is left, every snoop waits at the head of the snoop queue, conflicting or not, and a write
-  to the set of that snoop waits behind it.
-- RSP_DONE goes out in a cycle in which no snoop at stage 3 needs the response register and at least two response
-  credits are left, which keeps one for a snoop that enters stage 1 in the same cycle.
+  credit when it enters stage 1. A snoop answered RSP_MISS returns the wait entry at stage 3. While the table is full,
+  no response credit is left or an RSP_DONE waits to be sent, every snoop waits at the head of the snoop queue,
+  conflicting or not, and a write to the set of that snoop waits behind it.
+- RSP_DONE goes out in a cycle in which no snoop at stage 3 needs the response register and a response credit is
+  left. No snoop takes a credit while it waits, so a stream of snoops cannot hold it back.
+- With ``snp_rsp_ready`` high, an RSP_DONE leaves the unit at most 26 cycles after the lookup of the completion that
+  releases it, and 4 cycles later for each RSP_DONE of the same slice that leaves before it. The 26 cycles are 2 to
+  release it, at most 6 for a response credit (the merge serves each slice at least every fourth cycle, and a freed
+  credit is back 3 cycles later) and at most 18 from the response register to the pin, behind at most three
+  responses of its slice. A completion with nothing ahead of it is looked up 5 cycles after it is taken at
+  ``mesh_cpl``, so its RSP_DONE then leaves within 31 cycles of ``mesh_cpl``.
 
 None of these responses waits on the mesh except RSP_DONE, and RSP_DONE waits only on completions of writes that
 have already been sent. The home agent completes the unit's writes without waiting for the snooping access, so the

@@ -12,6 +12,7 @@ module sbu_tb;
   localparam real CORE_RESET_NS = 100.0;          // minimum core_rst_n low time
   localparam real APB_RESET_NS = 40.0;            // minimum apb_rst_n low time
   localparam int  WALK_CYCLES = 256;
+  localparam int  DONE_BOUND_CYCLES = 31;         // mesh_cpl to RSP_DONE, nothing ahead
   localparam int  RESET_SETTLE = 6;               // synchronizer, reset register and pin register
 
   // CLOCKS AND RESETS
@@ -1359,6 +1360,76 @@ module sbu_tb;
     u_mesh.delay_high = 40;
   endtask
 
+  // A snoop conflicts with a write whose completion is held, and 6,000 snoops
+  // to other lines are then offered every cycle: to one line of the same slice
+  // (at the same-set rate), to every other set of that slice in turn (at the
+  // rate of its response credits), or to every slice in turn (so the response
+  // merge is busy). The completion comes 300 cycles in, and RSP_DONE must leave
+  // within its bound with snp_rsp_ready high.
+  task automatic done_under_snoops(string stream);
+    int cqid;
+    int id;
+    int sent;
+    longint completed;
+    longint done;
+    logic [ADDR_BITS-1:0] line;
+    logic [5:0] set;
+    logic [1:0] slice;
+
+    line = window_line();
+    cqid = send_write(line, 1'b1);
+    u_mesh.hold(cqid);
+    wait_write(cqid, 1);
+    id = send_snoop(line);
+    wait_snoop(id, 1, 1000);
+    if (scoreboard.snoop_code(id) != RSP_CONFLICT) begin
+      fail("snoop to a line with an issued write not answered CONFLICT");
+    end
+
+    // Ids and CQIDs are used again once free, so both times are taken as they come.
+    sent = 0;
+    completed = -1;
+    done = -1;
+    for (int k = 0; sent < 6000 || done < 0; k++) begin
+      while (u_coherence.queued() < 4 && sent < 6000) begin
+        set = (stream == "one line") ? set_of(line) ^ 6'd1 : 6'(set_of(line) + 1 + sent % 63);
+        slice = (stream == "every slice") ? 2'(sent) : slice_of(line);
+        void'(send_snoop(model.region_line_at(line[27:12], slice, set, 4'd5)));
+        sent++;
+      end
+      if (k == 300) begin
+        u_mesh.release_hold(cqid);
+      end
+      tick();
+      if (completed < 0) begin
+        completed = scoreboard.write_at(cqid, 2);
+      end
+      if (done < 0) begin
+        done = scoreboard.snoop_at(id, 2);
+      end
+      if (k > 40000) begin
+        break;
+      end
+    end
+    if (completed < 0 || done < 0) begin
+      fail($sformatf("no RSP_DONE after a stream of 6000 snoops to %0s", stream));
+    end else begin
+      $display("ordering: completion at cycle %0d, RSP_DONE %0d cycles later, under a stream of snoops to %0s",
+               completed, done - completed, stream);
+      if (done - completed > DONE_BOUND_CYCLES) begin
+        fail($sformatf("RSP_DONE came %0d cycles after its completion, over the bound of %0d",
+                       done - completed, DONE_BOUND_CYCLES));
+      end
+    end
+    drain();
+  endtask
+
+  task automatic ordering_done_under_snoops();
+    done_under_snoops("one line");
+    done_under_snoops("every set");
+    done_under_snoops("every slice");
+  endtask
+
   // A completion meets stage 3 in the cycle a write to the same line is
   // there (or a snoop). The second operation is sent at a sweep of offsets
   // around the completion, which the mesh gives after a fixed delay.
@@ -1829,6 +1900,7 @@ module sbu_tb;
     int bystander [SLICES][ENTRY_BATCH];
     int chain [SLICES][ENTRY_BATCH][WAYS-1];
     logic [5:0] set;
+    logic [1:0] slice;
     for (int k = 0; k < WAYS; k++) begin
       for (int b = 0; b < ENTRY_BATCH; b++) begin
         for (int slice = 0; slice < SLICES; slice++) begin
@@ -1895,6 +1967,7 @@ module sbu_tb;
     int blocked [SLICES][ENTRY_BATCH][2];
     int bystander [SLICES][ENTRY_BATCH];
     logic [5:0] set;
+    logic [1:0] slice;
     for (int k = 0; k < 3; k++) begin
       for (int b = 0; b < ENTRY_BATCH; b++) begin
         for (int slice = 0; slice < SLICES; slice++) begin
@@ -2084,6 +2157,7 @@ module sbu_tb;
     if (part == "all" || part == "every_entry") ordering_every_entry();
     if (part == "all" || part == "same_line") ordering_same_line();
     if (part == "all" || part == "snoops") ordering_snoops();
+    if (part == "all" || part == "done_under_snoops") ordering_done_under_snoops();
     if (part == "all" || part == "stage3") ordering_completion_meets_stage3();
     if (part == "all" || part == "high_way") ordering_completion_meets_high_way();
     if (part == "all" || part == "wake_sets") ordering_wake_sets();
