@@ -371,8 +371,8 @@ A reset of the core domain alone does the following:
 A reset of the APB side alone does the following:
 
 - The registers and the whole core domain keep their state and go on working.
-- ``apb_pready`` can stay high for up to two ``apb_clk`` cycles after the pin falls and is then 0 until the APB
-  side leaves reset.
+- An access can still complete at the first three ``apb_clk`` edges after the pin falls, four when the first
+  synchronizer flop misses the fall. ``apb_pready`` is then 0 until the APB side leaves reset.
 - A write cut short by the reset takes effect once or not at all. An access that starts in the first cycle after the
   reset is held with ``apb_pready`` low for a few cycles longer than usual.
 

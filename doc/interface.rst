@@ -880,8 +880,9 @@ Resets at the ports
 - After ``core_rst_n`` rises, ``d2h_req_ready``, ``d2h_data_ready``, ``snp_req_ready`` and ``mesh_cpl_ready`` stay 0
   through the walk and rise no later than 300 cycles after the first ``core_clk`` edge that samples the pin high. A
   transfer offered in the first cycle after the reset waits for them.
-- ``apb_pready`` can stay high for up to two ``apb_clk`` cycles after ``apb_rst_n`` falls, while the pin passes its
-  synchronizer, and is then 0 until the APB side leaves reset. The core domain and its ports go on working.
+- An access can still complete at the first three ``apb_clk`` edges after ``apb_rst_n`` falls, four when the first
+  synchronizer flop misses the fall. ``apb_pready`` is then 0 until the APB side leaves reset. The core domain and
+  its ports go on working.
 - The minimum low times of both resets are derived in the Vestibule-SBU specification, section Resets.
 
 Where requests meet

@@ -203,8 +203,9 @@ it through the second synchronizer flop, and one more resets the APB-side flops 
 That is 4 x 10 = 40 ns, which we specify as the minimum low time with ``apb_clk`` running.
 
 The register file and the whole core domain keep their state and go on working through an APB reset. ``apb_pready`` is
-0 while the APB side is in reset. Because the pin is synchronized first, an access can still complete in the two
-``apb_clk`` cycles after the pin falls. The core side carries out each request it sees once, so a write cut short by
+0 while the APB side is in reset. Because the pin is synchronized first, an access can still complete at the first
+three ``apb_clk`` edges after the pin falls, four when the first synchronizer flop misses the fall.
+The core side carries out each request it sees once, so a write cut short by
 the reset takes effect once or not at all. The bridge starts an access in any cycle of an APB transfer but its last,
 so a transfer whose setup phase fell in the reset is still answered. After the reset the APB side waits until it sees
 the acknowledge low before it raises a new request, so a stale acknowledge from the interrupted access cannot complete
