@@ -116,8 +116,7 @@ one ``core_clk`` period and are not synchronized.
      - 1.2 GHz
 
 The mbist mode times the paths from the MBIST command registers through the collars into the macros at full speed
-on their own. In func the collar select is 0 by case analysis, so the functional paths into the macros are timed
-without the test paths.
+on their own. In func the collar select is left free, so the test paths into the macros are timed there as well.
 
 Resets
 ======
