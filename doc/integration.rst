@@ -328,6 +328,11 @@ has first been written to memory. This differs from the invalidate half of a WRI
 because a full line follows. A line pushed into an L2 may be the only copy of the device's data, and a
 host-to-device flip relies on CLEANINV to keep it.
 
+To carry one line a cycle with random addresses, the home agent must complete the unit's flits within a mean of
+about 200 cycles, counted from the flit on the east pins to its completion on ``mesh_cpl``, as the mesh stop must
+return each credit within 13 cycles. A longer mean fills sets of the pending table and lowers the rate
+(Vestibule-SBU specification, section Throughput).
+
 Resets
 ======
 

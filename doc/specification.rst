@@ -534,12 +534,33 @@ unit the loop takes the arbitration cycle, the credit pin register and the count
 flit a cycle as long as the mesh stop returns each credit within 13 cycles. The slice-side loops need only cover one
 slice's rate, because the four slices share the single egress, H2D and snoop-response paths.
 
-The pending table holds a write from stage 3 until its completion. At one line a cycle spread over four slices, 512
-entries per slice cover a mean completion delay of about 2,000 cycles. A set fills well before that when addresses
-collide in one set, and the write then waits as described above.
+The pending table holds a write from stage 3 until its completion, and the completion delay is counted from the flit
+on the east pins to its completion on ``mesh_cpl``. At one line a cycle spread over four slices, the 512 entries of a
+slice hold a mean completion delay of about 2,000 cycles, which is the table's capacity. The rate falls well before
+that. A write that meets a full 8-way set waits at the head of its slice's dispatch queue, and dispatch is in order,
+so the whole unit soon waits behind it. Random addresses fill some set long before the table is full.
+
+With random addresses, one line offered every cycle, each credit returned 13 cycles after its flit and completion
+delays uniform from half to one and a half times the mean, the unit takes the rates below (the range over four seeds
+at each mean). Random addresses therefore keep one line a cycle up to a mean completion delay of about 200 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean completion delay, cycles
+     - Lines per kcycle
+   * - 200
+     - 1000
+   * - 500
+     - 889 to 1000
+   * - 1,000
+     - 565 to 750
+   * - 2,000
+     - 298 to 404
 
 The testbench's sustained workload sends a line every cycle, in one run to random addresses and in another as a
-sequential stream. It returns completions after a random delay and prints the number of lines accepted in a measured
+sequential stream. Its mesh stop returns each credit in the cycle after the flit and completes each flit after a
+delay drawn uniformly from 8 to 90 cycles, a mean of 49. It prints the number of lines accepted in a measured
 window of at least 2,000 cycles, scaled to 1,000 cycles and rounded, as ``FIGURE lines_per_kcycle`` and ``FIGURE
 stream_lines_per_kcycle``. The target is 1000 in both runs, with no flip running, since a flip's CLEANINV flits take
 egress cycles. An uncontended run prints ``FIGURE latency_cycles``.
