@@ -844,9 +844,9 @@ Flips
 =====
 
 A write of FLIP_CTRL with start = 1 is a flip command for its region and target. It is refused while the walk, a flip
-or MBIST runs, and a refused command has no effect besides FLIP_STATUS[1]. An accepted command makes FLIP_STATUS[0]
-and STATUS[1] 1, toggles STATUS[4] when the region is marked FLIPPING, and ends with the final bias written, busy 0
-and the flips-completed count incremented. Seen at the ports:
+or MBIST runs, and a refused command has no effect besides FLIP_STATUS[1] and the read-back of FLIP_CTRL[16:0].
+An accepted command makes FLIP_STATUS[0] and STATUS[1] 1, toggles STATUS[4] when the region is marked FLIPPING, and
+ends with the final bias written, busy 0 and the flips-completed count incremented. Seen at the ports:
 
 - Every write to the region whose H2D response carries the new epoch and whose flit leaves before the flip ends is a
   WRINV.
@@ -926,7 +926,7 @@ its first response leaves. A write W is accepted with its request, and its compl
      - A write whose lookup comes before the FLIPPING write samples the old epoch and is waited for. One whose lookup
        comes after samples the new epoch and is a WRINV. The H2D epoch bit tells which.
    * - A flip command while the walk, a flip or MBIST runs
-     - Refused, FLIP_STATUS[1] set, no other effect.
+     - Refused, FLIP_STATUS[1] set, no other effect besides the read-back of FLIP_CTRL[16:0].
    * - An MBIST command while the walk, a flip or MBIST runs
      - Refused, MBIST_CTRL[2] set, no other effect. A running MBIST goes on.
    * - A write accepted as MBIST starts
