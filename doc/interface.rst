@@ -869,7 +869,8 @@ runs on all 28 macros, the fail bits report each macro, the walk returns every r
 the inputs are ready again. The whole run takes under 50,000 cycles. A stuck cell, a coupling fault between
 neighbouring words or an address-decoder fault planted in any one macro sets that macro's fail bit alone and clears
 pass. MBIST_FAIL is cleared when the idle check passes, and a refused command leaves
-it unchanged.
+it unchanged. A run changes no register besides MBIST_CTRL and MBIST_FAIL, and the epoch stays. STATUS shows the
+run only in its walk and MBIST busy bits.
 
 Resets at the ports
 ===================
