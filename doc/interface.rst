@@ -962,6 +962,7 @@ its first response leaves. A write W is accepted with its request, and its compl
      - The same as a full set, until a slot is freed.
    * - A snoop when the slice's snoop-wait table is full
      - Every snoop to that slice waits, whether it conflicts or not, until an RSP_DONE frees an entry. A write to
-       the set of the waiting snoop waits too, and other writes go on.
+       the set of the waiting snoop waits too, and other writes go on. Snoop dispatch is in order, so once that
+       slice's snoop credits run out every snoop waits and ``snp_req_ready`` falls.
    * - No mesh credit left
      - Flits wait, and no flit leaves while the count is 0.
