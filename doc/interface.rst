@@ -508,7 +508,8 @@ Unlisted bits read as 0.
      - MBIST busy, from the accepted start command to done or refusal
    * -
      - [3]
-     - unit idle (no valid entry, no snoop waiting for RSP_DONE, every queue and write buffer empty, no flip);
+     - unit idle (no valid entry, no snoop waiting for RSP_DONE, every queue, output stage and write buffer empty,
+       no flip);
        built from registered status of the slices and the top, so it can read 1 for up to two cycles while a
        snoop or a completion passes from the top into a slice
    * -
