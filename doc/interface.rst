@@ -816,7 +816,7 @@ Writes
   after correction, with the poison bit set when a lane has two errors.
 - A write whose opcode is not D2H_WR_LINE is unsupported. Its data beat is consumed and dropped. It gets an H2D
   response with status UNSUPPORTED, its cqid and epoch 0, touches no bias or slice state, produces no flit and is
-  counted in UNSUPPORTED.
+  counted in UNSUPPORTED. Its response leaves after its data beat has been taken.
 - The unit does not check cqids. Two outstanding writes with one cqid each get their own response.
 - The latency limit is 12 cycles from the D2H request at the west pins to its flit at the east pins, with no
   contention.
