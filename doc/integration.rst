@@ -630,6 +630,8 @@ Software
 ========
 
 - After core reset, program WINDOW before sending device-memory writes. Until then every write takes host bias.
+- Change WINDOW only while every region is in host bias. The bias table is indexed by the region alone, so after a
+  change of base a region left in device bias would describe lines of the new window that no flip has swept.
 - Flips and the window are lost on core reset, and MBIST returns every region to host bias. Repeat the flips after
   either.
 - Start one flip at a time and poll FLIP_STATUS until busy is 0. A command given while busy is refused and sets
