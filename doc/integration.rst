@@ -328,6 +328,11 @@ has first been written to memory. This differs from the invalidate half of a WRI
 because a full line follows. A line pushed into an L2 may be the only copy of the device's data, and a
 host-to-device flip relies on CLEANINV to keep it.
 
+To carry one line a cycle with random addresses, the home agent must complete the unit's flits within a mean of
+about 200 cycles, counted from the flit on the east pins to its completion on ``mesh_cpl``, as the mesh stop must
+return each credit within 13 cycles. A longer mean fills sets of the pending table and lowers the rate
+(Vestibule-SBU specification, section Throughput).
+
 Resets
 ======
 
@@ -371,8 +376,8 @@ A reset of the core domain alone does the following:
 A reset of the APB side alone does the following:
 
 - The registers and the whole core domain keep their state and go on working.
-- ``apb_pready`` can stay high for up to two ``apb_clk`` cycles after the pin falls and is then 0 until the APB
-  side leaves reset.
+- An access can still complete at the first three ``apb_clk`` edges after the pin falls, four when the first
+  synchronizer flop misses the fall. ``apb_pready`` is then 0 until the APB side leaves reset.
 - A write cut short by the reset takes effect once or not at all. An access that starts in the first cycle after the
   reset is held with ``apb_pready`` low for a few cycles longer than usual.
 
@@ -625,6 +630,8 @@ Software
 ========
 
 - After core reset, program WINDOW before sending device-memory writes. Until then every write takes host bias.
+- Change WINDOW only while every region is in host bias. The bias table is indexed by the region alone, so after a
+  change of base a region left in device bias would describe lines of the new window that no flip has swept.
 - Flips and the window are lost on core reset, and MBIST returns every region to host bias. Repeat the flips after
   either.
 - Start one flip at a time and poll FLIP_STATUS until busy is 0. A command given while busy is refused and sets

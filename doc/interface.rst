@@ -508,7 +508,8 @@ Unlisted bits read as 0.
      - MBIST busy, from the accepted start command to done or refusal
    * -
      - [3]
-     - unit idle (no valid entry, no snoop waiting for RSP_DONE, every queue and write buffer empty, no flip);
+     - unit idle (no valid entry, no snoop waiting for RSP_DONE, every queue, output stage and write buffer empty,
+       no flip);
        built from registered status of the slices and the top, so it can read 1 for up to two cycles while a
        snoop or a completion passes from the top into a slice
    * -
@@ -815,7 +816,7 @@ Writes
   after correction, with the poison bit set when a lane has two errors.
 - A write whose opcode is not D2H_WR_LINE is unsupported. Its data beat is consumed and dropped. It gets an H2D
   response with status UNSUPPORTED, its cqid and epoch 0, touches no bias or slice state, produces no flit and is
-  counted in UNSUPPORTED.
+  counted in UNSUPPORTED. Its response leaves after its data beat has been taken.
 - The unit does not check cqids. Two outstanding writes with one cqid each get their own response.
 - The latency limit is 12 cycles from the D2H request at the west pins to its flit at the east pins, with no
   contention.
@@ -844,9 +845,9 @@ Flips
 =====
 
 A write of FLIP_CTRL with start = 1 is a flip command for its region and target. It is refused while the walk, a flip
-or MBIST runs, and a refused command has no effect besides FLIP_STATUS[1]. An accepted command makes FLIP_STATUS[0]
-and STATUS[1] 1, toggles STATUS[4] when the region is marked FLIPPING, and ends with the final bias written, busy 0
-and the flips-completed count incremented. Seen at the ports:
+or MBIST runs, and a refused command has no effect besides FLIP_STATUS[1] and the read-back of FLIP_CTRL[16:0].
+An accepted command makes FLIP_STATUS[0] and STATUS[1] 1, toggles STATUS[4] when the region is marked FLIPPING, and
+ends with the final bias written, busy 0 and the flips-completed count incremented. Seen at the ports:
 
 - Every write to the region whose H2D response carries the new epoch and whose flit leaves before the flip ends is a
   WRINV.
@@ -869,7 +870,8 @@ runs on all 28 macros, the fail bits report each macro, the walk returns every r
 the inputs are ready again. The whole run takes under 50,000 cycles. A stuck cell, a coupling fault between
 neighbouring words or an address-decoder fault planted in any one macro sets that macro's fail bit alone and clears
 pass. MBIST_FAIL is cleared when the idle check passes, and a refused command leaves
-it unchanged.
+it unchanged. A run changes no register besides MBIST_CTRL and MBIST_FAIL, and the epoch stays. STATUS shows the
+run only in its walk and MBIST busy bits.
 
 Resets at the ports
 ===================
@@ -880,8 +882,9 @@ Resets at the ports
 - After ``core_rst_n`` rises, ``d2h_req_ready``, ``d2h_data_ready``, ``snp_req_ready`` and ``mesh_cpl_ready`` stay 0
   through the walk and rise no later than 300 cycles after the first ``core_clk`` edge that samples the pin high. A
   transfer offered in the first cycle after the reset waits for them.
-- ``apb_pready`` can stay high for up to two ``apb_clk`` cycles after ``apb_rst_n`` falls, while the pin passes its
-  synchronizer, and is then 0 until the APB side leaves reset. The core domain and its ports go on working.
+- An access can still complete at the first three ``apb_clk`` edges after ``apb_rst_n`` falls, four when the first
+  synchronizer flop misses the fall. ``apb_pready`` is then 0 until the APB side leaves reset. The core domain and
+  its ports go on working.
 - The minimum low times of both resets are derived in the Vestibule-SBU specification, section Resets.
 
 Where requests meet
@@ -925,7 +928,7 @@ its first response leaves. A write W is accepted with its request, and its compl
      - A write whose lookup comes before the FLIPPING write samples the old epoch and is waited for. One whose lookup
        comes after samples the new epoch and is a WRINV. The H2D epoch bit tells which.
    * - A flip command while the walk, a flip or MBIST runs
-     - Refused, FLIP_STATUS[1] set, no other effect.
+     - Refused, FLIP_STATUS[1] set, no other effect besides the read-back of FLIP_CTRL[16:0].
    * - An MBIST command while the walk, a flip or MBIST runs
      - Refused, MBIST_CTRL[2] set, no other effect. A running MBIST goes on.
    * - A write accepted as MBIST starts
@@ -960,6 +963,7 @@ its first response leaves. A write W is accepted with its request, and its compl
      - The same as a full set, until a slot is freed.
    * - A snoop when the slice's snoop-wait table is full
      - Every snoop to that slice waits, whether it conflicts or not, until an RSP_DONE frees an entry. A write to
-       the set of the waiting snoop waits too, and other writes go on.
+       the set of the waiting snoop waits too, and other writes go on. Snoop dispatch is in order, so once that
+       slice's snoop credits run out every snoop waits and ``snp_req_ready`` falls.
    * - No mesh credit left
      - Flits wait, and no flit leaves while the count is 0.
