@@ -62,7 +62,7 @@ module sbu_slice
   assign scan_out = '0;
 
   // MBIST PORT
-  (* keep *) logic bist_mode;   // held at 1 by name in the MBIST mode constraints
+  logic         bist_mode;
   logic         bist_ce;
   logic         bist_we;
   logic         bist_rf_re;
