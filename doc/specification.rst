@@ -106,7 +106,7 @@ one ``core_clk`` period and are not synchronized.
      - Set by
      - Timed at
    * - func
-     - ``test_mode`` = 0, ``scan_en`` = 0, collars in functional position
+     - ``test_mode`` = 0, ``scan_en`` = 0, collar select free
      - 1.2 GHz and 100 MHz
    * - shift
      - ``test_mode`` = 1, ``scan_en`` = 1, both clock ports driven at 10 ns by the tester
@@ -676,8 +676,8 @@ A write accepted in the cycle in which MBIST starts would otherwise be written i
 controller therefore first raises a hold, which makes the D2H, snoop and completion inputs not ready, and waits
 QUIESCE_CYCLES = 32 cycles. That covers the longest path from the input pins through the ingress, the dispatch
 register, the slice pipeline and the registered idle outputs back to the controller, about 12 cycles. It then
-samples the idle signal (no valid entry in any slice, no snoop waiting for RSP_DONE, every queue and write buffer
-empty, no flip). If the unit is not idle it refuses, drops the hold and changes nothing else, so the fail bits of
+samples the idle signal (no valid entry in any slice, no snoop waiting for RSP_DONE, every queue, output stage and
+write buffer empty, no flip). If the unit is not idle it refuses, drops the hold and changes nothing else, so the fail bits of
 the last run are kept. If it is idle it clears the fail bits and runs the two March C- phases. Each phase ends with
 a drain of 16 cycles, which covers the longest path from the last compare to the fail bits (the slice path), and the
 phase's fail bits are captured after it. The controller then waits 4 cycles for the collars to return to their
