@@ -2781,6 +2781,101 @@ module sbu_tb;
     drain();
   endtask
 
+  // One APB access with apb_rst_n pulsed at its minimum length, starting the
+  // given time after the edge that opens the setup phase.
+  task automatic apb_access_with_reset(bit write, logic [11:0] address, logic [31:0] write_data, real delay_ns,
+                                       output logic [31:0] read_data, output bit error, output bit aborted);
+    fork
+      u_apb.access(write, address, write_data, read_data, error, aborted);
+      begin
+        @(posedge apb_clk);
+        #(delay_ns);
+        apb_reset();
+      end
+    join
+  endtask
+
+  // apb_rst_n at its minimum length from each APB cycle of a FLIP_CTRL start,
+  // at three phases of the cycle. The master either holds its transfer
+  // through the reset or is reset too. A held start runs exactly one flip,
+  // one cut short runs at most one, and a held read returns its data.
+  task automatic resets_apb_held();
+    real phases [3] = '{1.3, 4.9, 8.6};
+    logic [15:0] region;
+    logic [31:0] command;
+    logic [31:0] value;
+    logic [31:0] ignored;
+    bit error;
+    bit aborted;
+    real delay_ns;
+    int count_before;
+    int ran;
+    int polls;
+    int transfer_cycles;
+    int aborted_count;
+    realtime started;
+    region = 16'h2B6D;
+    command = {1'b1, 14'd0, 1'b0, region};
+
+    // transfer length
+    started = $realtime;
+    reg_read(REG_FLIP_STATUS, value);
+    transfer_cycles = int'(($realtime - started) / APB_PERIOD_NS);
+
+    aborted_count = 0;
+    for (int held = 1; held >= 0; held--) begin
+      u_apb.hold_through_reset = held;
+      for (int offset = 0; offset < 3 * (transfer_cycles + 2); offset++) begin
+        delay_ns = APB_PERIOD_NS * real'(offset / 3) + phases[offset % 3];
+        reg_read(REG_FLIP_STATUS, value);
+        count_before = int'(value[FLIP_COUNT_LO +: 16]);
+        apb_access_with_reset(1'b1, REG_FLIP_CTRL, command, delay_ns, ignored, error, aborted);
+        aborted_count += int'(aborted);
+        if (held && (aborted || error)) begin
+          fail($sformatf("held FLIP_CTRL start with apb_rst_n at offset %0d ended with aborted %0d, PSLVERR %0d",
+                         offset, aborted, error));
+        end
+
+        // flips run
+        polls = 0;
+        do begin
+          reg_read(REG_FLIP_STATUS, value);
+          polls++;
+        end while (value[FLIP_BUSY] && polls < 40);
+        ran = int'(16'(value[FLIP_COUNT_LO +: 16] - 16'(count_before)));
+        for (int k = 0; k < ran; k++) begin
+          model.flip_issued(region, 1'b0, cycle);
+          model.flip_epoch_seen(cycle);
+          scoreboard.flip_done();
+          flips_done++;
+        end
+        if (value[FLIP_BUSY]) begin
+          fail($sformatf("flip after an APB reset at offset %0d did not finish", offset));
+        end
+        if (ran > 1 || (held && ran != 1)) begin
+          fail($sformatf("FLIP_CTRL start with apb_rst_n at offset %0d (master %s) ran %0d flips",
+                         offset, held ? "holding" : "reset", ran));
+        end
+        if (value[FLIP_REFUSED]) begin
+          fail($sformatf("FLIP_CTRL start with apb_rst_n at offset %0d was carried out again and refused", offset));
+        end
+        reg_expect(REG_STATUS, 32'(model.epoch_now()) << STATUS_EPOCH, 32'h1 << STATUS_EPOCH);
+
+        // a read at the same offset
+        apb_access_with_reset(1'b0, REG_ID, '0, delay_ns, value, error, aborted);
+        if (held && aborted) begin
+          fail($sformatf("held read with apb_rst_n at offset %0d aborted", offset));
+        end
+        if (!aborted && (error || value !== ID_VALUE)) begin
+          fail($sformatf("read of ID with apb_rst_n at offset %0d gave %h with PSLVERR %0d", offset, value, error));
+        end
+      end
+    end
+    u_apb.hold_through_reset = 1'b0;
+    $display("apb_rst_n swept over %0d offsets of a FLIP_CTRL start, %0d cut short with the master reset",
+             3 * (transfer_cycles + 2), aborted_count);
+  endtask
+
   // Both resets together at their minimum lengths, in mid-traffic and
   // mid-access.
   task automatic resets_together();
@@ -2901,6 +2996,7 @@ module sbu_tb;
     if (part == "all" || part == "core_alone") resets_core_alone();
     if (part == "all" || part == "walk_commands") resets_walk_commands();
     if (part == "all" || part == "apb_alone") resets_apb_alone();
+    if (part == "all" || part == "apb_held") resets_apb_held();
     if (part == "all" || part == "stale_completion") resets_stale_completion();
     if (part == "all" || part == "together") resets_together();
     if (part == "all" || part == "core_during_apb") resets_core_during_apb();

@@ -12,6 +12,7 @@ module sbu_tb_apb (
 );
 
   int timeout_cycles = 200;
+  bit hold_through_reset = 1'b0;       // a master that apb_rst_n does not reset
 
   initial begin
     psel = 1'b0;
@@ -21,8 +22,8 @@ module sbu_tb_apb (
     pwdata = '0;
   end
 
-  // One access. It ends early, with aborted set, when apb_rst_n falls or
-  // pready never comes.
+  // One access. It ends early, with aborted set, when pready never comes, or
+  // when apb_rst_n falls unless the transfer is held through the reset.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                         output logic [31:0] read_data, output bit error, output bit aborted);
     int waited;
@@ -30,7 +31,7 @@ module sbu_tb_apb (
     error = 1'b0;
     aborted = 1'b0;
     @(posedge clk);
-    if (!rst_n) begin
+    if (!rst_n && !hold_through_reset) begin
       aborted = 1'b1;
       return;
     end
@@ -48,7 +49,7 @@ module sbu_tb_apb (
     waited = 0;
     forever begin
       @(posedge clk);
-      if (!rst_n) begin
+      if (!rst_n && !hold_through_reset) begin
         aborted = 1'b1;
         break;
       end
