@@ -942,7 +942,8 @@ its first response leaves. A write W is accepted with its request, and its compl
      - Completes either with PSLVERR and no effect or normally.
    * - An APB access while ``apb_rst_n`` acts
      - Does not complete while the APB side is in reset. A transfer still in its access phase when the reset ends
-       starts then and completes normally, since an access may start in either phase of a transfer.
+       completes normally and takes effect exactly once. One that started before the reset keeps its request through
+       it, and one that had not starts then, since an access may start in either phase of a transfer.
    * - An APB access cut short by ``apb_rst_n``
      - A write takes effect once or not at all. The next access completes normally.
    * - Credits at reset

@@ -205,7 +205,12 @@ That is 4 x 10 = 40 ns, which we specify as the minimum low time with ``apb_clk`
 The register file and the whole core domain keep their state and go on working through an APB reset. ``apb_pready`` is
 0 while the APB side is in reset. Because the pin is synchronized first, an access can still complete in the two
 ``apb_clk`` cycles after the pin falls. The core side carries out each request it sees once, so a write cut short by
-the reset takes effect once or not at all. The bridge starts an access in any cycle of an APB transfer but its last,
+the reset takes effect once or not at all. The core side cannot see this reset, so a request that it may already have
+carried out is kept while the master holds its transfer in the access phase. The APB side then keeps its state and both
+handshake synchronizers through the reset and answers the transfer once, after it.
+A master reset by the same pin drops PSEL while the reset acts, and a core reset ends the hold as well, so the APB side
+is then reset in full at the next edge at which the reset acts.
+The bridge starts an access in any cycle of an APB transfer but its last,
 so a transfer whose setup phase fell in the reset is still answered. After the reset the APB side waits until it sees
 the acknowledge low before it raises a new request, so a stale acknowledge from the interrupted access cannot complete
 the next one. An access that starts in the first cycle after the reset is therefore held with ``apb_pready`` low for a

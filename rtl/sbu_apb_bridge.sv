@@ -39,6 +39,8 @@ module sbu_apb_bridge (
   logic        acknowledge_apb;
   logic        core_running_apb;
   logic        access_start;
+  logic        transfer_held;
+  logic        handshake_rst_n;
 
   // core domain
   logic        request_core;
@@ -48,6 +50,14 @@ module sbu_apb_bridge (
   logic        hold_error;
   logic [31:0] hold_rdata;
 
+  // HELD TRANSFER
+  // The core side cannot see apb_rst_n, so a request it may have carried out already is kept
+  // through that reset while the master holds its transfer, and is answered after it. The
+  // handshake synchronizers keep running with it, as the acknowledge's reset value would
+  // complete it with old data.
+  assign transfer_held = apb_psel && apb_penable && (apb_state == APB_REQUEST) && core_running_apb;
+  assign handshake_rst_n = apb_rst_n || transfer_held;
+
   // CROSSINGS
   // The acknowledge resets to 1 so that after apb_rst_n alone no request starts until
   // the core side is seen to have dropped the acknowledge of an earlier one.
@@ -55,7 +65,7 @@ module sbu_apb_bridge (
     .RESET_VALUE (1'b1)
   ) u_sync_acknowledge (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_apb)
   );
@@ -64,7 +74,7 @@ module sbu_apb_bridge (
     .RESET_VALUE (1'b0)
   ) u_sync_core_running (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (core_running),
     .q     (core_running_apb)
   );
@@ -87,11 +97,13 @@ module sbu_apb_bridge (
   // synchronizers leave reset together, so the core-running flag is valid when it ends.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
-      apb_state <= APB_RELEASE;
-      request <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
+      if (!transfer_held) begin
+        apb_state <= APB_RELEASE;
+        request <= 1'b0;
+      end
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -147,9 +159,9 @@ module sbu_apb_bridge (
   end
 
   // CORE HANDSHAKE
-  // The register file answers within a few core cycles, far inside the minimum length of
-  // apb_rst_n, so a request withdrawn by that reset is acknowledged and released before
-  // the APB side can raise the next one.
+  // The register file answers within a few core cycles, well inside one apb_clk period,
+  // so a request withdrawn by apb_rst_n is acknowledged and released before the APB side
+  // can raise the next one.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_running <= 1'b0;
