@@ -218,7 +218,7 @@ module sbu_regs (
       poisoned_count <= saturating_add(poisoned_count, poisoned_events);
       stray_count <= saturating_add(stray_count, stray_events);
       unsupported_count <= saturating_add(unsupported_count, 3'(unsupported_event));
-      flips_completed <= saturating_add(flips_completed, 3'(flip_done_event));
+      flips_completed <= flips_completed + 16'(flip_done_event);
     end
   end
 

@@ -2297,6 +2297,38 @@ module sbu_tb;
     reg_expect(REG_STATUS, model.reset_value(REG_STATUS), 32'h0000_1F0F);
   endtask
 
+  // FLIP_STATUS[31:16] counts completed flips modulo 65,536. Device-to-host
+  // flips on the idle unit, each started once the one before has ended, take
+  // it through 65,535 to 0 and 1. This part is too long for the regular runs
+  // and is run alone with +watchdog_us=20000.
+  task automatic flip_count_wrap(logic [15:0] region);
+    logic [31:0] value;
+    longint started;
+    int polls;
+    int flipped;
+    started = cycle;
+    flipped = 0;
+    for (int n = flips_done + 1; n <= flips_done + 65537; n++) begin
+      model.absorb(scoreboard.oldest_accept());
+      model.flip_issued(region, 1'b0, cycle);
+      reg_write(REG_FLIP_CTRL, {1'b1, 14'd0, 1'b0, region});
+      polls = 0;
+      do begin
+        reg_read(REG_FLIP_STATUS, value);
+        polls++;
+      end while (value[FLIP_BUSY] && polls < 100);
+      model.flip_epoch_seen(cycle);
+      scoreboard.flip_done();
+      if (value[FLIP_BUSY] || value[FLIP_REFUSED] || value[FLIP_COUNT_LO +: 16] != 16'(n)) begin
+        fail($sformatf("FLIP_STATUS reads %h after flip %0d, expected count %0d", value, n, 16'(n)));
+        break;
+      end
+      flipped++;
+    end
+    flips_done += flipped;
+    $display("%0d flips in %0d cycles, FLIP_STATUS %h", flipped, cycle - started, value);
+  endtask
+
   // +part=NAME runs one part alone, for debugging
   task automatic test_flip();
     string part;
@@ -2307,6 +2339,7 @@ module sbu_tb;
     if (part == "all" || part == "regions") flip_regions();
     if (part == "all" || part == "many") flip_many_outstanding(16'h5A17);
     if (part == "all" || part == "held") flip_sweep_held(16'h3C81);
+    if (part == "count_wrap") flip_count_wrap(16'h0C0C);
   endtask
 
   task automatic flip_regions();

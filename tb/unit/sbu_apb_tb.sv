@@ -463,6 +463,14 @@ module sbu_apb_tb;
     apb_expect(12'h03C, 32'(stray), 1'b0);
     apb_expect(12'h040, 32'(unsupported_seen), 1'b0);
 
+    // the flip count wraps at 65,536, from 3 to 2
+    core_tick();
+    flip_done = 1'b1;
+    repeat (65535) core_tick();
+    flip_done = 1'b0;
+    repeat (4) core_tick();
+    apb_expect(12'h014, 32'h0002_0000, 1'b0);
+
     // saturation
     core_tick();
     ecc_corrected = 4'hF;
