@@ -13,6 +13,7 @@ module sbu_mbist_ctrl
   output logic                     hold,
   output logic                     walk_request,
   output logic                     busy,
+  output logic                     accepted,
   output logic                     done,
   output logic                     refused,
   output logic [27:0]              fail,
@@ -71,6 +72,8 @@ module sbu_mbist_ctrl
   end
 
   // SEQUENCE
+  assign accepted = start && (state == IDLE) && !walk_busy && !flip_busy;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state <= IDLE;
@@ -92,15 +95,13 @@ module sbu_mbist_ctrl
 
       case (state)
         IDLE: begin
-          if (start) begin
-            if (walk_busy || flip_busy) begin
-              refused <= 1'b1;
-            end else begin
-              hold <= 1'b1;
-              busy <= 1'b1;
-              timer <= 6'(QUIESCE_CYCLES - 1);
-              state <= QUIESCE;
-            end
+          if (accepted) begin
+            hold <= 1'b1;
+            busy <= 1'b1;
+            timer <= 6'(QUIESCE_CYCLES - 1);
+            state <= QUIESCE;
+          end else if (start) begin
+            refused <= 1'b1;
           end
         end
 

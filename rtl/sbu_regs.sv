@@ -31,6 +31,7 @@ module sbu_regs (
   input  logic        flip_refused,
   input  logic        flip_done,
   input  logic        mbist_busy,
+  input  logic        mbist_accepted,
   input  logic        mbist_done,
   input  logic        mbist_refused,
   input  logic [27:0] mbist_fail,
@@ -157,8 +158,9 @@ module sbu_regs (
   end
 
   // STICKY STATUS
-  // A start clears its sticky bits one cycle before the start pulse reaches the engine,
-  // so a refusal that answers it is never lost.
+  // A flip command clears its refused bit one cycle before the start pulse reaches the
+  // engine, so a refusal that answers it is never lost. The MBIST bits are cleared when
+  // the controller accepts a command, which wins over a pulse left by the one before.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       flip_refused_sticky <= 1'b0;
@@ -171,16 +173,16 @@ module sbu_regs (
         flip_refused_sticky <= 1'b0;
       end
 
-      if (mbist_done) begin
-        mbist_done_sticky <= 1'b1;
-      end else if (write_strobe && reg_addr == ADDR_MBIST_CTRL && reg_wdata[0]) begin
+      if (mbist_accepted) begin
         mbist_done_sticky <= 1'b0;
-      end
-
-      if (mbist_refused) begin
-        mbist_refused_sticky <= 1'b1;
-      end else if (write_strobe && reg_addr == ADDR_MBIST_CTRL && reg_wdata[0]) begin
         mbist_refused_sticky <= 1'b0;
+      end else begin
+        if (mbist_done) begin
+          mbist_done_sticky <= 1'b1;
+        end
+        if (mbist_refused) begin
+          mbist_refused_sticky <= 1'b1;
+        end
       end
     end
   end

@@ -178,6 +178,7 @@ module sbu_top
   logic                     hold;
   logic                     walk_request;
   logic                     mbist_busy;
+  logic                     mbist_accepted;
   logic                     mbist_done;
   logic                     mbist_refused;
   logic [27:0]              mbist_fail;
@@ -200,6 +201,7 @@ module sbu_top
     .hold           (hold),
     .walk_request   (walk_request),
     .busy           (mbist_busy),
+    .accepted       (mbist_accepted),
     .done           (mbist_done),
     .refused        (mbist_refused),
     .fail           (mbist_fail),
@@ -492,6 +494,7 @@ module sbu_top
     .flip_refused      (flip_refused),
     .flip_done         (flip_done),
     .mbist_busy        (mbist_busy),
+    .mbist_accepted    (mbist_accepted),
     .mbist_done        (mbist_done),
     .mbist_refused     (mbist_refused),
     .mbist_fail        (mbist_fail),

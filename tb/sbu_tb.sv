@@ -1082,6 +1082,7 @@ module sbu_tb;
     set_window(12'h3C1, 1'b1);
     if (part == "all" || part == "runs") mbist_runs();
     if (part == "all" || part == "start_sweep") mbist_start_sweep();
+    if (part == "all" || part == "refused") mbist_refused_keeps_result();
     mixed_traffic(600);
     drain();
   endtask
@@ -1106,6 +1107,37 @@ module sbu_tb;
     if (scoreboard.write_opcode(cqid) != MESH_PUSH) begin
       fail("a stashed write to the flipped region was not a push after MBIST and the walk");
     end
+  endtask
+
+  // A refused MBIST command leaves done and pass of the run before it. The
+  // refusal comes from a device-to-host flip that waits in its drain for a
+  // write whose completion is held, so the command raises no hold.
+  task automatic mbist_refused_keeps_result();
+    logic [31:0] value;
+    int cqid;
+    drain();
+    mbist_run(32'h0, 1'b0, 1'b0);
+    reg_expect(REG_MBIST_CTRL, 32'hA);
+
+    cqid = send_write(window_line(), 1'b1);
+    u_mesh.hold(cqid);
+    wait_write(cqid, 1);
+    flip_start(16'h2468, 1'b0);
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    reg_read(REG_MBIST_CTRL, value);
+    if (value != 32'hE) begin
+      fail($sformatf("MBIST_CTRL reads %h after a refused command, expected 0000000e", value));
+    end
+    reg_expect(REG_MBIST_FAIL, 32'h0);
+    if (d2h_req_ready !== 1'b1) begin
+      fail("the refused MBIST command closed the inputs");
+    end
+
+    // the next accepted command clears refused and done
+    u_mesh.release_hold(cqid);
+    flip_finish();
+    drain();
+    mbist_run(32'h0, 1'b0, 1'b0);
   endtask
 
   // +sram_fault=PATH[:KIND][,PATH[:KIND]...] as the macro models read it,

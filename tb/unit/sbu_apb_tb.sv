@@ -50,6 +50,7 @@ module sbu_apb_tb;
   logic        flip_refused;
   logic        flip_done;
   logic        mbist_busy;
+  logic        mbist_accepted;
   logic        mbist_done;
   logic        mbist_refused;
   logic [27:0] mbist_fail;
@@ -138,6 +139,7 @@ module sbu_apb_tb;
     .flip_refused      (flip_refused),
     .flip_done         (flip_done),
     .mbist_busy        (mbist_busy),
+    .mbist_accepted    (mbist_accepted),
     .mbist_done        (mbist_done),
     .mbist_refused     (mbist_refused),
     .mbist_fail        (mbist_fail),
@@ -425,13 +427,17 @@ module sbu_apb_tb;
     apb_expect(12'h024, 32'h0800_0001, 1'b0);
     core_pulse(mbist_refused);
     apb_expect(12'h020, 32'h0000_0006, 1'b0);
+
+    // a command leaves done and refused until the controller accepts it
     mbist_starts = 0;
     apb_write(12'h020, 32'h0000_0001, 1'b0);
-    apb_expect(12'h020, 32'h0000_0000, 1'b0);
+    apb_expect(12'h020, 32'h0000_0006, 1'b0);
     if (mbist_starts != 1) begin
       errors++;
       $error("%0d MBIST starts, want 1", mbist_starts);
     end
+    core_pulse(mbist_accepted);
+    apb_expect(12'h020, 32'h0000_0000, 1'b0);
     mbist_fail = 28'h0;
   endtask
 
@@ -675,7 +681,7 @@ module sbu_apb_tb;
     {walk_busy, flip_busy, mbist_busy, epoch} = '0;
     unit_idle = 1'b1;
     mesh_credits = 5'd16;
-    {flip_refused, flip_done, mbist_done, mbist_refused} = '0;
+    {flip_refused, flip_done, mbist_accepted, mbist_done, mbist_refused} = '0;
     mbist_fail = '0;
     {ecc_corrected, ecc_poisoned, stray_cpl, unsupported} = '0;
     flip_starts = 0;

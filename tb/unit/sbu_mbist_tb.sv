@@ -21,6 +21,7 @@ module sbu_mbist_tb;
   logic                     hold;
   logic                     walk_request;
   logic                     busy;
+  logic                     accepted;
   logic                     done;
   logic                     refused;
   logic [27:0]              fail;
@@ -57,6 +58,7 @@ module sbu_mbist_tb;
     .hold           (hold),
     .walk_request   (walk_request),
     .busy           (busy),
+    .accepted       (accepted),
     .done           (done),
     .refused        (refused),
     .fail           (fail),
@@ -330,6 +332,21 @@ module sbu_mbist_tb;
         errors++;
         $error("unknown control output at cycle %0d", cycle);
       end
+    end
+  end
+
+  // ACCEPTANCE
+  // A command is accepted in the cycle before busy rises, and at no other time.
+  logic accepted_before;
+  logic busy_before;
+
+  always @(posedge clk) begin
+    accepted_before <= accepted;
+    busy_before <= busy;
+    if (rst_n && cycle > 1 && accepted_before !== (busy && !busy_before)) begin
+      errors++;
+      $error("accepted %b in the cycle before busy went from %b to %b, at cycle %0d", accepted_before, busy_before,
+             busy, cycle);
     end
   end
 
