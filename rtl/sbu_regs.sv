@@ -89,6 +89,14 @@ module sbu_regs (
 
   assign flip_busy_view = flip_busy || flip_done || flip_done_event;
 
+  // MBIST busy drops with the done or refused pulse, a cycle before its sticky bit is
+  // set, so the pulse is read as the bit in that cycle.
+  logic mbist_done_view;
+  logic mbist_refused_view;
+
+  assign mbist_done_view = mbist_done_sticky || mbist_done;
+  assign mbist_refused_view = mbist_refused_sticky || mbist_refused;
+
   // DECODE
   always_comb begin
     mapped = 1'b1;
@@ -100,8 +108,8 @@ module sbu_regs (
       ADDR_WINDOW: read_value = {window_enable, 19'd0, window_base};
       ADDR_FLIP_CTRL: read_value = {15'd0, flip_target, flip_region};
       ADDR_FLIP_STATUS: read_value = {flips_completed, 14'd0, flip_refused_sticky, flip_busy_view};
-      ADDR_MBIST_CTRL: read_value = {28'd0, mbist_done_sticky && (mbist_fail == '0), mbist_refused_sticky,
-                                     mbist_done_sticky, mbist_busy};
+      ADDR_MBIST_CTRL: read_value = {28'd0, mbist_done_view && (mbist_fail == '0), mbist_refused_view,
+                                     mbist_done_view, mbist_busy};
       ADDR_MBIST_FAIL: read_value = {4'd0, mbist_fail};
       ADDR_ECC_INJECT: read_value = {26'd0, ecc_inject_mode, ecc_inject_slices};
       ADDR_ECC_CORRECTED: read_value = {16'd0, corrected_count};

@@ -37,10 +37,17 @@ module sbu_tb;
 
   // apb_clk is asynchronous: it starts at an odd offset and its period is not
   // a multiple of core_clk's, so its edges sweep through the core cycle.
+  // A test may set apb_delay_ns to move the next rising edge later, once.
+  real apb_delay_ns = 0.0;
+
   initial begin
     #3.1;
     forever begin
       #(APB_PERIOD_NS / 2.0);
+      if (!apb_clk && apb_delay_ns > 0.0) begin
+        #(apb_delay_ns);
+        apb_delay_ns = 0.0;
+      end
       apb_clk = ~apb_clk;
     end
   end
@@ -1083,6 +1090,7 @@ module sbu_tb;
     if (part == "all" || part == "runs") mbist_runs();
     if (part == "all" || part == "start_sweep") mbist_start_sweep();
     if (part == "all" || part == "refused") mbist_refused_keeps_result();
+    if (part == "all" || part == "end_reads") mbist_end_reads();
     mixed_traffic(600);
     drain();
   endtask
@@ -1138,6 +1146,108 @@ module sbu_tb;
     flip_finish();
     drain();
     mbist_run(32'h0, 1'b0, 1'b0);
+  endtask
+
+  // MBIST RUN END
+  // A run's end is placed by reads launched at half-cycle steps of delay from
+  // its start. Each run starts from an apb_clk edge moved to one point of the
+  // core cycle, so a read with a given delay reaches the register file in the
+  // same cycle of every run, and one more step moves it by at most a cycle.
+  real aligned_at;
+
+  task automatic apb_align();
+    real core_edge;
+    real next_edge;
+    real shift;
+    @(posedge core_clk);
+    core_edge = $realtime;
+    @(posedge apb_clk);
+    next_edge = $realtime + APB_PERIOD_NS;
+    shift = core_edge + 0.25 * core_period_ns - next_edge;
+    while (shift < 0.0) begin
+      shift += core_period_ns;
+    end
+    apb_delay_ns = shift;
+    aligned_at = next_edge + shift;
+  endtask
+
+  // The next access starts at the apb_clk edge delay_ns after the aligned one.
+  task automatic apb_place(real delay_ns);
+    int periods;
+    periods = int'($floor(delay_ns / APB_PERIOD_NS));
+    if ($realtime > aligned_at + real'(periods - 1) * APB_PERIOD_NS + 0.001) begin
+      fail($sformatf("an access cannot start %0.3f ns after the aligned edge", delay_ns));
+      return;
+    end
+    while ($realtime < aligned_at + real'(periods - 1) * APB_PERIOD_NS - 0.001) begin
+      @(posedge apb_clk);
+    end
+    apb_delay_ns = delay_ns - real'(periods) * APB_PERIOD_NS;
+  endtask
+
+  // One run on the idle unit with one read launched half_cycles half core
+  // cycles after the start command's.
+  task automatic mbist_run_with_read(logic [11:0] address, int half_cycles, output logic [31:0] read_value);
+    logic [31:0] value;
+    drain();
+    tick(20);
+    apb_align();
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    apb_place(real'(half_cycles) * core_period_ns / 2.0);
+    reg_read(address, read_value);
+    mbist_poll(value);
+    wait_d2h_ready();
+    if (value != 32'hA) begin
+      fail($sformatf("MBIST_CTRL reads %h after a run on the idle unit", value));
+    end
+  endtask
+
+  // Busy may fall only once done can be read, in MBIST_CTRL and in STATUS.
+  task automatic mbist_end_reads();
+    logic [31:0] value;
+    logic [31:0] last_busy;
+    logic [31:0] first_done;
+    longint begun;
+    int low;
+    int high;
+    int middle;
+
+    // a read soon after the start sees busy, and the pins give the run's length
+    begun = cycle;
+    mbist_run_with_read(REG_MBIST_CTRL, 480, value);
+    if (value != 32'h1) begin
+      fail($sformatf("MBIST_CTRL reads %h early in a run", value));
+    end
+    low = 2 * int'(d2h_ready_rise - begun) - 240;
+    high = low + 320;
+    mbist_run_with_read(REG_MBIST_CTRL, low, last_busy);
+    mbist_run_with_read(REG_MBIST_CTRL, high, first_done);
+    if (last_busy[MBIST_DONE] || !first_done[MBIST_DONE]) begin
+      fail($sformatf("reads %0d and %0d half cycles after the start give %h and %h, which do not bracket done", low,
+                     high, last_busy, first_done));
+      return;
+    end
+
+    // the last read without done and the first with it
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      mbist_run_with_read(REG_MBIST_CTRL, middle, value);
+      if (value[MBIST_DONE]) begin
+        high = middle;
+        first_done = value;
+      end else begin
+        low = middle;
+        last_busy = value;
+      end
+    end
+    if (last_busy != 32'h1 || first_done != 32'hA) begin
+      fail($sformatf("MBIST_CTRL reads %h, then %h half a cycle later, at the end of a run", last_busy, first_done));
+    end
+    mbist_run_with_read(REG_STATUS, low, value);
+    if (!value[STATUS_MBIST]) begin
+      fail($sformatf("STATUS reads %h where MBIST_CTRL does not yet show done", value));
+    end
+    $display("MBIST run end: done first read %0d half cycles after the start", high);
   endtask
 
   // +sram_fault=PATH[:KIND][,PATH[:KIND]...] as the macro models read it,

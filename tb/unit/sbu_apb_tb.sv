@@ -439,6 +439,42 @@ module sbu_apb_tb;
     core_pulse(mbist_accepted);
     apb_expect(12'h020, 32'h0000_0000, 1'b0);
     mbist_fail = 28'h0;
+
+    // reads in the cycle in which busy falls
+    mbist_end_read(1'b0, 32'h0000_000A);
+    mbist_end_read(1'b1, 32'h0000_0004);
+  endtask
+
+  // The controller's last edge is played at the edge that brings the read to the
+  // register file: busy falls and the done or refused pulse rises with it.
+  task automatic mbist_end_read(input logic refusal, input logic [31:0] want);
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    mbist_busy = 1'b1;
+    core_pulse(mbist_accepted);
+    fork
+      apb_access(1'b0, 12'h020, 32'd0, rdata, error, aborted);
+      begin
+        do begin
+          core_tick();
+        end while (!reg_valid);
+        mbist_busy = 1'b0;
+        if (refusal) begin
+          mbist_refused = 1'b1;
+        end else begin
+          mbist_done = 1'b1;
+        end
+        core_tick();
+        mbist_done = 1'b0;
+        mbist_refused = 1'b0;
+      end
+    join
+    if (aborted || error || rdata !== want) begin
+      errors++;
+      $error("MBIST_CTRL read as busy falls: %h, want %h", rdata, want);
+    end
+    apb_expect(12'h020, want, 1'b0);
   endtask
 
   task automatic test_counters();
