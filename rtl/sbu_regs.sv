@@ -31,6 +31,7 @@ module sbu_regs (
   input  logic        flip_refused,
   input  logic        flip_done,
   input  logic        mbist_busy,
+  input  logic        mbist_accepted,
   input  logic        mbist_done,
   input  logic        mbist_refused,
   input  logic [27:0] mbist_fail,
@@ -88,6 +89,14 @@ module sbu_regs (
 
   assign flip_busy_view = flip_busy || flip_done || flip_done_event;
 
+  // MBIST busy drops with the done or refused pulse, a cycle before its sticky bit is
+  // set, so the pulse is read as the bit in that cycle.
+  logic mbist_done_view;
+  logic mbist_refused_view;
+
+  assign mbist_done_view = mbist_done_sticky || mbist_done;
+  assign mbist_refused_view = mbist_refused_sticky || mbist_refused;
+
   // DECODE
   always_comb begin
     mapped = 1'b1;
@@ -99,8 +108,8 @@ module sbu_regs (
       ADDR_WINDOW: read_value = {window_enable, 19'd0, window_base};
       ADDR_FLIP_CTRL: read_value = {15'd0, flip_target, flip_region};
       ADDR_FLIP_STATUS: read_value = {flips_completed, 14'd0, flip_refused_sticky, flip_busy_view};
-      ADDR_MBIST_CTRL: read_value = {28'd0, mbist_done_sticky && (mbist_fail == '0), mbist_refused_sticky,
-                                     mbist_done_sticky, mbist_busy};
+      ADDR_MBIST_CTRL: read_value = {28'd0, mbist_done_view && (mbist_fail == '0), mbist_refused_view,
+                                     mbist_done_view, mbist_busy};
       ADDR_MBIST_FAIL: read_value = {4'd0, mbist_fail};
       ADDR_ECC_INJECT: read_value = {26'd0, ecc_inject_mode, ecc_inject_slices};
       ADDR_ECC_CORRECTED: read_value = {16'd0, corrected_count};
@@ -157,8 +166,9 @@ module sbu_regs (
   end
 
   // STICKY STATUS
-  // A start clears its sticky bits one cycle before the start pulse reaches the engine,
-  // so a refusal that answers it is never lost.
+  // A flip command clears its refused bit one cycle before the start pulse reaches the
+  // engine, so a refusal that answers it is never lost. The MBIST bits are cleared when
+  // the controller accepts a command, which wins over a pulse left by the one before.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       flip_refused_sticky <= 1'b0;
@@ -171,16 +181,16 @@ module sbu_regs (
         flip_refused_sticky <= 1'b0;
       end
 
-      if (mbist_done) begin
-        mbist_done_sticky <= 1'b1;
-      end else if (write_strobe && reg_addr == ADDR_MBIST_CTRL && reg_wdata[0]) begin
+      if (mbist_accepted) begin
         mbist_done_sticky <= 1'b0;
-      end
-
-      if (mbist_refused) begin
-        mbist_refused_sticky <= 1'b1;
-      end else if (write_strobe && reg_addr == ADDR_MBIST_CTRL && reg_wdata[0]) begin
         mbist_refused_sticky <= 1'b0;
+      end else begin
+        if (mbist_done) begin
+          mbist_done_sticky <= 1'b1;
+        end
+        if (mbist_refused) begin
+          mbist_refused_sticky <= 1'b1;
+        end
       end
     end
   end
@@ -218,7 +228,7 @@ module sbu_regs (
       poisoned_count <= saturating_add(poisoned_count, poisoned_events);
       stray_count <= saturating_add(stray_count, stray_events);
       unsupported_count <= saturating_add(unsupported_count, 3'(unsupported_event));
-      flips_completed <= saturating_add(flips_completed, 3'(flip_done_event));
+      flips_completed <= flips_completed + 16'(flip_done_event);
     end
   end
 

@@ -50,6 +50,7 @@ module sbu_apb_tb;
   logic        flip_refused;
   logic        flip_done;
   logic        mbist_busy;
+  logic        mbist_accepted;
   logic        mbist_done;
   logic        mbist_refused;
   logic [27:0] mbist_fail;
@@ -138,6 +139,7 @@ module sbu_apb_tb;
     .flip_refused      (flip_refused),
     .flip_done         (flip_done),
     .mbist_busy        (mbist_busy),
+    .mbist_accepted    (mbist_accepted),
     .mbist_done        (mbist_done),
     .mbist_refused     (mbist_refused),
     .mbist_fail        (mbist_fail),
@@ -425,14 +427,54 @@ module sbu_apb_tb;
     apb_expect(12'h024, 32'h0800_0001, 1'b0);
     core_pulse(mbist_refused);
     apb_expect(12'h020, 32'h0000_0006, 1'b0);
+
+    // a command leaves done and refused until the controller accepts it
     mbist_starts = 0;
     apb_write(12'h020, 32'h0000_0001, 1'b0);
-    apb_expect(12'h020, 32'h0000_0000, 1'b0);
+    apb_expect(12'h020, 32'h0000_0006, 1'b0);
     if (mbist_starts != 1) begin
       errors++;
       $error("%0d MBIST starts, want 1", mbist_starts);
     end
+    core_pulse(mbist_accepted);
+    apb_expect(12'h020, 32'h0000_0000, 1'b0);
     mbist_fail = 28'h0;
+
+    // reads in the cycle in which busy falls
+    mbist_end_read(1'b0, 32'h0000_000A);
+    mbist_end_read(1'b1, 32'h0000_0004);
+  endtask
+
+  // The controller's last edge is played at the edge that brings the read to the
+  // register file: busy falls and the done or refused pulse rises with it.
+  task automatic mbist_end_read(input logic refusal, input logic [31:0] want);
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    mbist_busy = 1'b1;
+    core_pulse(mbist_accepted);
+    fork
+      apb_access(1'b0, 12'h020, 32'd0, rdata, error, aborted);
+      begin
+        do begin
+          core_tick();
+        end while (!reg_valid);
+        mbist_busy = 1'b0;
+        if (refusal) begin
+          mbist_refused = 1'b1;
+        end else begin
+          mbist_done = 1'b1;
+        end
+        core_tick();
+        mbist_done = 1'b0;
+        mbist_refused = 1'b0;
+      end
+    join
+    if (aborted || error || rdata !== want) begin
+      errors++;
+      $error("MBIST_CTRL read as busy falls: %h, want %h", rdata, want);
+    end
+    apb_expect(12'h020, want, 1'b0);
   endtask
 
   task automatic test_counters();
@@ -462,6 +504,14 @@ module sbu_apb_tb;
     apb_expect(12'h038, 32'(poisoned), 1'b0);
     apb_expect(12'h03C, 32'(stray), 1'b0);
     apb_expect(12'h040, 32'(unsupported_seen), 1'b0);
+
+    // the flip count wraps at 65,536, from 3 to 2
+    core_tick();
+    flip_done = 1'b1;
+    repeat (65535) core_tick();
+    flip_done = 1'b0;
+    repeat (4) core_tick();
+    apb_expect(12'h014, 32'h0002_0000, 1'b0);
 
     // saturation
     core_tick();
@@ -667,7 +717,7 @@ module sbu_apb_tb;
     {walk_busy, flip_busy, mbist_busy, epoch} = '0;
     unit_idle = 1'b1;
     mesh_credits = 5'd16;
-    {flip_refused, flip_done, mbist_done, mbist_refused} = '0;
+    {flip_refused, flip_done, mbist_accepted, mbist_done, mbist_refused} = '0;
     mbist_fail = '0;
     {ecc_corrected, ecc_poisoned, stray_cpl, unsupported} = '0;
     flip_starts = 0;
