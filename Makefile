@@ -295,7 +295,10 @@ project.check.flat-timing = flat-timing FLAT_TIMING_DIR=$(SIGNOFF_OUT)/flat_timi
   FLAT_TOP_RUN=$(SIGNOFF_OUT)/sbu_top
 project.check.mbist-sweep = mbist-sweep
 project.check.mbist-sweep-netlist = mbist-sweep-netlist
-PROJECT_CHECKS ?= check-floorplan-slice check-floorplan-top check-vt check-collar check-scan-shift check-xcheck mbist-sweep
+project.check.unit-benches = unit-benches
+project.check.flip-count-wrap = flip-count-wrap
+PROJECT_CHECKS ?= check-floorplan-slice check-floorplan-top check-vt check-collar check-scan-shift check-xcheck mbist-sweep \
+  unit-benches flip-count-wrap
 SIGNOFF_CHECKS ?= $(PROJECT_CHECKS) mbist-sweep-netlist flat-timing
 
 # In CI a check listed in signoff/pending prints PENDING and passes. Every check runs, and the target
@@ -338,6 +341,17 @@ mbist-sweep-selftest:
 
 mbist-sweep-netlist:
 	BENCH_NAME=mbist_sweep_netlist tools/bench.sh --netlist +test=mbist_sweep +sram_fault_sweep=4000
+
+# UNIT BENCHES AND LONG BENCH PARTS
+UNIT_BENCHES := sbu_apb_tb sbu_mbist_tb sbu_ecc_tb sbu_slice_unit_tb sbu_top_unit_tb
+.PHONY: unit-benches flip-count-wrap
+unit-benches: $(UNIT_BENCHES:%=unit-bench-%)
+unit-bench-%:
+	tools/unit_bench.sh $*
+
+# 65,537 flips take 11 million cycles, far over the sign-off bench's time budget, so this part runs here.
+flip-count-wrap:
+	BENCH_NAME=flip_count_wrap tools/bench.sh +test=flip +part=count_wrap +watchdog_us=20000
 
 # FLAT TIMING
 # The top with its four slice copies as netlists, from the output folders of each level's sign-off run.
