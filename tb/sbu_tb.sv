@@ -774,6 +774,39 @@ module sbu_tb;
     drain();
   endtask
 
+  // One line offered every cycle to random addresses, with no snoop and no
+  // flip. The warm-up of four mean completion delays lets the pending table
+  // settle. Near the longest delay that still keeps one line a cycle, a full
+  // set stalls the unit only now and then, so the window is long enough to
+  // hold many such stalls.
+  task automatic test_rate();
+    logic [31:0] value;
+    int credits;
+    int warmup;
+    set_window(12'h0A5, 1'b1);
+    reg_read(REG_STATUS, value);
+    credits = int'(value[STATUS_CREDITS_LO +: 5]);
+    if (credits != u_mesh.depth) begin
+      fail($sformatf("the unit starts with %0d mesh credits for %0d stop buffers", credits, u_mesh.depth));
+    end
+    hot_lines.delete();
+    mix_hot_percent = 0;
+    mix_outside_percent = 10;
+    mix_stash_percent = 60;
+    mix_snoop_percent = 0;
+    u_mesh.delay_low = 8;
+    u_mesh.delay_high = 90;
+    warmup = 4 * u_mesh.mean_delay();
+    if (warmup < 600) begin
+      warmup = 600;
+    end
+    $display("%0d mesh credits, credit delay %0d, mean completion delay %0d, warm-up %0d cycles", credits,
+             u_mesh.credit_delay, u_mesh.mean_delay(), warmup);
+    measure_throughput("random_lines_per_kcycle", warmup, 40000, 1'b0);
+    $display("at most %0d flits waited for their credit", u_mesh.most_owed);
+    drain();
+  endtask
+
   // A write does not enter stage 1 while an operation to its set is in
   // stages 2 to 4, and a snoop goes first when both could enter. A snoop and
   // a write to another line of the same set of slice 0 are sent at a sweep of
@@ -3177,6 +3210,9 @@ module sbu_tb;
     u_coherence.random = new(seed * 5 + 2);
     u_mesh.random = new(seed * 7 + 3);
     $display("test %s, seed %0d, core period %0.3f ns", test, seed, core_period_ns);
+    if (u_mesh.credit_delay < 1) begin
+      fail($sformatf("credit_delay %0d is below one cycle", u_mesh.credit_delay));
+    end
 
     // power-on reset of both domains
     core_rst_n = 1'b0;
@@ -3190,6 +3226,7 @@ module sbu_tb;
     case (test)
       "workload": test_workload();
       "stream": test_stream();
+      "rate": test_rate();
       "latency": test_latency();
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();

@@ -19,12 +19,19 @@ module sbu_tb_mesh
   int stall_percent = 0;
   int delay_low = 4;                   // completion delay after the stop takes the flit
   int delay_high = 40;
+  int delay_mean = 0;                  // above 0, delays are uniform from half to 1.5 times this
+  int credit_delay = 1;                // cycles from the flit on the pins to its credit
+  int depth = MESH_CREDITS;            // stop buffers, one credit each
   bit hold_all = 1'b0;
   bit hold_flip = 1'b0;
   bit held [4096];                     // by CQID, slice writes only
 
   sbu_tb_random         random;
   logic [FLIT_BITS-1:0] buffer [$];
+  longint               arrival [$];
+  longint               credit_due [$];
+  int                   owed;          // flits received and not yet credited
+  int                   most_owed;
   logic [TAG_BITS-1:0]  pending_tag [$];
   longint               pending_due [$];
   longint               now;
@@ -45,6 +52,10 @@ module sbu_tb_mesh
     cpl_payload = '0;
     now = 0;
     overflows = 0;
+    owed = 0;
+    most_owed = 0;
+    void'($value$plusargs("cpl_delay_mean=%d", delay_mean));
+    void'($value$plusargs("credit_delay=%d", credit_delay));
     for (int cqid = 0; cqid < 4096; cqid++) begin
       held[cqid] = 1'b0;
     end
@@ -77,7 +88,18 @@ module sbu_tb_mesh
   endfunction
 
   function automatic int buffered();
-    return buffer.size();
+    return buffer.size() + credit_due.size();
+  endfunction
+
+  function automatic int mean_delay();
+    return delay_mean > 0 ? delay_mean : (delay_low + delay_high) / 2;
+  endfunction
+
+  function automatic longint draw_delay();
+    if (delay_mean > 0) begin
+      return longint'(random.range(delay_mean / 2, delay_mean * 3 / 2));
+    end
+    return longint'(random.range(delay_low, delay_high));
   endfunction
 
   function automatic int pending();
@@ -190,27 +212,46 @@ module sbu_tb_mesh
       // Completions of flits sent before the reset are dropped here, as the
       // integration rule asks of the mesh stop.
       buffer.delete();
+      arrival.delete();
+      credit_due.delete();
+      owed = 0;
       pending_tag.delete();
       pending_due.delete();
       tx_credit <= 1'b0;
       cpl_valid <= 1'b0;
     end else begin
       // STOP BUFFERS
+      // A buffer stays taken until its credit is on the pins, so a flit
+      // beyond depth is one sent without a credit.
       if (tx_valid) begin
-        if (buffer.size() >= MESH_CREDITS) begin
-          $display("ERROR: flit sent with all %0d mesh stop buffers full", MESH_CREDITS);
+        if (owed >= depth) begin
+          $display("ERROR: flit sent with all %0d mesh stop buffers full", depth);
           overflows++;
         end else begin
           buffer.push_back(tx_flit);
+          arrival.push_back(now);
+          owed++;
+          if (owed > most_owed) begin
+            most_owed = owed;
+          end
         end
       end
-      tx_credit <= 1'b0;
       if (buffer.size() > 0 && !stall && !random.chance(stall_percent)) begin
         logic [FLIT_BITS-1:0] taken;
+        longint               due;
         taken = buffer.pop_front();
+        due = arrival.pop_front() + longint'(credit_delay - 1);
+        credit_due.push_back(due > now ? due : now);
         home_agent(taken);
         pending_tag.push_back(taken[FLIT_TAG_LO +: TAG_BITS]);
-        pending_due.push_back(now + longint'(random.range(delay_low, delay_high)));
+        pending_due.push_back(now + draw_delay());
+      end
+
+      // CREDITS
+      tx_credit <= 1'b0;
+      if (credit_due.size() > 0 && credit_due[0] <= now) begin
+        void'(credit_due.pop_front());
+        owed--;
         tx_credit <= 1'b1;
       end
 
