@@ -549,6 +549,10 @@ so the whole unit soon waits behind it. Random addresses fill some set long befo
 With random addresses, one line offered every cycle, each credit returned 13 cycles after its flit and completion
 delays uniform from half to one and a half times the mean, the unit takes the rates below (the range over four seeds
 at each mean). Random addresses therefore keep one line a cycle up to a mean completion delay of about 200 cycles.
+The rates come from the testbench run ``tools/bench.sh +test=rate +cpl_delay_mean=M +credit_delay=13 +seed=S``, at
+each mean M with S from 1 to 4. The run warms up for four mean completion delays and prints ``FIGURE
+random_lines_per_kcycle`` over the next 40,000 cycles. A window of 2,400 cycles spreads the runs at 500 cycles and
+above about three times as wide.
 
 .. list-table::
    :header-rows: 1
@@ -557,12 +561,14 @@ at each mean). Random addresses therefore keep one line a cycle up to a mean com
      - Lines per kcycle
    * - 200
      - 1000
+   * - 300
+     - 996 to 999
    * - 500
-     - 889 to 1000
+     - 946 to 977
    * - 1,000
-     - 565 to 750
+     - 631 to 665
    * - 2,000
-     - 298 to 404
+     - 325 to 362
 
 The testbench's sustained workload sends a line every cycle, in one run to random addresses and in another as a
 sequential stream. Its mesh stop returns each credit in the cycle after the flit and completes each flit after a
