@@ -62,7 +62,7 @@ module sbu_slice
   assign scan_out = '0;
 
   // MBIST PORT
-  logic         bist_mode;
+  (* keep *) logic bist_mode;   // one net, so that synthesis leaves every collar a 2:1 mux
   logic         bist_ce;
   logic         bist_we;
   logic         bist_rf_re;
