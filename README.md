@@ -108,6 +108,7 @@ proofs (up to 21 GB each) and the sign-off's own process leave too little memory
 | `make sbu_slice-abstract` | the slice's LEF and one Liberty view per corner, for the top |
 | `make handoff` | for the slice and the unit: GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, power and drop, and the unit's Liberty against flat timing, in `build/handoff` |
 | `make mbist-sweep`, `make mbist-sweep-netlist` | March C- with a planted fault in each macro in turn, on the RTL or on the final netlists |
+| `make unit-benches`, `make flip-count-wrap` | the unit benches of `tb/unit`, and the bench part that drives 65,537 flips (too long for the sign-off's bench list) |
 | `make equiv`, `make equiv-selftest` | the equivalence proofs of both final netlists, and the check on a broken netlist |
 | `make signoff` | every level rebuilt, then the full sign-off run of each level, flat timing and the project's checks, with no pending list; its steps are `signoff-layout`, `signoff-run-sbu_slice`, `signoff-run-sbu_top`, `signoff-checks` and `ci-equiv`, and `SIGNOFF_FLAGS=--release` gives the release bars |
 | `make model` | the two protocol models (needs `apt-get install rumur`; not run in CI) |
