@@ -28,19 +28,19 @@ Outline and pins
      - 447.552 x 436.32, core inset 1.08 on every side
      - by the chip
      - M1 to M7 for signals, M8 and M9 for power only
-     - 23
+     - 27
    * - ``sbu_slice``
      - 305.856 x 95.04, core inset 1.08 on every side
      - four times inside the top, R0, at x = 70.848 and y = 17.28 + 103.68 s for slice s
      - M1 to M6, and the top routes over it on M7
-     - 23
+     - 27
 
 Pin sides by interface
 ----------------------
 
 The floorplan fixes the edge of each interface. The west pins stay between y = 2 and 384.32 um, below the
 keep-out, and the north pins between x = 52 and 445.55 um, east of it. Within those ranges the pins are placed
-anew in every layout run, so the spans below are those of run 23 and may move. Each span runs from the first to the
+anew in every layout run, so the spans below are those of run 27 and may move. Each span runs from the first to the
 last pin centre.
 
 .. list-table::
@@ -50,32 +50,33 @@ last pin centre.
      - Edge
      - Ports
      - Layers
-     - Span in run 23 (um)
+     - Span in run 27 (um)
    * - link layer
      - west
      - ``d2h_req_*``, ``d2h_data_*``, ``h2d_rsp_*``
      - M4, M6
-     - y 2.0 to 384.1 (data beat y 200.5 to 264.4, H2D response y 157.3 to 164.6)
+     - y 2.0 to 384.1 (data beat y 144.2 to 262.5 with its payload at y 200.3 to 262.5, H2D response y 151.4
+       to 158.1)
    * - coherence engine
      - north
      - ``snp_req_*``, ``snp_rsp_*``
      - M5, M7
-     - x 61.6 to 69.6
+     - x 60.0 to 69.3
    * - mesh stop
      - east
      - ``mesh_tx_*``, ``mesh_cpl_*``
      - M4, M6
-     - y 119.8 to 283.6
+     - y 120.0 to 282.1
    * - APB
      - south
      - ``apb_*``
      - M5, M7
-     - x 2.0 to 176.4
+     - x 2.0 to 216.6
    * - clocks and resets
      - south
      - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
      - M5, M7
-     - x 125.6 to 179.1
+     - x 80.1 to 207.5
    * - test
      - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
