@@ -84,7 +84,7 @@ last pin centre.
      - x 2.8 to 445.5
 
 The slice's pins, which only the top's own wiring meets, are on three edges. Its north edge has none. The table
-follows the slice's abstract of run 23.
+follows the slice's abstract of run 27.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,8 @@ follows the slice's abstract of run 23.
 
 For each slice the top holds five of its registers, with the buffers that the flow added on their nets, in a
 region beside the slice pin that each one serves. Every region is 8.64 um wide and 6.48 um high, centred on its pin,
-on the outer side of the slice's edge. In run 23 every one of the 20 registers lies in its region.
+on the outer side of the slice's edge. In run 27 every one of the 20 registers lies in its region, and so do the
+15 buffers that the flow added on their nets.
 
 .. list-table::
    :header-rows: 1
@@ -121,30 +122,30 @@ on the outer side of the slice's edge. In run 23 every one of the 20 registers l
      - ``disp_valid``
      - west
      - 2.16 to 10.8 west
-     - 23
+     - 27
    * - ``u_h2d_merge.g_queue[s].u_queue.credit``
      - ``h2d_credit``
      - west
      - 2.16 to 10.8 west
-     - 23
+     - 27
    * - ``u_dispatch.disp_credit_q[s]``
      - ``disp_credit``
      - west
      - 11.88 to 20.52 west
-     - 23
+     - 27
    * - ``u_completion_router.cpl_valid[s]``
      - ``cpl_valid``
      - east
      - 2.16 to 10.8 east
-     - 23
+     - 27
    * - ``u_completion_router.cpl_credit_q[s]``
      - ``cpl_credit``
      - east
      - 2.16 to 10.8 east
-     - 23
+     - 27
 
-The ``disp_credit`` pin lies 2.94 um above ``disp_valid``, so its register takes the next column out and the two
-regions do not overlap.
+The ``disp_credit`` pin lies 5.18 um above ``disp_valid``, less than a region's height, so its register takes the
+next column out and the two regions do not overlap.
 
 Keep-out
 --------
