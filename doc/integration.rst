@@ -156,7 +156,7 @@ the unit. The top has no rows there and obstructs M1 to M7 over the whole square
 edges of the keep-out.
 
 Only M8 and above may cross it. The unit's own M8 and M9 supply straps run over it, and chip wiring on M8 and above
-may do the same. In the routed top of run 23 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
+may do the same. In the routed top of run 27 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
 and only the unit's M8 and M9 supply straps and the vias between them cross it.
 
 Clocks
