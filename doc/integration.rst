@@ -421,9 +421,9 @@ pitch of 50 um:
      - 11.08 + 50 k, k = 0 to 8 (11.08 to 411.08)
 
 Below them the top has M8 straps at 10.8 um, M7 straps at 10.8 um over the whole block with the slices included,
-and M5 and M6 straps in the strips. The M9 straps follow the 50 um pitch of the chip's bump array, and the chip is
-expected to feed both rails there, so the unit must be placed with its straps under the bump columns. The keep-out
-has the M8 and M9 grid over it and none below M8.
+and M5 and M6 straps in the strips and in the channels. The M9 straps follow the 50 um pitch of the chip's bump
+array, and the chip is expected to feed both rails there, so the unit must be placed with its straps under the bump
+columns. The keep-out has the M8 and M9 grid over it and none below M8.
 
 Each slice has nine full-width M6 straps per rail at a pitch of 10.8 um, and one short strap per rail at x = 255.1
 to 271.6 um. Its abstract gives as supply pins only the stretches of these straps that lie under the top's M7
@@ -439,11 +439,11 @@ straps, 0.544 um wide and as high as the strap:
    * - VSS
      - 1.728 + 10.8 k, k = 0 to 28, on each full strap
      - 262
-     - 23
+     - 27
    * - VDD
      - 2.464 + 10.8 k, k = 0 to 27, on each full strap
      - 253
-     - 23
+     - 27
 
 Each short strap has one pad on the same pitch (k = 24). The rest of every strap lies inside the abstract's M6
 obstruction. A drop analysis of the top therefore joins each slice's current at the 515 pads, where the top's via
