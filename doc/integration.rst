@@ -523,25 +523,25 @@ domain and one level, and the slices' chains are closed within each slice.
      - ``core_clk``
      - 363 to 364
      - 18 per slice
-     - 23
+     - 27
    * - 176 to 227
      - 52 of the top
      - ``core_clk``
      - 365 to 366
      - 23
-     - 23
+     - 27
    * - 228
      - 1, the APB side of the bridge
      - ``apb_clk``
      - 74
      - none
-     - 23
+     - 27
 
-The chains of run 23 were traced on the final database of each level from each ``scan_in`` pin over SI and QN to
+The chains of run 27 were traced on the final database of each level from each ``scan_in`` pin over SI and QN to
 the ``scan_out`` pin of the same index. Every flop of each level is on a chain (15,998 in the slice and 19,083 of
 the top's own), and every chain holds the same flops in the same order as the flow's own chain lists. The shift
-simulation through every chain passed at both levels on the same databases. Every chain is within the 400 flops
-allowed. A full load takes 366 shift cycles, 3.66 us at 100 MHz.
+simulation through every chain passed at both levels on the databases of run 23, and has not yet been run on those
+of run 27. Every chain is within the 400 flops allowed. A full load takes 366 shift cycles, 3.66 us at 100 MHz.
 
 MBIST
 =====
