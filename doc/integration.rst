@@ -28,19 +28,19 @@ Outline and pins
      - 447.552 x 436.32, core inset 1.08 on every side
      - by the chip
      - M1 to M7 for signals, M8 and M9 for power only
-     - 23
+     - 27
    * - ``sbu_slice``
      - 305.856 x 95.04, core inset 1.08 on every side
      - four times inside the top, R0, at x = 70.848 and y = 17.28 + 103.68 s for slice s
      - M1 to M6, and the top routes over it on M7
-     - 23
+     - 27
 
 Pin sides by interface
 ----------------------
 
 The floorplan fixes the edge of each interface. The west pins stay between y = 2 and 384.32 um, below the
 keep-out, and the north pins between x = 52 and 445.55 um, east of it. Within those ranges the pins are placed
-anew in every layout run, so the spans below are those of run 23 and may move. Each span runs from the first to the
+anew in every layout run, so the spans below are those of run 27 and may move. Each span runs from the first to the
 last pin centre.
 
 .. list-table::
@@ -50,32 +50,33 @@ last pin centre.
      - Edge
      - Ports
      - Layers
-     - Span in run 23 (um)
+     - Span in run 27 (um)
    * - link layer
      - west
      - ``d2h_req_*``, ``d2h_data_*``, ``h2d_rsp_*``
      - M4, M6
-     - y 2.0 to 384.1 (data beat y 200.5 to 264.4, H2D response y 157.3 to 164.6)
+     - y 2.0 to 384.1 (data beat y 144.2 to 262.5 with its payload at y 200.3 to 262.5, H2D response y 151.4
+       to 158.1)
    * - coherence engine
      - north
      - ``snp_req_*``, ``snp_rsp_*``
      - M5, M7
-     - x 61.6 to 69.6
+     - x 60.0 to 69.3
    * - mesh stop
      - east
      - ``mesh_tx_*``, ``mesh_cpl_*``
      - M4, M6
-     - y 119.8 to 283.6
+     - y 120.0 to 282.1
    * - APB
      - south
      - ``apb_*``
      - M5, M7
-     - x 2.0 to 176.4
+     - x 2.0 to 216.6
    * - clocks and resets
      - south
      - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
      - M5, M7
-     - x 125.6 to 179.1
+     - x 80.1 to 207.5
    * - test
      - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -83,7 +84,7 @@ last pin centre.
      - x 2.8 to 445.5
 
 The slice's pins, which only the top's own wiring meets, are on three edges. Its north edge has none. The table
-follows the slice's abstract of run 23.
+follows the slice's abstract of run 27.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +107,8 @@ follows the slice's abstract of run 23.
 
 For each slice the top holds five of its registers, with the buffers that the flow added on their nets, in a
 region beside the slice pin that each one serves. Every region is 8.64 um wide and 6.48 um high, centred on its pin,
-on the outer side of the slice's edge. In run 23 every one of the 20 registers lies in its region.
+on the outer side of the slice's edge. In run 27 every one of the 20 registers lies in its region, and so do the
+15 buffers that the flow added on their nets.
 
 .. list-table::
    :header-rows: 1
@@ -120,30 +122,30 @@ on the outer side of the slice's edge. In run 23 every one of the 20 registers l
      - ``disp_valid``
      - west
      - 2.16 to 10.8 west
-     - 23
+     - 27
    * - ``u_h2d_merge.g_queue[s].u_queue.credit``
      - ``h2d_credit``
      - west
      - 2.16 to 10.8 west
-     - 23
+     - 27
    * - ``u_dispatch.disp_credit_q[s]``
      - ``disp_credit``
      - west
      - 11.88 to 20.52 west
-     - 23
+     - 27
    * - ``u_completion_router.cpl_valid[s]``
      - ``cpl_valid``
      - east
      - 2.16 to 10.8 east
-     - 23
+     - 27
    * - ``u_completion_router.cpl_credit_q[s]``
      - ``cpl_credit``
      - east
      - 2.16 to 10.8 east
-     - 23
+     - 27
 
-The ``disp_credit`` pin lies 2.94 um above ``disp_valid``, so its register takes the next column out and the two
-regions do not overlap.
+The ``disp_credit`` pin lies 5.18 um above ``disp_valid``, less than a region's height, so its register takes the
+next column out and the two regions do not overlap.
 
 Keep-out
 --------
@@ -154,7 +156,7 @@ the unit. The top has no rows there and obstructs M1 to M7 over the whole square
 edges of the keep-out.
 
 Only M8 and above may cross it. The unit's own M8 and M9 supply straps run over it, and chip wiring on M8 and above
-may do the same. In the routed top of run 23 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
+may do the same. In the routed top of run 27 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
 and only the unit's M8 and M9 supply straps and the vias between them cross it.
 
 Clocks
@@ -419,9 +421,9 @@ pitch of 50 um:
      - 11.08 + 50 k, k = 0 to 8 (11.08 to 411.08)
 
 Below them the top has M8 straps at 10.8 um, M7 straps at 10.8 um over the whole block with the slices included,
-and M5 and M6 straps in the strips. The M9 straps follow the 50 um pitch of the chip's bump array, and the chip is
-expected to feed both rails there, so the unit must be placed with its straps under the bump columns. The keep-out
-has the M8 and M9 grid over it and none below M8.
+and M5 and M6 straps in the strips and in the channels. The M9 straps follow the 50 um pitch of the chip's bump
+array, and the chip is expected to feed both rails there, so the unit must be placed with its straps under the bump
+columns. The keep-out has the M8 and M9 grid over it and none below M8.
 
 Each slice has nine full-width M6 straps per rail at a pitch of 10.8 um, and one short strap per rail at x = 255.1
 to 271.6 um. Its abstract gives as supply pins only the stretches of these straps that lie under the top's M7
@@ -437,11 +439,11 @@ straps, 0.544 um wide and as high as the strap:
    * - VSS
      - 1.728 + 10.8 k, k = 0 to 28, on each full strap
      - 262
-     - 23
+     - 27
    * - VDD
      - 2.464 + 10.8 k, k = 0 to 27, on each full strap
      - 253
-     - 23
+     - 27
 
 Each short strap has one pad on the same pitch (k = 24). The rest of every strap lies inside the abstract's M6
 obstruction. A drop analysis of the top therefore joins each slice's current at the 515 pads, where the top's via
@@ -521,25 +523,25 @@ domain and one level, and the slices' chains are closed within each slice.
      - ``core_clk``
      - 363 to 364
      - 18 per slice
-     - 23
+     - 27
    * - 176 to 227
      - 52 of the top
      - ``core_clk``
      - 365 to 366
      - 23
-     - 23
+     - 27
    * - 228
      - 1, the APB side of the bridge
      - ``apb_clk``
      - 74
      - none
-     - 23
+     - 27
 
-The chains of run 23 were traced on the final database of each level from each ``scan_in`` pin over SI and QN to
+The chains of run 27 were traced on the final database of each level from each ``scan_in`` pin over SI and QN to
 the ``scan_out`` pin of the same index. Every flop of each level is on a chain (15,998 in the slice and 19,083 of
 the top's own), and every chain holds the same flops in the same order as the flow's own chain lists. The shift
-simulation through every chain passed at both levels on the same databases. Every chain is within the 400 flops
-allowed. A full load takes 366 shift cycles, 3.66 us at 100 MHz.
+simulation through every chain passed at both levels on the databases of run 23, and has not yet been run on those
+of run 27. Every chain is within the 400 flops allowed. A full load takes 366 shift cycles, 3.66 us at 100 MHz.
 
 MBIST
 =====
