@@ -23,12 +23,14 @@ proc signal_nets {inst} {
 }
 
 # TIMING ON THE ROUTED WIRES
+# The slew slack is kept 10 ps in hand, as sign-off's extraction can read a long wire worse.
 proc eco_slacks {} {
   extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
-  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [expr {[sta::max_slew_check_slack] - 10.0}]]
 }
-lassign [eco_slacks] setup hold
-puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup $hold]
+lassign [eco_slacks] setup hold slew
+puts [format "ECO before: setup %.1f ps, hold %.1f ps, slew %.1f ps over a 10 ps margin" $setup $hold $slew]
 
 # ROUNDS
 # A round repairs on the extracted wires and routes again the nets whose cells were added, sized,
@@ -39,7 +41,7 @@ set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_CLOCK_
 file delete -force $reports/5_eco_drc.rpt
 set round 0
 foreach setup_margin {2 8 14} {
-  if {$setup >= 0 && $hold >= 0} break
+  if {$setup >= 0 && $hold >= 0 && $slew >= 0} break
   incr round
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [signal_nets $inst]]
@@ -47,13 +49,18 @@ foreach setup_margin {2 8 14} {
 
   # REPAIR
   # Setup first, by sizing only, since the failing input paths carry hold buffers; then the hold
-  # ends under 6 ps, each to that margin; then drivers whose loads come within 30 ps of the slew
+  # ends under 6 ps, each to that margin; then wires whose far end comes within 10 ps of the slew
+  # limit get a buffer (run 27: a 76 um wire between two setup buffers read 214.8 ps here and
+  # 201.8 ps at sign-off, against 200); then drivers whose loads come within 30 ps of the slew
   # limit on the extracted wires. Flat timing with the slices' own netlists and wires read hold up
   # to 5 ps worse at the top's input-port registers than this level does with the slices' views
   # (run 20: -3.1 ps flat against +2.1 ps here at a 2 ps margin).
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 6 -hold_missed_only
+  if {$slew < 0} {
+    repair_design -slew_margin 5
+  }
   for {set pass 1} {$pass <= 3} {incr pass} {
     set sized [size_slew_drivers 30]
     puts "ECO round $round: slew drivers sized in pass $pass: $sized"
@@ -95,8 +102,9 @@ foreach setup_margin {2 8 14} {
 
   # DETAILED ROUTE
   detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-  lassign [eco_slacks] setup hold
-  puts [format "ECO round %d (setup margin %d ps): setup %.1f ps, hold %.1f ps" $round $setup_margin $setup $hold]
+  lassign [eco_slacks] setup hold slew
+  puts [format "ECO round %d (setup margin %d ps): setup %.1f ps, hold %.1f ps, slew %.1f ps over a 10 ps margin" \
+    $round $setup_margin $setup $hold $slew]
 }
 
 # LEFTOVER ROUTING VIOLATIONS
@@ -136,7 +144,7 @@ for {set pass 1} {$round > 0 && $pass <= 2} {incr pass} {
   detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
 }
 if {$round > 0} {
-  lassign [eco_slacks] setup hold
+  lassign [eco_slacks] setup hold slew
 }
 
 # SLICE OUTPUT BUDGETS
@@ -158,4 +166,4 @@ if {[info exists ::env(ECO_SLICE_CLOCK)]} {
 }
 
 save_stage 5_route
-puts [format "ECO after %d rounds: setup %.1f ps, hold %.1f ps" $round $setup $hold]
+puts [format "ECO after %d rounds: setup %.1f ps, hold %.1f ps, slew %.1f ps over a 10 ps margin" $round $setup $hold $slew]

@@ -222,6 +222,11 @@ if {$setup < 0} {
 if {$hold < 0} {
   fault slack hold [format "worst hold %.1f ps (reports/5_gate_hold.rpt)" $hold]
 }
+report_check_types -max_slew -violators > $reports/5_gate_slew.rpt
+if {[sta::max_slew_violation_count] > 0} {
+  fault electrical slew [format "%d pins over their slew limit, worst slack %.1f ps (reports/5_gate_slew.rpt)" \
+    [sta::max_slew_violation_count] [sta::max_slew_check_slack]]
+}
 
 # MODE CONSTRAINTS
 # The sign-off modes read the same layout, so their names must match it too.

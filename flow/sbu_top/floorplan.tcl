@@ -138,8 +138,8 @@ source flow/scan_swap.tcl
 # (disp_valid, run 18). Each such register is held to a small region beside its own slice's pin,
 # on the slice's outer side of that pin; the long wire moves to the register's other side, which
 # lies inside the top and has the whole cycle.
-# The third field is the region's column away from the slice: disp_credit's pin lies 2.9 um above
-# disp_valid's, so its register takes the next column out. disp_credit took 0.44 of the period
+# The third field is the region's column away from the slice: disp_credit's pin lies less than a
+# region's height above disp_valid's, so its register takes the next column out. disp_credit took 0.44 of the period
 # against 0.40 (run 19) once the three input registers had moved.
 set pinned_registers {
   cpl_credit  u_completion_router.cpl_credit_q            0
