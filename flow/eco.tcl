@@ -49,9 +49,10 @@ foreach setup_margin {2 8 14} {
 
   # REPAIR
   # Setup first, by sizing only, since the failing input paths carry hold buffers; then the hold
-  # ends under 6 ps, each to that margin; then wires whose far end comes within 10 ps of the slew
-  # limit get a buffer (run 27: a 76 um wire between two setup buffers read 214.8 ps here and
-  # 201.8 ps at sign-off, against 200); then drivers whose loads come within 30 ps of the slew
+  # ends under 6 ps, each to that margin; then loads that see a slew within 10 ps of the limit get a
+  # buffer of their own midway along the wire (run 27: a 76 um wire between two setup buffers read
+  # 214.8 ps here and 201.8 ps at sign-off, against 200; buffering by repair_design there changed
+  # 5,668 nets and cost 166 ps of setup); then drivers whose loads come within 30 ps of the slew
   # limit on the extracted wires. Flat timing with the slices' own netlists and wires read hold up
   # to 5 ps worse at the top's input-port registers than this level does with the slices' views
   # (run 20: -3.1 ps flat against +2.1 ps here at a 2 ps margin).
@@ -59,7 +60,7 @@ foreach setup_margin {2 8 14} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 6 -hold_missed_only
   if {$slew < 0} {
-    repair_design -slew_margin 5
+    puts "ECO round $round: slew buffers added: [buffer_slew_loads 10 BUFx4_ASAP7_75t_R]"
   }
   for {set pass 1} {$pass <= 3} {incr pass} {
     set sized [size_slew_drivers 30]
