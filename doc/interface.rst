@@ -829,7 +829,8 @@ Snoops
   each get their own RSP_DONE. RSP_DONE leaves after the completion of the
   youngest write to the line that held an entry when the snoop was ordered, and never before the snoop's
   RSP_CONFLICT. In particular it leaves after the completion of every write to the line whose flit left before the
-  snoop was accepted.
+  snoop was accepted. With ``snp_rsp_ready`` high it leaves within the bound of the Vestibule-SBU specification,
+  section Ordering rules, whatever other snoops arrive.
 - The unit does not check snoop ids.
 
 Completions
