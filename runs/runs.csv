@@ -60,3 +60,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 24,sbu_top,cts,15.4,0,5.0,,,,egress queues held beside each slice's egr_flit pins at half density; 7928 hold buffers at the tree; after global-route repair 545 hold ends at up to -33.6 ps; 24668 router violations after 46 passes; stopped
 25,sbu_top,cts,-21.7,-50.3,5.0,,,,egress queues held to each slice's band of the east strip; 5671 hold buffers at the tree; global routing failed with congestion up to 290% at the regions' west edge (x 389.9 um)
 26,sbu_top,final,31.9,0,6.0,0,0,133923,run 23 with the ECO stage judging slice outputs: 25 buffers R to L on egr_flit paths; egr_flit 0.4371 by the stage; 60881 cells; 7.1% SLVT; 69.3%; same databases from an empty build at 274a123
+27a,sbu_slice,final,10.1,0,4.9,0,0,17435,RTL with the five repairs; the collar select's keep attribute dropped: synthesis merged one collar into an AO32 and the collar check failed; sign-off stopped
+27a,sbu_top,final,53.5,0,6.0,0,0,133986,RTL with the five repairs on the slice of 27a; laid out again with run 27's slice
+27,sbu_slice,final,13.0,0,8.9,0,0,17430,RTL with the five repairs and the collar select kept; 66126 cells; 8.9% SLVT; 61.8%; SIGNOFF PASS (setup +12.0 ps, hold +8.8 ps)
+27,sbu_top,final,19.7,0,6.0,0,0,133845,RTL with the five repairs; sign-off's electrical group failed one slew pin (201.8 ps) until the ECO stage buffered loads near the slew limit (one BUFx4); 61702 cells; 7.6% SLVT; 69.2%
