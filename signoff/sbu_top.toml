@@ -54,7 +54,8 @@ reason = "outside reset pins, each synchronized in its own domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.core_running"]
-reason = "the bridge's request, acknowledge and core-running flag, each through a two-flop synchronizer of the receiving clock"
+gated_by = ["apb_psel", "apb_penable", "u_apb_bridge.apb_state", "u_apb_bridge.u_sync_core_running.second"]
+reason = "the bridge's request, acknowledge and core-running flag, each through a two-flop synchronizer of the receiving clock; the APB side's two are cleared by its synchronous reset unless the master holds a requested transfer, which APB-side signals and the core-running flag tell"
 
 [[crossing]]
 scheme = "qualified"
