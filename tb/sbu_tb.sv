@@ -2229,6 +2229,76 @@ module sbu_tb;
     drain();
   endtask
 
+  // In the third round the two lines of a set are held at their heads in ways
+  // 0 and 1, and their writes alternate over ways 2 to 7, so that each is
+  // blocked behind the way two below it. One line is released and its chain
+  // must issue while the other stays blocked, then the other follows. The
+  // rounds before have left every entry issued and freed, and ways 0 and 1
+  // blocked again, so every entry is taken blocked at least once over an
+  // issued state, with a predecessor other than in the first round.
+  task automatic every_entry_third_round(int first_set);
+    int chain [SLICES][ENTRY_BATCH][2][WAYS/2];
+    logic [5:0] set;
+    logic [1:0] slice;
+    for (int k = 0; k < WAYS; k++) begin
+      for (int b = 0; b < ENTRY_BATCH; b++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          set = 6'(first_set + b);
+          chain[slice][b][k % 2][k / 2] = send_write(model.region_line_at(16'h0ACE, 2'(slice), set, 4'(6 + k % 2)),
+                                                     random.chance(50));
+          if (k < 2) begin
+            u_mesh.hold(chain[slice][b][k][0]);
+          end
+        end
+      end
+    end
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_write(chain[slice][b][1][WAYS/2-1], 0, 2000);
+        wait_write(chain[slice][b][0][0], 1, 2000);
+        wait_write(chain[slice][b][1][0], 1, 2000);
+      end
+    end
+    tick(30);
+    for (int b = 0; b < ENTRY_BATCH; b++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        set = 6'(first_set + b);
+        expect_entry(chain[slice][b][0][0], set, 0, "every entry");
+        expect_entry(chain[slice][b][1][0], set, 1, "every entry");
+      end
+    end
+
+    // the line in way 1 first, while the other stays blocked
+    for (int line = 1; line >= 0; line--) begin
+      for (int b = 0; b < ENTRY_BATCH; b++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          set = 6'(first_set + b);
+          for (int k = 2; k < WAYS; k++) begin
+            if (k % 2 <= line && scoreboard.write_at(chain[slice][b][k % 2][k / 2], 1) >= 0) begin
+              fail($sformatf("the write in way %0d of set %0d of slice %0d issued while the head of its line was held",
+                             k, set, slice));
+            end
+          end
+          u_mesh.release_hold(chain[slice][b][line][0]);
+        end
+      end
+      for (int b = 0; b < ENTRY_BATCH; b++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          wait_write(chain[slice][b][line][WAYS/2-1], 3, 2000);
+        end
+      end
+      for (int b = 0; b < ENTRY_BATCH; b++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          set = 6'(first_set + b);
+          for (int k = 2 + line; k < WAYS; k += 2) begin
+            expect_entry(chain[slice][b][line][k / 2], set, k, "every entry");
+          end
+        end
+      end
+    end
+    drain();
+  endtask
+
   // Every pending-table entry of every slice is allocated blocked, woken,
   // issued and freed, and sits issued or blocked while another way of its set
   // is woken.
@@ -2238,6 +2308,9 @@ module sbu_tb;
     end
     for (int first_set = 0; first_set < SETS; first_set += ENTRY_BATCH) begin
       every_entry_second_round(first_set);
+    end
+    for (int first_set = 0; first_set < SETS; first_set += ENTRY_BATCH) begin
+      every_entry_third_round(first_set);
     end
   endtask
 
