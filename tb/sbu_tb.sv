@@ -14,6 +14,7 @@ module sbu_tb;
   localparam int  WALK_CYCLES = 256;
   localparam int  DONE_BOUND_CYCLES = 31;         // mesh_cpl to RSP_DONE, nothing ahead
   localparam int  RESET_SETTLE = 6;               // synchronizer, reset register and pin register
+  localparam int  TEST_RESET_SETTLE = 2;          // test mode, the pin resets the top at its first edge
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -83,12 +84,11 @@ module sbu_tb;
   logic [31:0]                apb_prdata;
   logic                       apb_pready;
   logic                       apb_pslverr;
-  logic                       test_mode;
+  logic                       test_mode = 1'b0;
   logic                       scan_en;
   logic [SCAN_CHAINS-1:0]     scan_in;
   logic [SCAN_CHAINS-1:0]     scan_out;
 
-  assign test_mode = 1'b0;
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
@@ -226,7 +226,7 @@ module sbu_tb;
       if (since_core_fall == 1) begin
         scoreboard.core_reset();
       end
-      if (since_core_fall >= RESET_SETTLE) begin
+      if (since_core_fall >= (test_mode ? TEST_RESET_SETTLE : RESET_SETTLE)) begin
         if (d2h_req_ready !== 1'b0 || d2h_data_ready !== 1'b0 || snp_req_ready !== 1'b0 || mesh_cpl_ready !== 1'b0) begin
           fail($sformatf("an input port is ready %0d cycles into core reset (ready d2h %b %b snoop %b completion %b)",
                          since_core_fall, d2h_req_ready, d2h_data_ready, snp_req_ready, mesh_cpl_ready));
@@ -345,8 +345,8 @@ module sbu_tb;
   always @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       since_apb_fall++;
-      // the pin reaches the bridge through a two-flop synchronizer
-      if (since_apb_fall >= 4 && apb_pready !== 1'b0) begin
+      // the pin reaches the bridge through a two-flop synchronizer, or directly in test mode
+      if (since_apb_fall >= (test_mode ? TEST_RESET_SETTLE : 4) && apb_pready !== 1'b0) begin
         fail("apb_pready is high while apb_rst_n is low");
       end
     end else begin
@@ -3342,6 +3342,65 @@ module sbu_tb;
     model.reset();
   endtask
 
+  // With test_mode at 1 and scan_en at 0 each reset pin acts on the top's
+  // flops at the first edge that samples it low, and the pin monitors expect
+  // the ports to fall there. The core reset comes in mid-traffic while the
+  // D2H request port is ready, and apb_rst_n in each APB cycle of a read that
+  // the master holds through it.
+  task automatic resets_test_mode();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int transfer_cycles;
+    int waited;
+    realtime started;
+    test_mode = 1'b1;
+
+    // core reset
+    set_window(12'h0F0, 1'b1);
+    make_hot_lines(8);
+    traffic_stop = 1'b0;
+    fork
+      mixed_traffic(2000, 4);
+      begin
+        tick(200);
+        waited = 0;
+        do begin
+          @(posedge core_clk);
+          #0.01;
+          waited++;
+        end while (d2h_req_ready !== 1'b1 && waited < 200);
+        if (d2h_req_ready !== 1'b1) begin
+          fail("the D2H request port was not ready in test mode");
+        end
+        traffic_stop = 1'b1;
+        core_reset();
+      end
+    join
+    traffic_stop = 1'b0;
+    wait_d2h_ready(1000);
+    drain();
+    after_core_reset_checks();
+    model.reset();
+    set_window(12'h0F0, 1'b1);
+
+    // APB reset
+    u_apb.hold_through_reset = 1'b1;
+    started = $realtime;
+    reg_read(REG_ID, value);
+    transfer_cycles = int'(($realtime - started) / APB_PERIOD_NS);
+    for (int offset = 0; offset <= transfer_cycles; offset++) begin
+      apb_access_with_reset(1'b0, REG_ID, '0, APB_PERIOD_NS * real'(offset) + 4.9, value, error, aborted);
+      if (aborted || error || value !== ID_VALUE) begin
+        fail($sformatf("read of ID held through apb_rst_n at offset %0d in test mode gave %h, PSLVERR %0d, aborted %0d",
+                       offset, value, error, aborted));
+      end
+    end
+    u_apb.hold_through_reset = 1'b0;
+    test_mode = 1'b0;
+    $display("test mode: core reset in traffic, apb_rst_n swept over %0d offsets of a held read", transfer_cycles + 1);
+  endtask
+
   // +part=NAME runs one part alone, for debugging
   task automatic test_resets();
     string part;
@@ -3355,6 +3414,7 @@ module sbu_tb;
     if (part == "all" || part == "stale_completion") resets_stale_completion();
     if (part == "all" || part == "together") resets_together();
     if (part == "all" || part == "core_during_apb") resets_core_during_apb();
+    if (part == "all" || part == "test_mode") resets_test_mode();
     set_window(12'h0F0, 1'b1);
     mixed_traffic(300, 3);
     drain();
