@@ -8,10 +8,11 @@ block, ``sbu_top``, which contains four copies of the hardened slice ``sbu_slice
 needs from the chip and from its neighbours. The ports, payloads and registers are specified in the Vestibule-SBU
 interface, and the sizes and their derivations in the Vestibule-SBU specification.
 
-Measured figures are from run 23 and run 26, the current layouts of both levels (run 26 is run 23 with 25 of the
-top's buffers moved to the low threshold flavour). A row that names run 18 or an earlier run has no later figure
-yet. Both levels passed their whole sign-off runs on run 23. Every table of measured figures has a column that names the run, so that the figures can be replaced by
-those of a later run row by row.
+Measured figures are from run 27, in which both levels were laid out again after five repairs of the RTL, where
+its column names it. A row that names run 26 or an earlier run has no run 27 figure yet: most of those come from
+sign-off runs or from simulations of the final netlists. The slice passed its whole sign-off run on run 27; the
+top's whole run on run 27 is open. Every table of measured figures has a column that names the run, so that the
+figures can be replaced by those of a later run row by row.
 
 Outline and pins
 ================
@@ -700,10 +701,9 @@ The ASAP7 SRAM macros have a typical model only. Their one Liberty view serves a
 - the macros' power, taken from their typical Liberty and the array power that the specification states (5 mW per
   64x256, 4 mW per 256x64 and 2 mW per 64x64 macro), and therefore the unit's power and every drop figure above.
 
-Flat timing on run 26 (run 23's layouts with 25 of the top's buffers on ``egr_flit`` paths moved to the low
-threshold flavour) read the top's final netlist, its extracted parasitics and the constraints that the top's
-sign-off timing applied, with the slice's netlist and parasitics from the slice's sign-off run. It passed setup
-and hold in every session:
+Flat timing on run 27 read the top's final netlist, its extracted parasitics and the constraints that the top's
+sign-off timing applied (its whole run at commit a3ff82a), with the slice's netlist and parasitics from the slice's
+sign-off run. It passed setup and hold in every session:
 
 .. list-table::
    :header-rows: 1
@@ -715,41 +715,40 @@ and hold in every session:
      - Run
    * - func
      - SS
-     - +12.6 ps
-     - +18.1 ps
-     - 26
+     - +25.7 ps
+     - +16.2 ps
+     - 27
    * - func
      - FF
-     - +192.5 ps
-     - +4.9 ps
-     - 26
+     - +201.9 ps
+     - +3.9 ps
+     - 27
    * - shift
      - SS
-     - +172.4 ps
-     - +18.1 ps
-     - 26
+     - +173.5 ps
+     - +16.2 ps
+     - 27
    * - shift
      - FF
-     - +435.1 ps
-     - +4.9 ps
-     - 26
+     - +437.2 ps
+     - +3.9 ps
+     - 27
    * - mbist
      - SS
-     - +12.6 ps
-     - +18.1 ps
-     - 26
+     - +25.7 ps
+     - +16.2 ps
+     - 27
    * - mbist
      - FF
-     - +192.5 ps
-     - +4.9 ps
-     - 26
+     - +201.9 ps
+     - +3.9 ps
+     - 27
 
-The slice port budgets are judged at SS, and all 84 are met in every mode. The closest are ``egr_flit`` out of
-slice 3, where the top takes 0.4379 of the period against 0.45 (run 23: 0.4953, over), and ``disp_valid`` into
-slice 2 at 0.3933 against 0.40. The top's layout flow now judges each slice output against its share in its last
-stage (``runs/26_slice_output_budgets.rst``).
+The slice port budgets are judged at SS. In run 27, 82 of 84 are met; ``cpl_payload`` into slice 3 takes 0.5576 of
+the period against 0.55 in func and mbist, which is open. The top's layout flow judges each slice output against
+its share in its last stage (``runs/26_slice_output_budgets.rst``), but no slice input.
 
-Not yet measured on the layouts of run 23 or 26: the clocks' arrival in the top and any view of the whole unit's
+Not yet measured on the layouts of run 27: the clocks' arrival in the top and any view of the whole unit's
 timing for the chip. The top's sign-off figures (drop, clock slew and skew, power) come from its whole run on run 23
 where this document gives them: clock slew 47.5 ps at TT, port-register skew 13.4 ps, fanout at most 24 and slew
 at most 170.4 ps at SS. On run 17 the top had a fanout of 25 and 26 at six clock-leaf buffers and up to 213.7 ps
