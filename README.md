@@ -12,79 +12,79 @@ dispatch, the egress arbiter, APB registers and the MBIST controller, and four c
 (5 SRAMs each). The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` has what the unit needs from its neighbours.
 
-![Top level after routing, run 23 (run 26 differs only in 25 cells' threshold flavour)](runs/sbu_top_final.png)
+![Top level after routing, run 27](runs/sbu_top_final.png)
 
 ## Status
 
-Both levels have a **SIGNOFF PASS** from a whole sign-off run on the layouts of run 23: the slice's
-on the testbench of commit 37732d7, the top's on commit be6ff4f. The unit is **not yet released**:
-its layouts moved on to run 26, whose release runs have not been made. Run 26 is run 23's layouts
-with the top's ECO stage now judging every slice output against its share of the period (commit
-274a123): 25 of the top's buffers on `egr_flit` paths took the low threshold flavour, and nothing was
-placed or routed again. A build from an empty folder at 274a123 gives run 26's databases bit for bit.
-The runs are recorded in `runs/23_top_whole_run.rst` and `runs/26_slice_output_budgets.rst`;
-`signoff/pending` is empty.
+The RTL carries five repairs at the ports and registers (RSP_DONE under a stream of snoops, an APB
+write held through `apb_rst_n`, and three MBIST and flip-count register faults), each with a
+testbench part that fails on the RTL before it. Both levels were laid out again from that RTL
+(run 27, `runs/27_rtl_repairs.rst`); the earlier layouts of runs 23 and 26, and their sign-off
+results, belong to the RTL before the repairs. `signoff/pending` is empty.
 
-- **Slice** (run 23, the same database in run 26): SIGNOFF PASS, 28 checks, on the testbench of
-  37732d7. The slice's checks of the current testbench (design, bench, coverage, mutants) pass in CI
-  (commit be6ff4f).
-- **Top, run 23**: SIGNOFF PASS in its third whole run (29 checks passed; mutants 30 of 30 and 20 of
-  20 control), started 07:54 on 2026-12-25 with six jobs, about 4 h 40 min.
-- **Top, run 26**: the sign-off's timing group passes (parasitics, electrical, slack 54 of 54 items,
-  corners, exceptions, clocks, constrained, sdc; SIGNOFF PARTIAL, since it was run alone), with the
-  same worst slack as run 23. The other checks of a whole run have not been run on run 26.
-- **Flat timing** on run 26, from that timing run's netlist, parasitics and applied constraints:
-  every mode at SS and FF passes setup and hold, and all 84 slice port budgets are met (`egr_flit`
-  0.4379 of the period against 0.45; it was 0.4953 in run 23).
-- **Project checks** on run 26's final databases pass: floorplan at both levels, thresholds, collar,
-  scan shift through every chain, four-state and the MBIST fault sweep on the RTL.
-- A whole sign-off run takes about 2 h (slice) and 4 h 40 min (top) at six jobs, and its own process
-  needs up to 20 GB: two whole runs do not fit this machine's 48 GB side by side.
-
-Runs 19 to 21 (commits 5e427fa to 771d664) kept a top netlist that was synthesized against run 18's
-slice views, because the top's stamps did not hold the slice's Liberty views. Their top figures
-can't be rebuilt from their commits and are superseded by run 23's.
+- **Slice, run 27**: SIGNOFF PASS in a whole run at commit a3ff82a (28 checks, 79 minutes at six
+  jobs).
+- **Top, run 27**: **not signed off**. Its whole run at commit a3ff82a (started 01:03) failed the
+  crossings check: the APB bridge's repair gates two synchronizers' reset with APB-side signals, which
+  the crossing entry did not name. The entry now names them (commit 1291f8e), and a run of the
+  crossings check alone passes 8 of 8. Before that run, a run of the slack and electrical groups
+  found one pin over the slew limit, which the ECO stage now repairs (run 27's top includes it). The
+  whole run of the top on the current commit has not been made.
+- The project's checks on run 27's final databases pass: floorplan at both levels, thresholds,
+  collar (slice 1,134 of 1,134 pins, top 592 of 592), scan shift, four-state, the MBIST fault sweep on
+  the RTL and on the final netlists (84 of 84 faults flagged alone), the unit benches, the flip-count
+  wrap and the equivalence proofs of both final netlists.
+- **Flat timing** on run 27 (the slice's whole run and the top's whole run at a3ff82a): every mode at
+  SS and FF passes setup and hold (setup +25.7 ps at SS, hold +3.9 ps at FF), and 82 of 84 slice port
+  budgets are met. **Open:** `cpl_payload` into slice 3 takes 0.5576 of the period against its 0.55
+  in func and mbist (6.3 ps over). The top's ECO stage judges only slice outputs against their
+  shares; a first extension to inputs (`runs/27_slice_input_budgets.patch`, which applies to commit
+  470eebe and is not in the flow) read the inputs 47 ps worse than flat timing does and was set
+  aside.
+- A whole sign-off run of the top and one of the slice do not fit side by side in this machine's
+  48 GB while the top's mutant proofs run: the kernel ends those proofs, and the mutant check then
+  notes the survivors as untried.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +14.8 ps setup, +7.9 ps hold (run 23); top +29.7 / +4.9 ps (run 23), 54 of 54 items (run 26) | 23, 26 |
-| the same, in the flow's own check of the final databases | no negative slack | slice +17.1 / +8.0 ps; top +31.9 / +6.0 ps (60,881 cells, 69.3%) | 26 |
-| flat timing across both levels, SS and FF | no negative slack, every port within its budget | every mode at SS and FF: setup worst +12.6 ps (SS), hold worst +4.9 ps (FF); 84 of 84 slice port budgets met, closest `egr_flit` 0.4379 of the period against 0.45 | 26 |
-| random workload | 1000 lines/kcycle | 1000 | 23 |
-| sequential stream | 1000 lines/kcycle | 1000 | 23 |
-| latency, D2H request to flit | at most 12 cycles | 11 | 23 |
-| MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,557 cycles; 84 of 84 faults (3 kinds in 28 macros) flagged alone, each run also a whole March C- in order at every macro's pins | 23 |
-| gate-level runs on synthesized and final netlists | every run passes | 24 of 24 at both levels | 23 |
-| mutants | 26 of 30, 14 of 20 | slice passes (one control survivor, testbench of 37732d7); top 30 of 30 (two more proved equivalent) and 20 of 20 | 23 |
-| coverage, lines and branches | 90% | passes at both levels | 23 |
-| equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off and by the project's proof | 23 |
-| slice utilization | 62% | 62.1% | 23 |
-| SLVT share | at most 28% | slice 7.9%, top 7.1% | 26 |
-| scan chains | at most 400 flops, closed in each slice | slice 44 chains of 363 to 364; top 229 of 74 to 366; every chain shifts on the final netlists | 23 (the check passes on 26) |
-| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 23 (the check passes on 26) |
-| DRC, LVS | clean | clean at both levels in the sign-off (the top's DRC on the 396 of 1,980 windows that it draws) | 23 |
-| static IR drop | slice 1%, top 2% of the supply | slice 0.73% (5.1 mV); top 1.34% (9.34 mV, VDD) and 1.30% (VSS) | 23 |
-| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 48.6 ps, 13.7 ps; top 47.5 ps, 13.4 ps | 23 |
-| fanout, slew and capacitance, as the constraints set them | 24, 200 ps | pass at both levels (top: fanout 24, slew 170.4 ps at SS) | 23, 26 |
-| power at the throughput workload | as the specification estimates | slice 63.8 mW; unit 357.2 mW at TT | 23 |
+| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +12.0 ps setup, +8.8 ps hold (run 27, SIGNOFF PASS); top +15.4 / +0.7 ps in the slack group before the slew repair (run 27) | 27 |
+| the same, in the flow's own check of the final databases | no negative slack | slice +13.0 / +8.9 ps; top +19.7 / +6.0 ps (61,702 cells, 69.2%) | 27 |
+| flat timing across both levels, SS and FF | no negative slack, every port within its budget | setup worst +25.7 ps (SS), hold worst +3.9 ps (FF); 82 of 84 slice port budgets met, `cpl_payload` in 0.5576 of the period against 0.55 (open) | 27 |
+| random workload | 1000 lines/kcycle | 1000 (slice's sign-off bench) | 27 |
+| sequential stream | 1000 lines/kcycle | 1000 | 27 |
+| latency, D2H request to flit | at most 12 cycles | 11 | 27 |
+| RSP_DONE under a stream of snoops | the specification's bound, 31 cycles from `mesh_cpl` with nothing ahead | 10, 10 and 13 cycles (three streams of 6,000 snoops) | bench |
+| MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,551 cycles in the sign-off bench; 84 of 84 faults flagged alone on run 27's final netlists | 27 |
+| gate-level runs on synthesized and final netlists | every run passes | slice 24 of 24 (sign-off); top 24 of 24 (whole run at a3ff82a) | 27 |
+| mutants | 26 of 30, 14 of 20 | slice 100%, control 95%; top passes with three survivors at a3ff82a (their proofs were ended for memory): two now killed by new bench parts, one equivalent (unread opcode bits) | 27 |
+| coverage, lines and branches | 90% | slice 100% and 100%; top passes | 27 |
+| equivalence of the final netlists to the RTL | proved | proved at both levels by the project's proof; by the slice's sign-off | 27 |
+| slice utilization | 62% | 61.8% | 27 |
+| SLVT share | at most 28% | slice 8.9%, top 7.6% | 27 |
+| scan chains | at most 400 flops, closed in each slice | slice 44 chains of 363 to 364; top 229 of 74 to 366; every chain shifts on the final netlists | 27 |
+| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 27 |
+| DRC, LVS | clean | clean in the slice's sign-off | 27 |
+| static IR drop | slice 1%, top 2% of the supply | slice 0.68% (4.7 mV) | 27 |
+| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 56.1 ps, 17.2 ps | 27 |
+| power at the throughput workload | as the specification estimates | slice 63.6 mW | 27 |
 
 Closed: the specification, interface, integration notes and design review, with directed tests for
-the second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512;
-the testbench with twelve runs, its reference model, the MBIST fault sweep and a March C- order check
-at every macro's pins; both levels synthesized, placed, routed and streamed to GDS at 0.833 ns with
-no router violation, from an empty build folder; SIGNOFF PASS at both levels on run 23; flat timing
-with every slice port budget met on run 26; the collar rule at both levels; equivalence proofs of
-both final netlists; the project's floorplan, threshold, scan-shift, four-state, collar and MBIST
-checks with their failing cases; `make handoff` from run 23's two whole runs (both levels' GDS, LEF,
-netlists, SPEF and Liberty per corner, SDC per mode, power and drop, and the unit's Liberty against
-flat timing, `runs/23_top_whole_run.rst`).
+the second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512
+with the five repairs of run 27; the testbench with twelve runs, its reference model, the MBIST fault
+sweep and a March C- order check at every macro's pins, and the unit benches; both levels
+synthesized, placed, routed and streamed to GDS at 0.833 ns with no router violation; SIGNOFF PASS of
+the slice on run 27; the collar rule at both levels; the project's floorplan, threshold, scan-shift,
+four-state, collar and MBIST checks with their failing cases.
 
-Open: the release of version 1.0, that is `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout on run 26 (the two whole runs must run one after the other, about 7 hours, so they are
-placed by hand with `make signoff-run-LEVEL`), then `make handoff` on that run; the rest of the top's
-whole sign-off on run 26; and CI's time (95 minutes for be6ff4f, against the 30 aimed at). The top's
-routing needs eight iterations at slice 0's north-west corner, where the ECO's nets also crowd, so a
-top layout takes about 45 minutes at eight threads when the machine is free.
+Open: the top's whole sign-off run on the current commit (about two to three hours alone on this
+machine; started first thing, with nothing beside it, so that its mutant proofs finish); the
+`cpl_payload` budget into slice 3 in flat timing, which needs the ECO stage to judge slice inputs as
+flat timing does; then the release runs of both levels, `make handoff`, and the integration notes'
+figures that come from sign-off (power, drop, clock arrival, hand-off views), which still name runs
+23 and 26. The slice's SIGNOFF PASS is on the testbench of a3ff82a; the bench parts added since
+(every entry allocated blocked over an issued state, both resets in test mode) pass in the
+simulator and in the sign-off's bench check. CI's time is 86 minutes against the 30 aimed at. No ECO
+script or metal patch was written for the RTL repairs: run 27 is a new layout of both levels.
 
 ## Building and testing
 
@@ -95,12 +95,12 @@ The test command, which CI runs from `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, builds
 both levels from RTL to GDS and the slice's views for the top, runs the early sign-off on each placed DEF,
 the project's floorplan, threshold, collar, scan-shift, four-state and MBIST fault-sweep checks with their
-self-tests, and proves each final netlist equal to the RTL. Every build uses eight threads, so CI rebuilds
-our netlists and layouts bit for bit, and each level's function checks run beside the other level's
-layout. CI's last run (commit be6ff4f) passed in 95 minutes, against the 30 minutes aimed at. Most
-of that time is the top's layout (detailed routing about 24 minutes and the ECO's routing about 18 in
-run 23) and the top's mutant check, which run one after the other: side by side, the mutant check's
-proofs (up to 21 GB each) and the sign-off's own process leave too little memory for the layout. Other targets:
+self-tests, the unit benches and the flip-count wrap, and proves each final netlist equal to the RTL.
+Every build uses eight threads, so CI rebuilds our netlists and layouts bit for bit, and each level's
+function checks run beside the other level's layout. CI's last run (commit fc6220c) passed in 86
+minutes, against the 30 minutes aimed at. On this machine both layouts now take about 20 minutes
+together; the rest is the sign-off's function checks, the top's mutant check above all, whose proofs
+need up to 21 GB each. Other targets:
 
 | target | what it does |
 |---|---|
