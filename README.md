@@ -47,7 +47,7 @@ results, belong to the RTL before the repairs. `signoff/pending` is empty.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +12.0 ps setup, +8.8 ps hold (run 27, SIGNOFF PASS); top +15.4 / +0.7 ps in the slack group before the slew repair (run 27) | 27 |
+| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +12.0 ps setup, +8.8 ps hold (SIGNOFF PASS); top +13.0 / +3.9 ps, 54 of 54 items, in its whole run at a3ff82a (not signed off) | 27 |
 | the same, in the flow's own check of the final databases | no negative slack | slice +13.0 / +8.9 ps; top +19.7 / +6.0 ps (61,702 cells, 69.2%) | 27 |
 | flat timing across both levels, SS and FF | no negative slack, every port within its budget | setup worst +25.7 ps (SS), hold worst +3.9 ps (FF); 82 of 84 slice port budgets met, `cpl_payload` in 0.5576 of the period against 0.55 (open) | 27 |
 | random workload | 1000 lines/kcycle | 1000 (slice's sign-off bench) | 27 |
@@ -58,15 +58,15 @@ results, belong to the RTL before the repairs. `signoff/pending` is empty.
 | gate-level runs on synthesized and final netlists | every run passes | slice 24 of 24 (sign-off); top 24 of 24 (whole run at a3ff82a) | 27 |
 | mutants | 26 of 30, 14 of 20 | slice 100%, control 95%; top passes with three survivors at a3ff82a (their proofs were ended for memory): two now killed by new bench parts, one equivalent (unread opcode bits) | 27 |
 | coverage, lines and branches | 90% | slice 100% and 100%; top passes | 27 |
-| equivalence of the final netlists to the RTL | proved | proved at both levels by the project's proof; by the slice's sign-off | 27 |
+| equivalence of the final netlists to the RTL | proved | proved at both levels by the project's proof and in both levels' sign-off runs | 27 |
 | slice utilization | 62% | 61.8% | 27 |
 | SLVT share | at most 28% | slice 8.9%, top 7.6% | 27 |
 | scan chains | at most 400 flops, closed in each slice | slice 44 chains of 363 to 364; top 229 of 74 to 366; every chain shifts on the final netlists | 27 |
 | collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 27 |
-| DRC, LVS | clean | clean in the slice's sign-off | 27 |
-| static IR drop | slice 1%, top 2% of the supply | slice 0.68% (4.7 mV) | 27 |
-| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 56.1 ps, 17.2 ps | 27 |
-| power at the throughput workload | as the specification estimates | slice 63.6 mW | 27 |
+| DRC, LVS | clean | clean at both levels (the top's whole run at a3ff82a; its DRC on the 396 of 1,980 windows that it draws) | 27 |
+| static IR drop | slice 1%, top 2% of the supply | slice 0.68% (4.7 mV); top 1.51% (10.6 mV, VDD) and 1.27% (8.9 mV, VSS) in its whole run at a3ff82a | 27 |
+| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 56.1 ps, 17.2 ps; top not yet judged on run 27 | 27 |
+| power at the throughput workload | as the specification estimates | slice 63.6 mW; the top's power check passes in its whole run at a3ff82a | 27 |
 
 Closed: the specification, interface, integration notes and design review, with directed tests for
 the second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512
