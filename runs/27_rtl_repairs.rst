@@ -258,10 +258,13 @@ sessions and meets 82 of 84 slice port budgets::
 The top's ECO stage judges slice outputs against their shares (run 26) but no slice input. A first
 extension to inputs, judging each as flat timing does (latest arrival at the pin less the slice's
 mean clock arrival), read ``cpl_payload`` into slice 3 at 511.5 ps outside against 458.2, 47 ps
-worse than flat timing's worst, and called six ports over that flat timing passes. It was set aside
-and kept as ``runs/27_slice_input_budgets.patch`` (for ``patch -p1`` on commit 470eebe; not in the
-flow). The likely cause is that at the top a slice input pin is an endpoint of the slice's Liberty
-view and takes the wire to the pin, while flat timing reads the arrival at the hierarchical pin.
+worse than flat timing's worst, and called six ports over that flat timing passes. Four threshold
+swaps did not bring it under, and it was set aside and kept as ``runs/27_slice_input_budgets.patch``
+(for ``patch -p1`` on commit 470eebe; not in the flow). The slices' mean clock arrivals agree (slice
+3: 594.6 ps in the ECO stage, 598.2 ps in flat timing), but the arrival at ``cpl_payload[7]`` does
+not: the stage's own timing reads 479.8 ps outside there, flat timing 464.4 ps. The path leaves a
+completion-router register clocked at 646 ps, about 50 ps after the slice's registers, through five
+buffers.
 
 Not run or open
 ---------------
