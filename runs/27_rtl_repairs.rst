@@ -263,8 +263,8 @@ swaps did not bring it under, and it was set aside and kept as ``runs/27_slice_i
 (for ``patch -p1`` on commit 470eebe; not in the flow). The slices' mean clock arrivals agree (slice
 3: 594.6 ps in the ECO stage, 598.2 ps in flat timing), but the arrival at ``cpl_payload[7]`` does
 not: the stage's own timing reads 479.8 ps outside there, flat timing 464.4 ps. The path leaves a
-completion-router register clocked at 646 ps, about 50 ps after the slice's registers, through five
-buffers.
+completion-router register clocked at 646 ps, about 50 ps after the slice's registers, through an
+inverter and five buffers.
 
 Not run or open
 ---------------

@@ -39,7 +39,7 @@ results, belong to the RTL before the repairs. `signoff/pending` is empty.
   budgets are met. **Open:** `cpl_payload` into slice 3 takes 0.5576 of the period against its 0.55
   in func and mbist (6.3 ps over). The top's ECO stage judges only slice outputs against their
   shares; a first extension to inputs (`runs/27_slice_input_budgets.patch`, which applies to commit
-  470eebe and is not in the flow) read the inputs 47 ps worse than flat timing does and was set
+  470eebe and is not in the flow) read the worst input 47 ps above flat timing's worst and was set
   aside.
 - A whole sign-off run of the top and one of the slice do not fit side by side in this machine's
   48 GB while the top's mutant proofs run: the kernel ends those proofs, and the mutant check then
