@@ -225,6 +225,15 @@ Its lines, as far as the run had come at 03:05::
     PASS  ir           2 of 2 items passed, 6170 s
     PASS  macros       11 of 11 items passed, 6170 s
 
+The clocks check failed too, at one register of 19,083::
+
+    FAIL  clocks       21 of 24 items passed, 8878 s
+        fail slew/func/TT: 69.66 ps (at most 60), u_ingress.data_pin[90]$_DFF_P_/CLK; 1 of 19083 pins over
+
+Its leaf net, ``clknet_leaf_265_core_clk`` (a BUFx16f at x 49.7 um), drives four registers and the
+clock pins of two bias-table macros in the west column. The flow judges no clock slew at TT, and the
+ECO stage leaves clock nets alone. This is open.
+
 The mutant check passed, with three survivors whose proofs the kernel ended for memory while the
 slice's run was beside it::
 
@@ -271,6 +280,8 @@ Not run or open
 
 - The top's whole run on the current commit: the crossing entry and the new bench parts came after
   a3ff82a, so the top has no SIGNOFF PASS on run 27.
+- The clock slew at ``u_ingress.data_pin[90]``, 69.66 ps at TT against 60, on a leaf that also clocks
+  two bias-table macros.
 - The ``cpl_payload`` budget into slice 3 (6.3 ps over in flat timing).
 - ``make handoff`` and the release runs on run 27.
 - The slice's SIGNOFF PASS is on the bench of a3ff82a; the two bench parts added since were run on

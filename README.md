@@ -27,9 +27,11 @@ results, belong to the RTL before the repairs. `signoff/pending` is empty.
 - **Top, run 27**: **not signed off**. Its whole run at commit a3ff82a (started 01:03) failed the
   crossings check: the APB bridge's repair gates two synchronizers' reset with APB-side signals, which
   the crossing entry did not name. The entry now names them (commit 1291f8e), and a run of the
-  crossings check alone passes 8 of 8. Before that run, a run of the slack and electrical groups
-  found one pin over the slew limit, which the ECO stage now repairs (run 27's top includes it). The
-  whole run of the top on the current commit has not been made.
+  crossings check alone passes 8 of 8. The same run failed the clock slew at TT at one register,
+  `u_ingress.data_pin[90]` (69.66 ps against 60), whose leaf buffer also clocks two bias-table macros;
+  that is open. Before that run, a run of the slack and electrical groups found one pin over the slew
+  limit, which the ECO stage now repairs (run 27's top includes it). The whole run of the top on the
+  current commit has not been made.
 - The project's checks on run 27's final databases pass: floorplan at both levels, thresholds,
   collar (slice 1,134 of 1,134 pins, top 592 of 592), scan shift, four-state, the MBIST fault sweep on
   the RTL and on the final netlists (84 of 84 faults flagged alone), the unit benches, the flip-count
@@ -65,7 +67,7 @@ results, belong to the RTL before the repairs. `signoff/pending` is empty.
 | collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 27 |
 | DRC, LVS | clean | clean at both levels (the top's whole run at a3ff82a; its DRC on the 396 of 1,980 windows that it draws) | 27 |
 | static IR drop | slice 1%, top 2% of the supply | slice 0.68% (4.7 mV); top 1.51% (10.6 mV, VDD) and 1.27% (8.9 mV, VSS) in its whole run at a3ff82a | 27 |
-| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 56.1 ps, 17.2 ps; top not yet judged on run 27 | 27 |
+| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 56.1 ps, 17.2 ps; top over at one register, 69.66 ps (open) | 27 |
 | power at the throughput workload | as the specification estimates | slice 63.6 mW; the top's power check passes in its whole run at a3ff82a | 27 |
 
 Closed: the specification, interface, integration notes and design review, with directed tests for
@@ -76,8 +78,9 @@ synthesized, placed, routed and streamed to GDS at 0.833 ns with no router viola
 the slice on run 27; the collar rule at both levels; the project's floorplan, threshold, scan-shift,
 four-state, collar and MBIST checks with their failing cases.
 
-Open: the top's whole sign-off run on the current commit (about two to three hours alone on this
-machine; started first thing, with nothing beside it, so that its mutant proofs finish); the
+Open: the top's clock slew at one register (above); the top's whole sign-off run on the current
+commit (about two and a half hours alone on this machine; started first thing, with nothing beside it,
+so that its mutant proofs finish); the
 `cpl_payload` budget into slice 3 in flat timing, which needs the ECO stage to judge slice inputs as
 flat timing does; then the release runs of both levels, `make handoff`, and the integration notes'
 figures that come from sign-off (power, drop, clock arrival, hand-off views), which still name runs
