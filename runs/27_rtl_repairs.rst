@@ -197,7 +197,7 @@ synchronous clear of the receiving domain; the crossing entry now names its sign
 ``gated_by`` (1291f8e), and a run of the crossings check alone on run 27 passes 8 of 8 (236 s). The
 APB repair's own checks had not run the crossings check before the layouts were started.
 
-Its lines, as far as the run had come at 03:05::
+Its lines::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -224,6 +224,21 @@ Its lines, as far as the run had come at 03:05::
     PASS  corners      14 of 14 items passed, 4357 s
     PASS  ir           2 of 2 items passed, 6170 s
     PASS  macros       11 of 11 items passed, 6170 s
+    PASS  exceptions   3 of 3 items passed, 8876 s
+    FAIL  clocks       21 of 24 items passed, 8878 s
+    PASS  constrained  26 of 26 items passed, 8878 s
+    PASS  sdc          33 of 33 items passed, 8882 s
+    PASS  routing      6 of 6 items passed, 9462 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL sbu_top (not signed off): 27 passed; failed: crossings, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+It ended at 03:50. The run's input hashes name run 27's final DEF and GDS as they stand. Its
+figures: setup +13.0 ps and hold +3.9 ps over 54 items, drop 1.51% (10.6 mV, VDD) and 1.27% (8.9 mV,
+VSS) against the top's 2%, port-register skew 31.9 ps, 357.6 mW at TT, mutants 90% (27 of 30) and
+control 100%, 61,702 placed cells. ``--record`` wrote them to ``runs/signoff.csv``.
 
 The clocks check failed too, at one register of 19,083::
 

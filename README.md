@@ -24,10 +24,11 @@ results, belong to the RTL before the repairs. `signoff/pending` is empty.
 
 - **Slice, run 27**: SIGNOFF PASS in a whole run at commit a3ff82a (28 checks, 79 minutes at six
   jobs).
-- **Top, run 27**: **not signed off**. Its whole run at commit a3ff82a (started 01:03) failed the
-  crossings check: the APB bridge's repair gates two synchronizers' reset with APB-side signals, which
-  the crossing entry did not name. The entry now names them (commit 1291f8e), and a run of the
-  crossings check alone passes 8 of 8. The same run failed the clock slew at TT at one register,
+- **Top, run 27**: **not signed off**. Its whole run at commit a3ff82a (01:03 to 03:50) passed 27
+  checks and failed two. The crossings check failed because the APB bridge's repair gates two
+  synchronizers' reset with APB-side signals, which the crossing entry did not name. The entry now
+  names them (commit 1291f8e), and a run of the crossings check alone passes 8 of 8. The same run
+  failed the clock slew at TT at one register,
   `u_ingress.data_pin[90]` (69.66 ps against 60), whose leaf buffer also clocks two bias-table macros;
   that is open. Before that run, a run of the slack and electrical groups found one pin over the slew
   limit, which the ECO stage now repairs (run 27's top includes it). The whole run of the top on the
@@ -58,8 +59,8 @@ results, belong to the RTL before the repairs. `signoff/pending` is empty.
 | RSP_DONE under a stream of snoops | the specification's bound, 31 cycles from `mesh_cpl` with nothing ahead | 10, 10 and 13 cycles (three streams of 6,000 snoops) | bench |
 | MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,551 cycles in the sign-off bench; 84 of 84 faults flagged alone on run 27's final netlists | 27 |
 | gate-level runs on synthesized and final netlists | every run passes | slice 24 of 24 (sign-off); top 24 of 24 (whole run at a3ff82a) | 27 |
-| mutants | 26 of 30, 14 of 20 | slice 100%, control 95%; top passes with three survivors at a3ff82a (their proofs were ended for memory): two now killed by new bench parts, one equivalent (unread opcode bits) | 27 |
-| coverage, lines and branches | 90% | slice 100% and 100%; top passes | 27 |
+| mutants | 26 of 30, 14 of 20 | slice 100%, control 95%; top 90% (27 of 30), control 100% at a3ff82a, with three survivors whose proofs were ended for memory: two now killed by new bench parts, one equivalent (unread opcode bits) | 27 |
+| coverage, lines and branches | 90% | slice 100% and 100%; top 99.8% and 99.1% | 27 |
 | equivalence of the final netlists to the RTL | proved | proved at both levels by the project's proof and in both levels' sign-off runs | 27 |
 | slice utilization | 62% | 61.8% | 27 |
 | SLVT share | at most 28% | slice 8.9%, top 7.6% | 27 |
@@ -67,8 +68,8 @@ results, belong to the RTL before the repairs. `signoff/pending` is empty.
 | collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 27 |
 | DRC, LVS | clean | clean at both levels (the top's whole run at a3ff82a; its DRC on the 396 of 1,980 windows that it draws) | 27 |
 | static IR drop | slice 1%, top 2% of the supply | slice 0.68% (4.7 mV); top 1.51% (10.6 mV, VDD) and 1.27% (8.9 mV, VSS) in its whole run at a3ff82a | 27 |
-| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 56.1 ps, 17.2 ps; top over at one register, 69.66 ps (open) | 27 |
-| power at the throughput workload | as the specification estimates | slice 63.6 mW; the top's power check passes in its whole run at a3ff82a | 27 |
+| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 56.1 ps, 17.2 ps; top 69.66 ps at one register (open), 31.9 ps | 27 |
+| power at the throughput workload | as the specification estimates | slice 63.6 mW; unit 357.6 mW at TT (the top's whole run at a3ff82a) | 27 |
 
 Closed: the specification, interface, integration notes and design review, with directed tests for
 the second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512
