@@ -80,10 +80,9 @@ the slice on run 27; the collar rule at both levels; the project's floorplan, th
 four-state, collar and MBIST checks with their failing cases.
 
 Open: the top's clock slew at one register (above); the top's whole sign-off run on the current
-commit (about two and a half hours alone on this machine; started first thing, with nothing beside it,
-so that its mutant proofs finish); the
-`cpl_payload` budget into slice 3 in flat timing, which needs the ECO stage to judge slice inputs as
-flat timing does; then the release runs of both levels, `make handoff`, and the integration notes'
+commit (about two and three quarter hours alone on this machine, started with nothing beside it, so
+that its mutant proofs finish); the `cpl_payload` budget into slice 3 in flat timing, which needs the
+ECO stage to judge slice inputs as flat timing does; then the release runs of both levels, `make handoff`, and the integration notes'
 figures that come from sign-off (power, drop, clock arrival, hand-off views), which still name runs
 23 and 26. The slice's SIGNOFF PASS is on the testbench of a3ff82a; the bench parts added since
 (every entry allocated blocked over an issued state, both resets in test mode) pass in the
