@@ -3,8 +3,8 @@ load_stage $results/3_place.odb
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well before the registers that
-# read them. Their clock pins leave the clock net for the build and join the leaf net of the
-# nearest register after it, so that they share the registers' latency.
+# read them. Their clock pins leave the clock net for the build and are driven beside the leaf of
+# the nearest register after it, so that they share the registers' latency.
 set block [ord::get_db_block]
 set sram_pins [macro_clock_pins]
 foreach iterm $sram_pins {
@@ -39,73 +39,60 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each SRAM clock pin goes to the nearest leaf that still has room for it under the constraints'
-# fanout limit, counted with the pins that the leaf already drives. The nearest leaf is often full,
-# since the tree builder packs its leaves to the limit.
+# Each SRAM clock pin takes its latency from the nearest register leaf, but not its net: an SRAM
+# clock pin loads a net like 40 registers, and a register beyond it on the same wire saw 69.7 ps of
+# clock slew at TT (run 27, against 60). The SRAM pins near one leaf get a buffer of their own, a
+# sibling of that leaf's buffer: the same input net and place, the strongest size.
 foreach inst $leaf_registers {
   set leaf [[$inst findITerm CLK] getNet]
   lappend leaf_sites($leaf) [$inst getLocation]
 }
-proc leaf_sinks {net} {
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr sinks
-    }
-  }
-  return $sinks
-}
-set any_leaf [lindex [array names leaf_sites] 0]
-set leaf_driver [[$any_leaf getFirstOutput] getInst]
-set fanout_limit [sta::max_fanout_check_limit [get_pins [$leaf_driver getName]/Y] max]
-if {$fanout_limit <= 0} {
-  error "the constraints set no fanout limit for the clock leaves"
-}
-puts "clock leaf fanout limit $fanout_limit"
 
 set sram_leaves {}
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
-  set ranked {}
+  set nearest ""
+  set nearest_distance 1e30
   foreach leaf [array names leaf_sites] {
-    set distance 1e30
     foreach site $leaf_sites($leaf) {
       lassign $site fx fy
-      set distance [expr {min($distance, abs($fx - $x) + abs($fy - $y))}]
-    }
-    lappend ranked [list $distance $leaf]
-  }
-  set chosen ""
-  foreach entry [lsort -real -index 0 $ranked] {
-    set leaf [lindex $entry 1]
-    if {[leaf_sinks $leaf] + 1 <= $fanout_limit} {
-      set chosen $leaf
-      break
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $leaf
+      }
     }
   }
-  if {$chosen eq ""} {
-    error "no clock leaf has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$nearest eq ""} {
+    error "no register leaf of $macro_clock for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $chosen
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$chosen getName]\
-    ([leaf_sinks $chosen] pins, [format %.1f [expr {[lindex $entry 0] / double([$block getDbUnitsPerMicron])}]] um from its nearest register)"
-  dict set sram_leaves [$chosen getName] $chosen
+  dict lappend sram_leaves [$nearest getName] $iterm
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$nearest getName]\
+    ([format %.1f [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]] um from its nearest register)"
 }
 
-# An SRAM clock pin loads its leaf like 40 registers, which the leaf buffer was not sized for, and the
-# slew at its registers then passes the limit. Those leaf buffers take the strongest size.
-dict for {name leaf} $sram_leaves {
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} {
-        error "leaf $name with SRAM clocks is driven by [[$driver getMaster] getName], not a buffer"
-      }
-      replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
-      puts "[$driver getName] drives SRAM clocks on $name, now BUFx16f"
-    }
+set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+dict for {name pins} $sram_leaves {
+  set leaf [$block findNet $name]
+  set driver [[$leaf getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    error "leaf $name is driven by [[$driver getMaster] getName], not a buffer"
   }
+  set branch [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_$name"]
+  set net [odb::dbNet_create $block "clknet_sram_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lassign [$driver getLocation] bx by
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  puts "clkbuf_sram_$name (BUFx16f) beside [$driver getName] drives [llength $pins] SRAM clock pins"
 }
+global_connect
 
 # Every SRAM clock pin must reach core_clk through buffers and inverters alone.
 set faults 0
