@@ -83,6 +83,12 @@ layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(1) FLOW_RESULTS=$(BUILD)
   FLOW_HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
   FLOW_MODE_SDCS="$(foreach mode,func shift mbist,constraints/$(1)_$(mode).sdc)"
 
+# The clock-pin slew check reads the typical corner, with the block's typical view at the top.
+# Sign-off's bar at typical is 60 ps on ASAP7; the flow's keeps a margin below it.
+CLOCK_SLEW_PS ?= 55
+sbu_top_BLOCK_LIBS_TT := $(SLICE_LIB_typical)
+clock_slew_env = FLOW_CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) FLOW_BLOCK_LIBS_TT="$($(1)_BLOCK_LIBS_TT)"
+
 # $(1) level, $(2) stage script, $(3) log name, $(4) more of the environment
 define layout_step
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
@@ -131,10 +137,27 @@ $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/4_cts.odb flow/route.tcl $$($(1)_LAYOU
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call layout_step,$(1),flow/route.tcl,5_route)
 
+# ECO
+# The last setup, hold and slew misses after detailed routing are repaired on the routed database.
+# The stage starts from a copy of the router's database, taken whenever routing has run again, and
+# writes 5_route.odb in its place, so it runs once for each routing and the gate and the finish read
+# its result. With nothing to repair it leaves the database as it is.
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/stamps/route flow/eco.tcl flow/slew.tcl flow/slice_budgets.tcl \
+    $$($(1)_LAYOUT_INPUTS) FORCE
+	$$(call stamp,$$@,$(call layout_env,$(1)) $$($(1)_ECO_ENV))
+$(BUILD)/$(1)/5_eco.ok: $(BUILD)/$(1)/stamps/eco | $(BUILD)/$(1)/5_route.odb
+	@rm -f $$@
+	@if [ ! -e $(BUILD)/$(1)/5_route_pre_eco.odb ] || \
+	    [ $(BUILD)/$(1)/stamps/route -nt $(BUILD)/$(1)/5_route_pre_eco.odb ]; then \
+	  cp $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route_pre_eco.odb; \
+	fi
+	$$(call layout_step,$(1),flow/eco.tcl,5_eco,$$($(1)_ECO_ENV))
+	touch $$@
+
 # ROUTING GATE
 # Stops the flow on an unconstrained endpoint, a constraint that matches nothing, an illegal macro,
 # a supply or net left open, a router DRC marker or negative slack, unless signoff/pending lists it.
-$(BUILD)/$(1)/stamps/gate: $(BUILD)/$(1)/5_route.odb flow/gate.tcl $$($(1)_LAYOUT_INPUTS) $(wildcard signoff/pending) FORCE
+$(BUILD)/$(1)/stamps/gate: $(BUILD)/$(1)/5_eco.ok $(BUILD)/$(1)/5_route.odb flow/gate.tcl $$($(1)_LAYOUT_INPUTS) $(wildcard signoff/pending) FORCE
 	$$(call stamp,$$@,$(call layout_env,$(1)))
 $(BUILD)/$(1)/5_gate.ok: $(BUILD)/$(1)/stamps/gate
 	@rm -f $$@
@@ -143,10 +166,13 @@ $(BUILD)/$(1)/5_gate.ok: $(BUILD)/$(1)/stamps/gate
 # FINISH: fill, final checks, GDS
 # The routed database is an input of its own: a change that leaves the gate's figures as they were
 # (run 26's threshold swaps) must still reach the final database.
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/5_gate.ok $(BUILD)/$(1)/5_route.odb flow/final.tcl flow/gds.py $$($(1)_LAYOUT_INPUTS) FORCE
-	$$(call stamp,$$@,$(call layout_env,$(1)))
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/5_gate.ok $(BUILD)/$(1)/5_route.odb flow/final.tcl flow/clock_slew.tcl \
+    flow/gds.py $$($(1)_LAYOUT_INPUTS) FORCE
+	$$(call stamp,$$@,$(call layout_env,$(1)) $(CLOCK_SLEW_PS))
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/final
 	$$(call layout_step,$(1),flow/final.tcl,6_final)
+	$(call layout_env,$(1)) $(call clock_slew_env,$(1)) $(LAYOUT_RUN) flow/clock_slew.tcl > $(BUILD)/$(1)/logs/6_clock_slew.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/logs/6_clock_slew.log; rm -f $$@; exit 1; }
 	$(GDS_RUN) -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(BUILD)/$(1)/6_final.def \
 	  -rd gds=$(BUILD)/$(1)/6_final.gds -rd macros="$($(1)_MACROS)" -rd blocks="$($(1)_BLACKBOXES)" \
 	  -rd build=$(BUILD) > $(BUILD)/$(1)/logs/6_gds.log 2>&1
@@ -162,26 +188,13 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# TOP ECO
-# The top's last setup and hold misses after detailed routing are repaired on the routed database.
-# The stage starts from a copy of the router's database, taken whenever routing has run again, and
-# writes 5_route.odb in its place, so it runs once for each routing and the gate and the finish read
-# its result.
-# The stage also judges each slice output against its share of the period outside the slice, from
-# the slice's mean clock arrival, and moves the top's cells on a path over it to a faster flavour.
-ECO_BUDGETS = ECO_SLICE_CLOCK=$(BUILD)/sbu_slice/sbu_slice_slow.clock ECO_SLICE_PORTS=constraints/sbu_slice_ports.sdc \
+# THE TOP'S SLICE BUDGETS
+# The top's ECO stage also judges each slice output against its share of the period outside the
+# slice, from the slice's mean clock arrival, and moves the top's cells on a path over it to a faster
+# flavour.
+sbu_top_ECO_ENV = ECO_SLICE_CLOCK=$(BUILD)/sbu_slice/sbu_slice_slow.clock ECO_SLICE_PORTS=constraints/sbu_slice_ports.sdc \
   ECO_SETUP_UNCERTAINTY=25 ECO_BUDGET_MARGIN=10
-$(BUILD)/sbu_top/stamps/eco: $(BUILD)/sbu_top/stamps/route flow/eco.tcl flow/slew.tcl flow/slice_budgets.tcl \
-    $(BUILD)/sbu_slice/sbu_slice_slow.clock constraints/sbu_slice_ports.sdc $(sbu_top_LAYOUT_INPUTS) FORCE
-	$(call stamp,$@,$(call layout_env,sbu_top) $(ECO_BUDGETS))
-$(BUILD)/sbu_top/5_eco.ok: $(BUILD)/sbu_top/stamps/eco | $(BUILD)/sbu_top/5_route.odb
-	@rm -f $@
-	@if [ ! -e $(BUILD)/sbu_top/5_route_pre_eco.odb ] || \
-	    [ $(BUILD)/sbu_top/stamps/route -nt $(BUILD)/sbu_top/5_route_pre_eco.odb ]; then \
-	  cp $(BUILD)/sbu_top/5_route.odb $(BUILD)/sbu_top/5_route_pre_eco.odb; \
-	fi
-	$(call layout_step,sbu_top,flow/eco.tcl,5_eco,$(ECO_BUDGETS))
-	touch $@
+$(BUILD)/sbu_top/stamps/eco: $(BUILD)/sbu_slice/sbu_slice_slow.clock constraints/sbu_slice_ports.sdc
 
 # SLICE CLOCK ARRIVAL
 # The mean clock arrival at the slice's registers by slew at its clock pin, on its routed wires, at
@@ -191,7 +204,6 @@ $(BUILD)/sbu_slice/stamps/clock_mean: $(BUILD)/sbu_slice/$(ABSTRACT_SOURCE).odb 
 	$(call stamp,$@,$(ABSTRACT_SOURCE))
 $(BUILD)/sbu_slice/sbu_slice_slow.clock: $(BUILD)/sbu_slice/stamps/clock_mean
 	$(call layout_step,sbu_slice,flow/clock_mean.tcl,clock_mean,CLOCK_MEAN_SOURCE=$(ABSTRACT_SOURCE))
-$(BUILD)/sbu_top/stamps/gate: $(BUILD)/sbu_top/5_eco.ok
 
 # SLICE VIEWS FOR THE TOP
 # The abstract and each corner's timing view are written in sessions of their own.
@@ -216,6 +228,7 @@ include scripts/handoff.mk
 $(BUILD)/sbu_top/stamps/synth: $(SLICE_VIEWS) $(SLICE_LIB_slow)
 $(addprefix $(BUILD)/sbu_top/stamps/,floorplan place cts route eco gate final): \
   $(SLICE_VIEWS) $(SLICE_LIB_slow) $(SLICE_LIB_fast)
+$(BUILD)/sbu_top/stamps/final: $(SLICE_LIB_typical)
 
 # PICTURES
 %.png: %.def

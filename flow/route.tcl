@@ -61,7 +61,7 @@ estimate_parasitics -global_routing
 
 # A level with hardened blocks skips the second design repair, which takes every net over a block for one
 # that needs sharper edges: at the top it buffered 21,225 nets (run 17). Timing repair there can still
-# hang large buffers on a small driver, so those drivers are sized up afterwards instead.
+# hang large buffers on a small driver; such drivers are sized up afterwards.
 if {$::env(FLOW_BLOCK_LIBS_SS) eq ""} {
   repair_design
 }
@@ -74,12 +74,13 @@ if {$::env(FLOW_BLOCK_LIBS_SS) ne ""} {
   lappend hold_options -hold_missed_only
 }
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) {*}$hold_options
-if {$::env(FLOW_BLOCK_LIBS_SS) ne ""} {
-  for {set round 1} {$round <= 3} {incr round} {
-    set sized [size_slew_drivers 30]
-    puts "slew drivers sized in round $round: $sized"
-    if {$sized == 0} break
-  }
+# Drivers whose loads come within 30 ps of their slew limit are sized up at both levels: at the
+# slice, hold and timing repair after repair_design left three nets over the limit once routed
+# (run 28, up to 247.8 ps against 200).
+for {set round 1} {$round <= 3} {incr round} {
+  set sized [size_slew_drivers 30]
+  puts "slew drivers sized in round $round: $sized"
+  if {$sized == 0} break
 }
 detailed_placement
 global_route -start_incremental
