@@ -32,6 +32,20 @@ proc eco_slacks {} {
 lassign [eco_slacks] setup hold slew
 puts [format "ECO before: setup %.1f ps, hold %.1f ps, slew %.1f ps over a 10 ps margin" $setup $hold $slew]
 
+# SLICE INPUT BUDGETS
+# A slice input over its share of the period gets a maximum delay that makes it a setup miss of the
+# same size, and the rounds below repair it with the rest (flow/slice_budgets.tcl).
+set budget_inputs {}
+if {[info exists ::env(ECO_SLICE_CLOCK)]} {
+  source flow/slice_budgets.tcl
+  set budget_inputs [constrain_slice_inputs $::env(ECO_SLICE_PORTS) $::env(ECO_SLICE_CLOCK) \
+    [get_property [get_clocks core_clk] period] $::env(ECO_BUDGET_MARGIN)]
+  if {[llength $budget_inputs]} {
+    lassign [eco_slacks] setup hold slew
+    puts [format "ECO with the input budgets: setup %.1f ps, hold %.1f ps" $setup $hold]
+  }
+}
+
 # ROUNDS
 # A round repairs on the extracted wires and routes again the nets whose cells were added, sized,
 # moved or removed. Routing those nets again costs a few ps against the estimate that the repair
@@ -164,6 +178,11 @@ if {[info exists ::env(ECO_SLICE_CLOCK)]} {
   if {$swaps > 0} {
     lassign [eco_slacks] setup hold
   }
+}
+
+if {[llength $budget_inputs]} {
+  constrain_slice_inputs $::env(ECO_SLICE_PORTS) $::env(ECO_SLICE_CLOCK) [get_property [get_clocks core_clk] period] \
+    $::env(ECO_BUDGET_MARGIN)
 }
 
 save_stage 5_route

@@ -213,3 +213,109 @@ proc repair_slice_outputs {sdc clock_file period uncertainty margin hold_margin}
   puts "slice budgets: $swaps cells moved to a faster flavour, [llength $over] outputs over their share"
   return [list $swaps $over]
 }
+
+# SLICE INPUT BUDGETS
+# An input's share is judged as flat timing judges it:
+#   outside = latest arrival at the pin - mean.
+# The top's Liberty view takes an input at the slice's own setup time, so a path into a slice can
+# hold slack here and still take more than its share (run 27: cpl_payload into slice 3 took 0.5576 of
+# the period in flat timing against 0.55, with 132.8 ps of slack at this level). An input over its
+# share less a margin gets a maximum delay whose slack equals its slack against that share, so that
+# the ECO's timing repair sees it as a miss. Where the view's own check is tighter, it stays.
+# This estimate read the run-27 worst bit 15.4 ps worse than flat timing (479.8 against 464.4 ps).
+
+proc slice_input_shares {sdc} {
+  set shares {}
+  set handle [open $sdc]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^slice_budget\s} $line]} continue
+    lassign [lrange $line 1 end] in_share out_share inputs outputs
+    foreach pattern $inputs {
+      lappend shares $pattern $in_share
+    }
+  }
+  close $handle
+  if {![llength $shares]} { error "no slice_budget line in $sdc" }
+  return $shares
+}
+
+proc slice_input_pins {slices shares period} {
+  set pins {}
+  foreach slice $slices {
+    foreach pin [get_pins -quiet $slice/* -filter "direction == input"] {
+      set port [regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]
+      foreach {pattern share} $shares {
+        if {[regsub {\[\*\]$} $pattern {}] eq $port} {
+          lappend pins [list $slice $pin [expr {$share * $period}]]
+          break
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# The latest arrival at an input pin, or "" where no clocked path reaches it.
+proc slice_input_arrival {pin} {
+  set arrival {}
+  foreach {rise_early rise_late fall_early fall_late} [rising_times report_arrival $pin] {
+    foreach time [list $rise_late $fall_late] {
+      if {$time ne "---"} { lappend arrival $time }
+    }
+  }
+  if {![llength $arrival]} { return "" }
+  return [tcl::mathfunc::max {*}$arrival]
+}
+
+proc pin_setup_slack {pin} {
+  set ends [find_timing_paths -to $pin -path_delay max -scene slow -group_path_count 1]
+  if {![llength $ends]} { return "" }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Judges every budgeted slice input and constrains those over their share less the margin.
+# Returns the names of the constrained pins.
+proc constrain_slice_inputs {sdc clock_file period margin} {
+  set block [ord::get_db_block]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sbu_slice"} { lappend slices [$inst getName] }
+  }
+  set slices [lsort $slices]
+  set means [slice_means $slices [slice_clock_table $clock_file]]
+  set constrained {}
+  set worst {}
+  foreach entry [slice_input_pins $slices [slice_input_shares $sdc] $period] {
+    lassign $entry slice pin limit
+    # A pin that the view gives no setup check reaches no register inside, and flat timing reads
+    # no path through it either.
+    set arrival [slice_input_arrival $pin]
+    set slack [pin_setup_slack $pin]
+    if {$arrival eq "" || $slack eq ""} continue
+    set mean [dict get $means $slice]
+    set outside [expr {$arrival - $mean}]
+    set name [get_full_name $pin]
+    set port [regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]
+    if {![dict exists $worst $port] || $outside > [lindex [dict get $worst $port] 0]} {
+      dict set worst $port [list $outside $limit $name]
+    }
+    if {$outside <= $limit - $margin} continue
+    set wanted [expr {$limit - $margin - $outside}]
+    if {$slack <= $wanted} continue
+    # The slack under a maximum delay grows one for one with its value.
+    set_max_delay 0 -to [get_pins $name]
+    set offset [pin_setup_slack $pin]
+    if {$offset eq ""} { error "no setup path to $name under a maximum delay" }
+    set_max_delay [expr {$wanted - $offset}] -to [get_pins $name]
+    lappend constrained $name
+    puts [format "slice budgets: %s in %.1f ps outside against %.1f, slack %.1f ps now %.1f ps" \
+      $name $outside $limit $slack [pin_setup_slack $pin]]
+  }
+  foreach port [lsort [dict keys $worst]] {
+    lassign [dict get $worst $port] outside limit name
+    puts [format "slice budgets: %-16s in %7.1f ps outside against %7.1f (%.4f of the period) at %s" \
+      $port $outside $limit [expr {$outside / $period}] $name]
+  }
+  puts "slice budgets: [llength $constrained] inputs over their share less $margin ps get a maximum delay"
+  return $constrained
+}
