@@ -35,7 +35,7 @@ handoff-views: $(HANDOFF)/SHA256SUMS
 
 # UNIT VIEWS
 # The unit's LEF and Liberty, in sessions of their own like the slice's. The typical corner needs the
-# slice's typical view, which the layout's own sessions never read.
+# slice's typical view, which of the layout's sessions only the clock-pin slew check reads.
 $(BUILD)/sbu_top/stamps/views: $(BUILD)/sbu_top/6_final.odb flow/abstract.tcl flow/common.tcl \
     $(wildcard constraints/sbu_top*.sdc) $(SLICE_VIEWS) $(SLICE_LIB_slow) $(SLICE_LIB_typical) $(SLICE_LIB_fast) FORCE
 	$(call stamp,$@,6_final)
