@@ -1937,6 +1937,25 @@ module sbu_tb;
     drain();
     u_link.response_stall_percent = 0;
 
+    // H2D responses held back until each slice's queue at the top is full, once
+    // with its read pointer at each entry: every round sends one response more
+    // than the queue holds from each slice, so the pointers move on by one.
+    for (int round = 0; round < TOP_H2D_DEPTH; round++) begin
+      u_link.response_hold = 1'b1;
+      responses = scoreboard.response_count;
+      for (int k = 0; k <= TOP_H2D_DEPTH; k++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          void'(send_write(model.region_line_at(16'h0ACE, 2'(slice), 6'(40 + k), 4'(round)), random.chance(50)));
+        end
+      end
+      tick(300);
+      if (scoreboard.response_count != responses) begin
+        fail("an H2D response was taken while the sink was not ready");
+      end
+      u_link.response_hold = 1'b0;
+      drain();
+    end
+
     // snoop responses held back
     u_coherence.response_hold = 1'b1;
     for (int k = 0; k < 24; k++) begin
