@@ -64,3 +64,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 27a,sbu_top,final,53.5,0,6.0,0,0,133986,RTL with the five repairs on the slice of 27a; laid out again with run 27's slice
 27,sbu_slice,final,13.0,0,8.9,0,0,17430,RTL with the five repairs and the collar select kept; 66126 cells; 8.9% SLVT; 61.8%; SIGNOFF PASS (setup +12.0 ps, hold +8.8 ps)
 27,sbu_top,final,19.7,0,6.0,0,0,133845,RTL with the five repairs; sign-off's electrical group failed one slew pin (201.8 ps) until the ECO stage buffered loads near the slew limit (one BUFx4); 61702 cells; 7.6% SLVT; 69.2%
+28,sbu_slice,final,11.4,0,9.9,0,0,17418,SRAM clock pins on a buffer of their own; ECO stage at both levels (one slew buffer); 66433 cells; 8.4% SLVT; 61.7%; clock-pin slew at TT 44.3 ps (own check); SIGNOFF PASS (setup +11.0 ps, hold +9.1 ps)
+28,sbu_top,final,21.7,0,6.1,0,0,134476,SRAM clock pins on a buffer of their own; ECO judges slice inputs against their shares (cpl_payload and egr_credit into slice 3 repaired); 68075 cells; 6.7% SLVT; 69.5%; clock-pin slew at TT 31.8 ps (own check)

@@ -21,16 +21,16 @@ sbu_top,bench_lines_per_kcycle,1000
 sbu_top,bench_mbist_cycles,3551
 sbu_top,bench_snoop_latency_cycles,11
 sbu_top,bench_stream_lines_per_kcycle,1000
-sbu_top,cell_area_um2,11633.3
+sbu_top,cell_area_um2,12264.2
 sbu_top,core_area_um2,193371
 sbu_top,die_area_um2,195276
 sbu_top,excepted_endpoints,2448
 sbu_top,exceptions,11
-sbu_top,hold_slack_ns,0.003901
+sbu_top,hold_slack_ns,0.002015
 sbu_top,max_delays_ns,0.833
 sbu_top,period_ns,0.833
-sbu_top,power_mw,357.584
-sbu_top,setup_slack_ns,0.013032
-sbu_top,synth_cells,38581
+sbu_top,power_mw,358.589
+sbu_top,setup_slack_ns,0.056842
+sbu_top,synth_cells,38587
 sbu_top,timed_endpoints,127711
-sbu_top,wire_length_um,1.19208e+06
+sbu_top,wire_length_um,1.19048e+06

@@ -12,82 +12,86 @@ dispatch, the egress arbiter, APB registers and the MBIST controller, and four c
 (5 SRAMs each). The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` has what the unit needs from its neighbours.
 
-![Top level after routing, run 27](runs/sbu_top_final.png)
+![Top level after routing, run 28](runs/sbu_top_final.png)
 
 ## Status
 
-The RTL carries five repairs at the ports and registers (RSP_DONE under a stream of snoops, an APB
-write held through `apb_rst_n`, and three MBIST and flip-count register faults), each with a
-testbench part that fails on the RTL before it. Both levels were laid out again from that RTL
-(run 27, `runs/27_rtl_repairs.rst`); the earlier layouts of runs 23 and 26, and their sign-off
-results, belong to the RTL before the repairs. `signoff/pending` is empty.
+The figures below are from run 28 (`runs/28_sram_clock_buffers.rst`), laid out with the flow of commit
+1d999b9 from the RTL that carries five repairs at the ports and registers (RSP_DONE under a stream of
+snoops, an APB write held through `apb_rst_n`, and three MBIST and flip-count register faults; run 27,
+`runs/27_rtl_repairs.rst`, with a testbench part for each that fails on the RTL before it). Run 28
+changed the flow only: each group of SRAM clock pins gets a clock buffer of its own beside its register
+leaf, the routed-database ECO stage runs at both levels, the top's ECO judges slice inputs against their
+shares of the period, and the finish checks clock-pin slew at TT. Each row of the table names its run.
+`signoff/pending` is empty.
 
-- **Slice, run 27**: SIGNOFF PASS in a whole run at commit a3ff82a (28 checks, 79 minutes at six
+- **Slice, run 28**: SIGNOFF PASS in a whole run at commit 937299c (28 checks; 05:10 to 07:11 at six
   jobs).
-- **Top, run 27**: **not signed off**. Its whole run at commit a3ff82a (01:03 to 03:50) passed 27
-  checks and failed two. The crossings check failed because the APB bridge's repair gates two
-  synchronizers' reset with APB-side signals, which the crossing entry did not name. The entry now
-  names them (commit 1291f8e), and a run of the crossings check alone passes 8 of 8. The same run
-  failed the clock slew at TT at one register,
-  `u_ingress.data_pin[90]` (69.66 ps against 60), whose leaf buffer also clocks two bias-table macros;
-  that is open. Before that run, a run of the slack and electrical groups found one pin over the slew
-  limit, which the ECO stage now repairs (run 27's top includes it). The whole run of the top on the
-  current commit has not been made.
-- The project's checks on run 27's final databases pass: floorplan at both levels, thresholds,
-  collar (slice 1,134 of 1,134 pins, top 592 of 592), scan shift, four-state, the MBIST fault sweep on
-  the RTL and on the final netlists (84 of 84 faults flagged alone), the unit benches, the flip-count
-  wrap and the equivalence proofs of both final netlists.
-- **Flat timing** on run 27 (the slice's whole run and the top's whole run at a3ff82a): every mode at
-  SS and FF passes setup and hold (setup +25.7 ps at SS, hold +3.9 ps at FF), and 82 of 84 slice port
-  budgets are met. **Open:** `cpl_payload` into slice 3 takes 0.5576 of the period against its 0.55
-  in func and mbist (6.3 ps over). The top's ECO stage judges only slice outputs against their
-  shares; a first extension to inputs (`runs/27_slice_input_budgets.patch`, which applies to commit
-  470eebe and is not in the flow) read the worst input 47 ps above flat timing's worst and was set
-  aside.
+- **Top, run 28**: SIGNOFF PASS in a whole run at commit cf4ece2 (29 checks; 07:12 to 09:45 at six
+  jobs): setup +56.8 ps (func, SS), hold +2.0 ps (FF), clock slew at TT 30.5 ps, 358.6 mW. Run 27's
+  clock slew miss at `u_ingress.data_pin[90]` is gone: the register no longer shares a net with macro
+  clock pins.
+- The project's checks on run 28's final databases pass: floorplan at both levels, thresholds,
+  collar (slice 1,134 of 1,134 pins, top 592 of 592), scan shift through every chain, four-state, the
+  MBIST fault sweep on the final netlists (84 of 84 faults flagged alone) and the equivalence proofs of
+  both final netlists. The unit benches and the flip-count wrap read the RTL, which run 28 did not
+  change; they passed in run 27.
+- **Flat timing** on run 28: every mode at SS and FF passes setup and hold (setup +17.6 ps at SS, hold
+  +2.0 ps at FF), and all 84 slice port budgets are met. `cpl_payload` into slice 3 takes 0.5291 of the
+  period against its 0.55 (run 27: 0.5576), since the top's ECO stage now repairs slice inputs over
+  their share; the narrowest margin is `cpl_credit` out of slice 3, 0.7 ps.
+- The top's mutant check passed at 93.3% (28 of 30, one more proved equivalent) with two survivors. One
+  (a full H2D queue at the top loading from its channel) is killed by a new part of the ordering run
+  (01b96b6), which came after the run's start. The other (entry 109 of slice 2's pending table keeping
+  its state on allocation) fails the ordering run on a copy of the RTL with that fault in the sign-off
+  bench's simulator, yet the check lists it as surviving; the cause is open
+  (`runs/28_sram_clock_buffers.rst`).
 - A whole sign-off run of the top and one of the slice do not fit side by side in this machine's
-  48 GB while the top's mutant proofs run: the kernel ends those proofs, and the mutant check then
-  notes the survivors as untried.
+  48 GB while the top's mutant proofs run; at six jobs the top's run alone ended one of its own proofs
+  for memory (07:29).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +12.0 ps setup, +8.8 ps hold (SIGNOFF PASS); top +13.0 / +3.9 ps, 54 of 54 items, in its whole run at a3ff82a (not signed off) | 27 |
-| the same, in the flow's own check of the final databases | no negative slack | slice +13.0 / +8.9 ps; top +19.7 / +6.0 ps (61,702 cells, 69.2%) | 27 |
-| flat timing across both levels, SS and FF | no negative slack, every port within its budget | setup worst +25.7 ps (SS), hold worst +3.9 ps (FF); 82 of 84 slice port budgets met, `cpl_payload` in 0.5576 of the period against 0.55 (open) | 27 |
-| random workload | 1000 lines/kcycle | 1000 (slice's sign-off bench) | 27 |
-| sequential stream | 1000 lines/kcycle | 1000 | 27 |
-| latency, D2H request to flit | at most 12 cycles | 11 | 27 |
+| core clock, SS 0.63 V 100 C, extracted, every mode and corner | 0.833 ns, no negative slack | sign-off: slice +11.0 ps setup, +9.1 ps hold (SIGNOFF PASS); top +56.8 / +2.0 ps, 54 of 54 items (SIGNOFF PASS) | 28 |
+| the same, in the flow's own check of the final databases | no negative slack | slice +11.4 / +9.9 ps; top +21.7 / +6.1 ps (68,075 cells, 69.5%) | 28 |
+| flat timing across both levels, SS and FF | no negative slack, every port within its budget | setup worst +17.6 ps (SS), hold worst +2.0 ps (FF); 84 of 84 slice port budgets met, `cpl_payload` in 0.5291 of the period against 0.55, narrowest margin 0.7 ps (`cpl_credit` out) | 28 |
+| random workload | 1000 lines/kcycle | 1000 (sign-off bench, both levels) | 28 |
+| sequential stream | 1000 lines/kcycle | 1000 | 28 |
+| latency, D2H request to flit | at most 12 cycles | 11 | 28 |
 | RSP_DONE under a stream of snoops | the specification's bound, 31 cycles from `mesh_cpl` with nothing ahead | 10, 10 and 13 cycles (three streams of 6,000 snoops) | bench |
-| MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,551 cycles in the sign-off bench; 84 of 84 faults flagged alone on run 27's final netlists | 27 |
-| gate-level runs on synthesized and final netlists | every run passes | slice 24 of 24 (sign-off); top 24 of 24 (whole run at a3ff82a) | 27 |
-| mutants | 26 of 30, 14 of 20 | slice 100%, control 95%; top 90% (27 of 30), control 100% at a3ff82a, with three survivors whose proofs were ended for memory: two now killed by new bench parts, one equivalent (unread opcode bits) | 27 |
-| coverage, lines and branches | 90% | slice 100% and 100%; top 99.8% and 99.1% | 27 |
-| equivalence of the final netlists to the RTL | proved | proved at both levels by the project's proof and in both levels' sign-off runs | 27 |
-| slice utilization | 62% | 61.8% | 27 |
-| SLVT share | at most 28% | slice 8.9%, top 7.6% | 27 |
-| scan chains | at most 400 flops, closed in each slice | slice 44 chains of 363 to 364; top 229 of 74 to 366; every chain shifts on the final netlists | 27 |
-| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 27 |
-| DRC, LVS | clean | clean at both levels (the top's whole run at a3ff82a; its DRC on the 396 of 1,980 windows that it draws) | 27 |
-| static IR drop | slice 1%, top 2% of the supply | slice 0.68% (4.7 mV); top 1.51% (10.6 mV, VDD) and 1.27% (8.9 mV, VSS) in its whole run at a3ff82a | 27 |
-| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 56.1 ps, 17.2 ps; top 69.66 ps at one register (open), 31.9 ps | 27 |
-| power at the throughput workload | as the specification estimates | slice 63.6 mW; unit 357.6 mW at TT (the top's whole run at a3ff82a) | 27 |
+| MBIST March C-, 28 macros at 1.2 GHz, on the final netlists | under 50,000 cycles, each planted fault flagged by its macro alone | 3,551 cycles in the sign-off bench; 84 of 84 faults flagged alone on run 28's final netlists (3,557 cycles) | 28 |
+| gate-level runs on synthesized and final netlists | every run passes | slice 24 of 24; top 24 of 24 | 28 |
+| mutants | 26 of 30, 14 of 20 | slice 100%, control 95%; top 93.3% (28 of 30, one equivalent), control 100%; survivor 16 killed by a later bench part, survivor 2 open | 28 |
+| coverage, lines and branches | 90% | slice 100% and 100%; top 99.8% and 99.5% | 28 |
+| equivalence of the final netlists to the RTL | proved | proved at both levels by the project's proof and in both levels' sign-off runs | 28 |
+| slice utilization | 62% | 61.7% | 28 |
+| SLVT share | at most 28% | slice 8.4%, top 6.7% | 28 |
+| cells in the top, the slices' own aside | 70,000 | 68,075 | 28 |
+| scan chains | at most 400 flops, closed in each slice | slice 44 chains of 363 to 364; top 229 of 74 to 366; every chain shifts on the final netlists | 28 |
+| collar: one 2:1 mux per macro input | every pin | slice 1,134 of 1,134; top 592 of 592; read data straight to its flop at both levels | 28 |
+| DRC, LVS | clean | clean at both levels (each DRC deck run on the windows that it draws: slice 62 of 310, top 396 of 1,980) | 28 |
+| static IR drop | slice 1%, top 2% of the supply | slice 0.68% (4.7 mV, VDD) and 0.57% (VSS); top 1.50% (10.5 mV, VDD) and 1.41% (9.8 mV, VSS) | 28 |
+| clock slew at typical, port-register skew | 60 ps, 41.7 ps | slice 26.3 ps, 16.7 ps; top 30.5 ps, 21.1 ps | 28 |
+| power at the throughput workload | as the specification estimates | slice 63.6 mW; unit 358.6 mW at TT | 28 |
 
-Closed: the specification, interface, integration notes and design review, with directed tests for
-the second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512
-with the five repairs of run 27; the testbench with twelve runs, its reference model, the MBIST fault
-sweep and a March C- order check at every macro's pins, and the unit benches; both levels
-synthesized, placed, routed and streamed to GDS at 0.833 ns with no router violation; SIGNOFF PASS of
-the slice on run 27; the collar rule at both levels; the project's floorplan, threshold, scan-shift,
-four-state, collar and MBIST checks with their failing cases.
+Closed: the specification, interface, integration notes and design review, with directed tests for the
+second review's five cases; both protocol models (`make model`); the full RTL at DATA_BITS = 512 with
+the five repairs of run 27; the testbench with twelve runs, its reference model, the MBIST fault sweep
+and a March C- order check at every macro's pins, and the unit benches; both levels synthesized, placed,
+routed and streamed to GDS at 0.833 ns with no router violation; SIGNOFF PASS of the slice on run 28 and
+of the top on run 28; the slice port budgets in flat timing (84 of 84 on run 28); the collar rule at
+both levels; the project's floorplan, threshold, scan-shift, four-state, collar and MBIST checks with
+their failing cases, and the flow's clock-pin slew check, which fails on run 27's top.
 
-Open: the top's clock slew at one register (above); the top's whole sign-off run on the current
-commit (about two and three quarter hours alone on this machine, started with nothing beside it, so
-that its mutant proofs finish); the `cpl_payload` budget into slice 3 in flat timing, which needs the
-ECO stage to judge slice inputs as flat timing does; then the release runs of both levels, `make handoff`, and the integration notes'
-figures that come from sign-off (power, drop, clock arrival, hand-off views), which still name runs
-23 and 26. The slice's SIGNOFF PASS is on the testbench of a3ff82a; the bench parts added since
-(every entry allocated blocked over an issued state, both resets in test mode) pass in the
-simulator and in the sign-off's bench check. CI's time is 86 minutes against the 30 aimed at. No ECO
-script or metal patch was written for the RTL repairs: run 27 is a new layout of both levels.
+Open: the top's mutant survivor 2, which the sign-off lists as surviving a run that fails on it in the
+project's own copy; the top's and the slice's whole runs on the current testbench (the part added for
+survivor 16 came after both runs started); the release runs of both levels and `make handoff` on run 28
+(the hand-off views in `build/handoff` are not written for it). CI's time is 45 minutes (commit cd906bb)
+against the 30 aimed at. The scripts and patches kept from earlier runs
+(`runs/24_egress_queue_at_pins.patch` and `runs/25_egress_queue_by_slice.patch`, which apply to commit
+20efcdf, and `runs/27_slice_input_budgets.patch`, which applies to commit 470eebe) are outside the flow
+and CI; run 28's flow judges slice inputs in its own way. No ECO script or metal patch was written for
+the RTL repairs: runs 27 and 28 are new layouts of both levels.
 
 ## Building and testing
 
@@ -100,8 +104,8 @@ both levels from RTL to GDS and the slice's views for the top, runs the early si
 the project's floorplan, threshold, collar, scan-shift, four-state and MBIST fault-sweep checks with their
 self-tests, the unit benches and the flip-count wrap, and proves each final netlist equal to the RTL.
 Every build uses eight threads, so CI rebuilds our netlists and layouts bit for bit, and each level's
-function checks run beside the other level's layout. CI's last run (commit fc6220c) passed in 86
-minutes, against the 30 minutes aimed at. On this machine both layouts now take about 20 minutes
+function checks run beside the other level's layout. CI's last recorded run (commit cd906bb) passed in 45
+minutes (2,710 s), against the 30 minutes aimed at. On this machine both layouts now take about 20 minutes
 together; the rest is the sign-off's function checks, the top's mutant check above all, whose proofs
 need up to 21 GB each. Other targets:
 
