@@ -8,10 +8,9 @@ block, ``sbu_top``, which contains four copies of the hardened slice ``sbu_slice
 needs from the chip and from its neighbours. The ports, payloads and registers are specified in the Vestibule-SBU
 interface, and the sizes and their derivations in the Vestibule-SBU specification.
 
-Measured figures are from run 27, in which both levels were laid out again after five repairs of the RTL, where
-its column names it. A row that names run 26 or an earlier run has no run 27 figure yet: most of those come from
-sign-off runs or from simulations of the final netlists. The slice passed its whole sign-off run on run 27; the
-top's whole run on run 27 is open. Every table of measured figures has a column that names the run, so that the
+Measured figures are from run 28, in which both levels were laid out again from the RTL of run 27 (five repairs
+at the ports and registers) with a changed flow, where its column names it. A row that names an earlier run has
+no run 28 figure yet. Both levels passed their whole sign-off runs on run 28. Every table of measured figures has a column that names the run, so that the
 figures can be replaced by those of a later run row by row.
 
 Outline and pins
@@ -29,19 +28,19 @@ Outline and pins
      - 447.552 x 436.32, core inset 1.08 on every side
      - by the chip
      - M1 to M7 for signals, M8 and M9 for power only
-     - 27
+     - 28
    * - ``sbu_slice``
      - 305.856 x 95.04, core inset 1.08 on every side
      - four times inside the top, R0, at x = 70.848 and y = 17.28 + 103.68 s for slice s
      - M1 to M6, and the top routes over it on M7
-     - 27
+     - 28
 
 Pin sides by interface
 ----------------------
 
 The floorplan fixes the edge of each interface. The west pins stay between y = 2 and 384.32 um, below the
 keep-out, and the north pins between x = 52 and 445.55 um, east of it. Within those ranges the pins are placed
-anew in every layout run, so the spans below are those of run 27 and may move. Each span runs from the first to the
+anew in every layout run, so the spans below are those of run 28 and may move. Each span runs from the first to the
 last pin centre.
 
 .. list-table::
@@ -51,33 +50,33 @@ last pin centre.
      - Edge
      - Ports
      - Layers
-     - Span in run 27 (um)
+     - Span in run 28 (um)
    * - link layer
      - west
      - ``d2h_req_*``, ``d2h_data_*``, ``h2d_rsp_*``
      - M4, M6
-     - y 2.0 to 384.1 (data beat y 144.2 to 262.5 with its payload at y 200.3 to 262.5, H2D response y 151.4
-       to 158.1)
+     - y 2.0 to 384.1 (data beat y 137.8 to 263.2 with its payload at y 200.6 to 263.2, H2D response y 147.3
+       to 159.8)
    * - coherence engine
      - north
      - ``snp_req_*``, ``snp_rsp_*``
      - M5, M7
-     - x 60.0 to 69.3
+     - x 61.9 to 68.7
    * - mesh stop
      - east
      - ``mesh_tx_*``, ``mesh_cpl_*``
      - M4, M6
-     - y 120.0 to 282.1
+     - y 120.2 to 287.5
    * - APB
      - south
      - ``apb_*``
      - M5, M7
-     - x 2.0 to 216.6
+     - x 2.0 to 140.8
    * - clocks and resets
      - south
      - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
      - M5, M7
-     - x 80.1 to 207.5
+     - x 112.8 to 129.9
    * - test
      - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -85,7 +84,7 @@ last pin centre.
      - x 2.8 to 445.5
 
 The slice's pins, which only the top's own wiring meets, are on three edges. Its north edge has none. The table
-follows the slice's abstract of run 27.
+follows the slice's abstract of run 28, which is the same file as run 27's.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +107,8 @@ follows the slice's abstract of run 27.
 
 For each slice the top holds five of its registers, with the buffers that the flow added on their nets, in a
 region beside the slice pin that each one serves. Every region is 8.64 um wide and 6.48 um high, centred on its pin,
-on the outer side of the slice's edge. In run 27 every one of the 20 registers lies in its region, and so do the
-15 buffers that the flow added on their nets.
+on the outer side of the slice's edge. In run 28 every one of the 20 registers lies in its region, and so do the
+13 buffers that the flow added on their nets.
 
 .. list-table::
    :header-rows: 1
@@ -123,27 +122,27 @@ on the outer side of the slice's edge. In run 27 every one of the 20 registers l
      - ``disp_valid``
      - west
      - 2.16 to 10.8 west
-     - 27
+     - 28
    * - ``u_h2d_merge.g_queue[s].u_queue.credit``
      - ``h2d_credit``
      - west
      - 2.16 to 10.8 west
-     - 27
+     - 28
    * - ``u_dispatch.disp_credit_q[s]``
      - ``disp_credit``
      - west
      - 11.88 to 20.52 west
-     - 27
+     - 28
    * - ``u_completion_router.cpl_valid[s]``
      - ``cpl_valid``
      - east
      - 2.16 to 10.8 east
-     - 27
+     - 28
    * - ``u_completion_router.cpl_credit_q[s]``
      - ``cpl_credit``
      - east
      - 2.16 to 10.8 east
-     - 27
+     - 28
 
 The ``disp_credit`` pin lies 5.18 um above ``disp_valid``, less than a region's height, so its register takes the
 next column out and the two regions do not overlap.
@@ -157,7 +156,7 @@ the unit. The top has no rows there and obstructs M1 to M7 over the whole square
 edges of the keep-out.
 
 Only M8 and above may cross it. The unit's own M8 and M9 supply straps run over it, and chip wiring on M8 and above
-may do the same. In the routed top of run 27 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
+may do the same. In the routed top of run 28 no cell, signal wire, supply wire or via below M8 lies in the keep-out,
 and only the unit's M8 and M9 supply straps and the vias between them cross it.
 
 Clocks
@@ -193,20 +192,21 @@ A neighbour's register is assumed to be clocked at that time.
    * - Figure, at SS
      - Value
      - Run
-   * - mean arrival of ``core_clk`` at the top's registers, after the pin
-     - 523.5 ps
-     - 17
-   * - mean arrival of ``apb_clk`` at the APB side of the bridge, after the pin
-     - 61.2 ps
-     - 17
+   * - mean arrival of ``core_clk`` at the top's port registers, after the pin
+     - 618.0 ps
+     - 28
+   * - mean arrival of ``apb_clk`` at the APB side of the bridge's port registers, after the pin
+     - 62.5 ps
+     - 28
    * - mean arrival of ``core_clk`` at each slice's registers, in flat timing
-     - 537.8 to 546.8 ps
-     - 23
+     - 603.9 to 625.7 ps
+     - 28
 
-The two arrivals in the top were taken with OpenSTA from the top's final netlist of run 17 and its extracted
-parasitics at SS, the slice's slow timing view and the functional constraints. They are not yet measured on the
-layouts of run 23. The arrival at the slices is the mean over each slice's 16,003 registers in flat timing of run 23
-at SS in func, lowest in slice 2 and highest in slice 0. The arrivals at TT and FF are not yet measured.
+The two arrivals in the top are those that the top's whole sign-off run on run 28 counts its port delays from,
+the mean over the registers on port paths (1,424 for ``core_clk``, 72 for ``apb_clk``); at TT they are 461.5 and
+45.4 ps, at FF 372.4 and 35.6 ps. The arrival at the slices is the mean over each slice's 16,003 registers in flat
+timing of run 28 at SS in func, lowest in slice 0 and highest in slice 3. The slices' arrivals at TT and FF are
+not measured.
 
 Port timing
 ===========
@@ -440,11 +440,11 @@ straps, 0.544 um wide and as high as the strap:
    * - VSS
      - 1.728 + 10.8 k, k = 0 to 28, on each full strap
      - 262
-     - 27
+     - 28
    * - VDD
      - 2.464 + 10.8 k, k = 0 to 27, on each full strap
      - 253
-     - 27
+     - 28
 
 Each short strap has one pad on the same pitch (k = 24). The rest of every strap lies inside the abstract's M6
 obstruction. A drop analysis of the top therefore joins each slice's current at the 515 pads, where the top's via
@@ -465,26 +465,26 @@ corner's 0.7 V, against 1% (7 mV) for the slice and 2% (14 mV) for the top.
      - Run
    * - slice drop, VDD / VSS
      - 6.3 mV
-     - 4.7 mV / 5.1 mV (0.68% / 0.73% of 0.7 V)
-     - 23
+     - 4.73 mV / 4.01 mV (0.68% / 0.57% of 0.7 V), both beside the check-bit macro
+     - 28
    * - top drop, worst point, VDD
      - 12.6 mV
-     - 9.34 mV (1.335% of 0.7 V) at a buffer at (68.4, 190.4) um, in the west strip
-     - 23
+     - 10.5 mV (1.498% of 0.7 V) at a buffer at (68.4, 150.9) um, in the west strip
+     - 28
    * - top drop, worst point, VSS
      - 12.6 mV
-     - 9.08 mV (1.297% of 0.7 V) beside bias macro 2 at (27.4, 109.6) um
-     - 23
+     - 9.84 mV (1.406% of 0.7 V) beside bias macro 5 at (27.4, 148.5) um
+     - 28
    * - slice power in the sustained workload
      -
-     - 63.8 mW
-     - 23
+     - 63.6 mW at TT
+     - 28
    * - unit power in the sustained workload, the four slices included
      -
-     - 357.2 mW at TT
-     - 23
+     - 358.6 mW at TT
+     - 28
 
-The slice's figures are from its whole sign-off run on run 23, which gave SIGNOFF PASS, and were read from its
+The slice's figures are from its whole sign-off run on run 28, which gave SIGNOFF PASS, and were read from its
 report. The slice's sign-off holds each of its ten M6 strap shapes per rail at the supply over its whole length,
 while the top's analysis joins the slice's current at the pads, so the drop along a slice strap between two pads is
 in neither figure.
@@ -493,9 +493,9 @@ In run 17 the top dropped 33.5 to 40.1 mV (VDD) and up to 37.8 mV (VSS) at the s
 sign-off's drop analysis joins a hardened block's whole current to each of the block's supply pin shapes at the
 point nearest the block's centre. With full-width straps as the slice's pins, that current ran along up to 10 um of
 0.288 um M6 strap to the nearest M7 via. The pads of run 18 put the joint where the top's vias land. The top's figures
-are from its third whole sign-off run on run 23 (SIGNOFF PASS, ``runs/23_top_whole_run.rst``), which reports the
-worst point of each rail, with each slice drawing the 63.8 mW of its own run; the sign-off takes the top's supply
-from its nine M9 pin shapes per rail. Run 26 changes no wire or supply shape, and its power was not measured.
+are from its whole sign-off run on run 28 (SIGNOFF PASS, ``runs/28_sram_clock_buffers.rst``), which reports the
+worst point of each rail, with each slice drawing the power of its own run; the sign-off takes the top's supply
+from its nine M9 pin shapes per rail.
 
 Scan and test
 =============
@@ -524,25 +524,26 @@ domain and one level, and the slices' chains are closed within each slice.
      - ``core_clk``
      - 363 to 364
      - 18 per slice
-     - 27
+     - 28
    * - 176 to 227
      - 52 of the top
      - ``core_clk``
      - 365 to 366
      - 23
-     - 27
+     - 28
    * - 228
      - 1, the APB side of the bridge
      - ``apb_clk``
      - 74
      - none
-     - 27
+     - 28
 
-The chains of run 27 were traced on the final database of each level from each ``scan_in`` pin over SI and QN to
+The chains of run 28 were traced on the final database of each level from each ``scan_in`` pin over SI and QN to
 the ``scan_out`` pin of the same index. Every flop of each level is on a chain (15,998 in the slice and 19,083 of
 the top's own), and every chain holds the same flops in the same order as the flow's own chain lists. The shift
-simulation through every chain passed at both levels on the databases of run 23, and has not yet been run on those
-of run 27. Every chain is within the 400 flops allowed. A full load takes 366 shift cycles, 3.66 us at 100 MHz.
+simulation through every chain of the final netlists of run 28 passed at both levels (``make check-scan-shift``:
+736 shift cycles in the slice, 740 in the top). Every chain is within the 400 flops allowed. A full load takes 366
+shift cycles, 3.66 us at 100 MHz.
 
 MBIST
 =====
@@ -647,8 +648,8 @@ Hand-off views
 ``make handoff`` collects, for the slice and for the whole unit, the GDS, the LEF, the netlist with and without
 supply pins, the SPEF and Liberty views at the slow, typical and fast corners, the SDC of each mode and the power and
 drop figures of each level's sign-off report. It also compares the unit's slow Liberty with flat timing of both
-netlists. For run 23 the databases of both levels exist, with the slice's views that the top was built on, but the
-top's sign-off run has not finished and the collection has not been made.
+netlists. The collection below is that of run 23. Run 28's databases, the slice's views that its top was built on
+and both levels' sign-off reports exist, and the collection for run 28 is open.
 
 .. list-table::
    :header-rows: 1
@@ -701,8 +702,8 @@ The ASAP7 SRAM macros have a typical model only. Their one Liberty view serves a
 - the macros' power, taken from their typical Liberty and the array power that the specification states (5 mW per
   64x256, 4 mW per 256x64 and 2 mW per 64x64 macro), and therefore the unit's power and every drop figure above.
 
-Flat timing on run 27 read the top's final netlist, its extracted parasitics and the constraints that the top's
-sign-off timing applied (its whole run at commit a3ff82a), with the slice's netlist and parasitics from the slice's
+Flat timing on run 28 read the top's final netlist, its extracted parasitics and the constraints that the top's
+sign-off timing applied (its whole run at commit cf4ece2), with the slice's netlist and parasitics from the slice's
 sign-off run. It passed setup and hold in every session:
 
 .. list-table::
@@ -715,41 +716,40 @@ sign-off run. It passed setup and hold in every session:
      - Run
    * - func
      - SS
-     - +25.7 ps
-     - +16.2 ps
-     - 27
+     - +17.6 ps
+     - +4.3 ps
+     - 28
    * - func
      - FF
-     - +201.9 ps
-     - +3.9 ps
-     - 27
+     - +210.3 ps
+     - +2.0 ps
+     - 28
    * - shift
      - SS
-     - +173.5 ps
-     - +16.2 ps
-     - 27
+     - +172.8 ps
+     - +4.3 ps
+     - 28
    * - shift
      - FF
-     - +437.2 ps
-     - +3.9 ps
-     - 27
+     - +453.3 ps
+     - +2.0 ps
+     - 28
    * - mbist
      - SS
-     - +25.7 ps
-     - +16.2 ps
-     - 27
+     - +17.6 ps
+     - +4.3 ps
+     - 28
    * - mbist
      - FF
-     - +201.9 ps
-     - +3.9 ps
-     - 27
+     - +210.3 ps
+     - +2.0 ps
+     - 28
 
-The slice port budgets are judged at SS. In run 27, 82 of 84 are met; ``cpl_payload`` into slice 3 takes 0.5576 of
-the period against 0.55 in func and mbist, which is open. The top's layout flow judges each slice output against
-its share in its last stage (``runs/26_slice_output_budgets.rst``), but no slice input.
+The slice port budgets are judged at SS. In run 28 all 84 are met; ``cpl_payload`` into slice 3 takes 0.5291 of
+the period against its 0.55, and the narrowest is ``cpl_credit`` out of slice 3, 0.2991 against 0.30. The top's
+layout flow judges each slice output and each slice input against its share in its last stage
+(``runs/26_slice_output_budgets.rst``, ``runs/28_sram_clock_buffers.rst``).
 
-Not yet measured on the layouts of run 27: the clocks' arrival in the top and any view of the whole unit's
-timing for the chip. The top's sign-off figures (drop, clock slew and skew, power) come from its whole run on run 23
-where this document gives them: clock slew 47.5 ps at TT, port-register skew 13.4 ps, fanout at most 24 and slew
-at most 170.4 ps at SS. On run 17 the top had a fanout of 25 and 26 at six clock-leaf buffers and up to 213.7 ps
-of slew on two nets.
+The top's sign-off figures on run 28 (``runs/28_sram_clock_buffers.rst``): clock slew 30.5 ps at TT, port-register
+skew 21.1 ps, and no slew, capacitance or fanout over its limit at any corner. No view of the whole unit's timing
+for the chip has been written from run 28 (``make handoff`` was not run on it).
