@@ -648,8 +648,8 @@ Hand-off views
 ``make handoff`` collects, for the slice and for the whole unit, the GDS, the LEF, the netlist with and without
 supply pins, the SPEF and Liberty views at the slow, typical and fast corners, the SDC of each mode and the power and
 drop figures of each level's sign-off report. It also compares the unit's slow Liberty with flat timing of both
-netlists. The collection below is that of run 23. Run 28's databases, the slice's views that its top was built on
-and both levels' sign-off reports exist, and the collection for run 28 is open.
+netlists. ``make handoff`` ran on run 28's final databases and both levels' whole sign-off runs (10:04, 29 files
+with their checksums in ``build/handoff/SHA256SUMS``); the files are build products and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -660,36 +660,33 @@ and both levels' sign-off reports exist, and the collection for run 28 is open.
      - Run
    * - GDS
      - top with the slices merged
-     - written, LVS and DRC not yet judged by a finished sign-off run of the top
-     - 23
+     - written; LVS and DRC pass in the top's sign-off run (DRC on 396 of its 1,980 windows)
+     - 28
    * - GDS
      - slice
-     - written, LVS and DRC pass in its sign-off run (DRC on 62 of its 310 windows)
-     - 23
+     - written; LVS and DRC pass in its sign-off run (DRC on 62 of its 310 windows)
+     - 28
    * - LEF abstract
-     - slice
-     - written, supply pins as landing pads
-     - 23
-   * - LEF abstract
-     - top
-     - not yet written
-     -
+     - slice and top
+     - written, the slice's supply pins as landing pads
+     - 28
    * - Liberty timing model
-     - slice, slow, typical and fast
-     - written
-     - 23
-   * - Liberty timing model
-     - top, slow, typical and fast
-     - not yet written
-     -
-   * - netlist with scan chains, SPEF
+     - slice and top, slow, typical and fast
+     - written, each corner in a session of its own; the top's slow view against flat timing in
+       ``sbu_top_slow_vs_flat.txt``
+     - 28
+   * - netlist with and without supply pins, SPEF at each corner
      - top, slice
      - written
-     - 23
+     - 28
    * - SDC
      - top and slice, func, shift and mbist
-     - the constraint files of each mode
-     - 23
+     - written from the constraint files of each mode
+     - 28
+   * - power and drop
+     - top, slice
+     - from each level's sign-off report
+     - 28
 
 Estimates and open figures
 ==========================
@@ -752,4 +749,4 @@ layout flow judges each slice output and each slice input against its share in i
 
 The top's sign-off figures on run 28 (``runs/28_sram_clock_buffers.rst``): clock slew 30.5 ps at TT, port-register
 skew 21.1 ps, and no slew, capacitance or fanout over its limit at any corner. No view of the whole unit's timing
-for the chip has been written from run 28 (``make handoff`` was not run on it).
+for the chip beyond the hand-off views above has been written from run 28.

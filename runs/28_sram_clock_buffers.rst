@@ -164,6 +164,7 @@ Not run or open
 - Survivor 2 of the top's mutant check (above).
 - The bench part for survivor 16 came after both whole runs started, so neither run's bench holds it;
   it was run in both simulators on the clean RTL and on the faulty copy only.
-- The release runs of both levels and ``make handoff`` on run 28.
+- The release runs of both levels. ``make handoff`` ran on run 28 after the top's whole run (rc 0,
+  29 files).
 - The unit benches and the flip-count wrap were not run again: they read the RTL, which run 28 did
   not change (run 27 passed them).

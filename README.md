@@ -79,15 +79,15 @@ second review's five cases; both protocol models (`make model`); the full RTL at
 the five repairs of run 27; the testbench with twelve runs, its reference model, the MBIST fault sweep
 and a March C- order check at every macro's pins, and the unit benches; both levels synthesized, placed,
 routed and streamed to GDS at 0.833 ns with no router violation; SIGNOFF PASS of the slice on run 28 and
-of the top on run 28; the slice port budgets in flat timing (84 of 84 on run 28); the collar rule at
-both levels; the project's floorplan, threshold, scan-shift, four-state, collar and MBIST checks with
-their failing cases, and the flow's clock-pin slew check, which fails on run 27's top.
+of the top on run 28; the slice port budgets in flat timing (84 of 84 on run 28); the hand-off views of
+both levels from run 28 (`make handoff`); the collar rule at both levels; the project's floorplan,
+threshold, scan-shift, four-state, collar and MBIST checks with their failing cases, and the flow's
+clock-pin slew check, which fails on run 27's top.
 
 Open: the top's mutant survivor 2, which the sign-off lists as surviving a run that fails on it in the
 project's own copy; the top's and the slice's whole runs on the current testbench (the part added for
-survivor 16 came after both runs started); the release runs of both levels and `make handoff` on run 28
-(the hand-off views in `build/handoff` are not written for it). CI's time is 45 minutes (commit cd906bb)
-against the 30 aimed at. The scripts and patches kept from earlier runs
+survivor 16 came after both runs started); the release runs of both levels. CI's time is 45 minutes
+(commit cd906bb) against the 30 aimed at. The scripts and patches kept from earlier runs
 (`runs/24_egress_queue_at_pins.patch` and `runs/25_egress_queue_by_slice.patch`, which apply to commit
 20efcdf, and `runs/27_slice_input_budgets.patch`, which applies to commit 470eebe) are outside the flow
 and CI; run 28's flow judges slice inputs in its own way. No ECO script or metal patch was written for
